@@ -278,7 +278,7 @@ The chip samples ``spi_mosi`` on rising edges.
      - Bits
    * - Write
      - Edges 1 to 8 carry the command byte, 0 followed by the 7-bit address. Edges 9 to 24 carry the data.
-       The register takes the value within four core cycles of edge 24, even when ``spi_cs_n`` rises right
+       The register takes the value within five core cycles of edge 24, even when ``spi_cs_n`` rises right
        after it.
    * - Read
      - Edges 1 to 8 carry 1 followed by the address. Edges 9 to 16 are a turnaround byte, in which
@@ -287,7 +287,10 @@ The chip samples ``spi_mosi`` on rising edges.
 
 ``spi_miso`` drives 0 before edge 16 and is high impedance while ``spi_cs_n`` is high, because other chips on
 the board share the line. Edges past the end of a transfer are ignored until ``spi_cs_n`` rises. Keep
-``spi_cs_n`` high for at least 100 ns between transfers.
+``spi_cs_n`` high for at least 100 ns between transfers. After ``rst_n`` the slave takes no transfer until
+it has seen ``spi_cs_n`` high, so a transfer that overlaps ``rst_n`` is ignored whole. A transfer that starts
+within 100 ns after ``rst_n`` rises is either ignored whole or taken whole. Keep ``spi_cs_n`` high for 100
+ns after ``rst_n`` rises before a transfer that must be taken.
 
 Registers
 ---------
@@ -314,6 +317,8 @@ because both lanes read one copy.
      - write
      - 0
      - Bit 0 ``SOFT_RESET`` and bit 1 ``BIST_START``. Writing 1 starts the action, and the bits read 0.
+       A write is ignored while a soft reset or BIST is waiting, resetting or testing. A write during the
+       clear sweep starts a new soft reset.
    * - 0x02
      - ``STATUS``
      - read
