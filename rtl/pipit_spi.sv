@@ -46,7 +46,9 @@ module pipit_spi (
   end
 
   // Hold the shift logic in reset between transfers, but not during scan
-  assign shift_rst_n = test_mode ? rst_n : (rst_n && !spi_cs_n && shift_armed);
+  // Edges are counted from every chip select, so a transfer is never taken out of step. A transfer that
+  // started before the slave was armed is ignored whole, because its command and data are never committed.
+  assign shift_rst_n = test_mode ? rst_n : (rst_n && !spi_cs_n);
   assign spi_miso_enable = !spi_cs_n;
 
   pipit_sync u_sync_read_ack (
@@ -69,7 +71,7 @@ module pipit_spi (
     end else if (edge_count != 6'd32) begin
       edge_count <= edge_number;
       if (edge_number == 6'd8) begin
-        command_read <= shift_bits[6];
+        command_read <= shift_armed && shift_bits[6];
       end
       if (command_read && (edge_number == 6'd16)) begin
         spi_miso <= read_ready && read_data[15];
@@ -91,11 +93,11 @@ module pipit_spi (
       write_toggle <= 1'b0;
       read_toggle <= 1'b0;
     end else begin
-      if (edge_number == 6'd8) begin
+      if (shift_armed && (edge_number == 6'd8)) begin
         held_address <= {shift_bits[5:0], spi_mosi};
         read_toggle <= read_toggle ^ shift_bits[6];
       end
-      if (!command_read && (edge_number == 6'd24)) begin
+      if (shift_armed && !command_read && (edge_number == 6'd24)) begin
         held_data <= {shift_bits[14:0], spi_mosi};
         write_toggle <= !write_toggle;
       end
