@@ -2,7 +2,7 @@
 package pipit_pkg;
 
   // Template widths
-  localparam int NUM_WIDTHS = 4;
+  localparam int NUM_WIDTHS = 6;
 
   // Look up a template width, index 0 first, or 0 past the table's end
   function automatic int template_width(input int count, input int index);

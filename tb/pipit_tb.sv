@@ -11,6 +11,7 @@ module pipit_tb;
   localparam real CS_HIGH_MIN = 100.0;
   localparam real RESET_LOW_MIN = 100.0;
   localparam real WATCHDOG_NS = 3.0e6;
+  localparam int BIST_MIN_CYCLES = 5632 + 512;
 
   // Chip ports
   logic        clk_core = 1'b0;
@@ -228,6 +229,13 @@ module pipit_tb;
     last_lane = lane;
   endfunction
 
+  // The forwarded clock follows sensor_clk with the same polarity
+  always @(sensor_clk) begin
+    #0.5;
+    if (monitor_on && event_clk !== sensor_clk)
+      fail($sformatf("event_clk is %b while sensor_clk is %b", event_clk, sensor_clk));
+  end
+
   // Data changes only at a rising edge of event_clk; valid and first also at a reset
   always @(event_data) begin
     if (monitor_on && $realtime != last_link_rise)
@@ -364,6 +372,7 @@ module pipit_tb;
 
   // Chip reset, asserted at once and held for low_ns
   int first_cycle_writes = 0;
+  bit bist_pending = 1'b0;
   event transfer_reset;
 
   // Reset requested from inside an SPI transfer
@@ -425,8 +434,13 @@ module pipit_tb;
       join_none
     forever begin
       spi_read(REG_STATUS, status);
-      if (!status[STATUS_BUSY])
+      if (!status[STATUS_BUSY]) begin
+        if (bist_pending && $realtime - control_write_time < BIST_MIN_CYCLES * core_period)
+          fail($sformatf("BIST and sweep ended %0.0f ns after the write, shorter than %0d core cycles",
+                         $realtime - control_write_time, BIST_MIN_CYCLES));
+        bist_pending = 1'b0;
         break;
+      end
       if ($realtime - reference > bound_cycles * core_period + 2000.0) begin
         fail($sformatf("STATUS.BUSY still set %0.0f ns after the CONTROL write or rst_n (bound %0d core cycles)",
                        $realtime - reference, bound_cycles));
@@ -524,6 +538,7 @@ module pipit_tb;
               int resets_before;
               resets_before = reset_count;
               spi_write(REG_CONTROL, 16'h0002);
+              bist_pending = 1'b1;
               expect_busy("BIST start", resets_before);
               forks_open--;
             end

@@ -1,0 +1,29 @@
+Runs
+====
+
+Each row is one run of the flow or of sign-off. A record beside this file gives the cause and the fix of
+every run that decided something. Slack is in ns at the slow corner (setup) and the fast corner (hold).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - r01
+     - 890cbda
+     - synthesis, four widths settings
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r01_template_widths.rst``
