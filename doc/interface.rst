@@ -413,7 +413,9 @@ Memory BIST
 Writing ``BIST_START`` holds the input, the lanes and the output in soft reset, then runs a March C- test of
 all twelve SRAMs in parallel at the core clock. A frame in progress is abandoned, and no event is built from
 test patterns. After the test the clear sweep runs and ``STATUS`` reports ``BIST_DONE`` and
-``BIST_FAIL``. The chip then waits for a frame start.
+``BIST_FAIL``. The chip then waits for a frame start. The march takes 5,632 core cycles and the sweep 512,
+so with the guard cycles around the change of the macros' BIST enable, ``BUSY`` stays set for 6,177 core
+cycles (53.7 us) after the write reaches the register file.
 
 Integration notes
 -----------------
