@@ -20,9 +20,8 @@ module pipit_bank (
   input  logic [2:0]  bist_ren,
   input  logic [8:0]  bist_addr,
   input  logic [63:0] bist_din,
-  output logic [63:0] bist_dout_lo,
-  output logic [63:0] bist_dout_hi,
-  output logic [31:0] bist_dout_ext
+  input  logic        bist_expect,
+  output logic [2:0]  bist_mismatch
 );
 
   logic [8:0] address;
@@ -47,7 +46,8 @@ module pipit_bank (
     .bist_ren   (bist_ren[0]),
     .bist_addr  (bist_addr),
     .bist_din   (bist_din),
-    .bist_dout  (bist_dout_lo)
+    .bist_expect   (bist_expect),
+    .bist_mismatch (bist_mismatch[0])
   );
 
   // Samples x6 and x7, width, count, area, merged
@@ -65,7 +65,8 @@ module pipit_bank (
     .bist_ren   (bist_ren[1]),
     .bist_addr  (bist_addr),
     .bist_din   (bist_din),
-    .bist_dout  (bist_dout_hi)
+    .bist_expect   (bist_expect),
+    .bist_mismatch (bist_mismatch[1])
   );
 
   // First moment and gap count, written two cycles later
@@ -83,7 +84,8 @@ module pipit_bank (
     .bist_ren   (bist_ren[2]),
     .bist_addr  (bist_addr),
     .bist_din   (bist_din[31:0]),
-    .bist_dout  (bist_dout_ext)
+    .bist_expect   (bist_expect),
+    .bist_mismatch (bist_mismatch[2])
   );
 
 endmodule

@@ -14,8 +14,9 @@ module pipit_bist (
   output logic [5:0]  bist_ren,
   output logic [8:0]  bist_addr,
   output logic [63:0] bist_din,
-  input  logic [63:0] lane0_bist_dout [6],
-  input  logic [63:0] lane1_bist_dout [6]
+  output logic        bist_expect,
+  input  logic [5:0]  lane0_mismatch,
+  input  logic [5:0]  lane1_mismatch
 );
 
   localparam int MACROS = 12;
@@ -49,7 +50,6 @@ module pipit_bist (
   logic        check_stage2;
   logic        expect_stage1;
   logic        expect_stage2;
-  logic [63:0] read_word [MACROS];
   logic [MACROS-1:0] mismatch;
 
   // Decode the March C- element: w0, r0w1 up, r1w0 up, r0w1 down, r1w0 down, r0
@@ -172,20 +172,9 @@ module pipit_bist (
     end
   end
 
-  // Compare every macro's read word, the 512x32 macros on bits 31:0
-  always_comb begin
-    for (int i = 0; i < 6; i++) begin
-      read_word[i] = lane0_bist_dout[i];
-      read_word[i + 6] = lane1_bist_dout[i];
-    end
-    for (int i = 0; i < MACROS; i++) begin
-      if ((i % 3) == 2) begin
-        mismatch[i] = (read_word[i][31:0] != {32{expect_stage2}});
-      end else begin
-        mismatch[i] = (read_word[i] != {64{expect_stage2}});
-      end
-    end
-  end
+  // Collect the compares made at every macro's pins
+  assign bist_expect = expect_stage2;
+  assign mismatch = {lane1_mismatch, lane0_mismatch};
 
   // Record failing macros
   always_ff @(posedge clk_bist or negedge rst_core_n) begin

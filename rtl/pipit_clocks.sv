@@ -65,12 +65,19 @@ module pipit_clocks (
     end
   end
 
-  assign rst_block_core_n = test_mode ? rst_n : block_core_n;
+  // Bypass the block reset in test mode
+  // The link synchronizer's own reset is taken from the pin too, or its stages would be cleared while they shift.
+  pipit_reset_mux u_block_core_bypass (
+    .rst_function_n (block_core_n),
+    .rst_test_n     (rst_n),
+    .select_test    (test_mode),
+    .rst_out_n      (rst_block_core_n)
+  );
 
   // Assert the link side with the core side, release it in the link domain
   pipit_reset_sync u_reset_link (
     .clk         (clk_link_root),
-    .async_rst_n (block_core_n),
+    .async_rst_n (rst_block_core_n),
     .test_mode   (test_mode),
     .test_rst_n  (rst_n),
     .sync_rst_n  (rst_block_link_n)

@@ -92,8 +92,9 @@ module pipit_core
   logic [5:0]  bist_ren;
   logic [8:0]  bist_addr;
   logic [63:0] bist_din;
-  logic [63:0] lane0_bist_dout [6];
-  logic [63:0] lane1_bist_dout [6];
+  logic        bist_expect;
+  logic [5:0]  lane0_bist_mismatch;
+  logic [5:0]  lane1_bist_mismatch;
 
   // Request the clock gates
   assign lane0_request = lane_request || lane0_busy || bist_active;
@@ -170,7 +171,8 @@ module pipit_core
     .bist_ren     (bist_ren),
     .bist_addr    (bist_addr),
     .bist_din     (bist_din),
-    .bist_dout    (lane0_bist_dout),
+    .bist_expect  (bist_expect),
+    .bist_mismatch (lane0_bist_mismatch),
     .event_valid  (lane0_event_valid),
     .event_data   (lane0_event_data),
     .busy         (lane0_busy)
@@ -196,7 +198,8 @@ module pipit_core
     .bist_ren     (bist_ren),
     .bist_addr    (bist_addr),
     .bist_din     (bist_din),
-    .bist_dout    (lane1_bist_dout),
+    .bist_expect  (bist_expect),
+    .bist_mismatch (lane1_bist_mismatch),
     .event_valid  (lane1_event_valid),
     .event_data   (lane1_event_data),
     .busy         (lane1_busy)
@@ -292,8 +295,9 @@ module pipit_core
     .bist_ren        (bist_ren),
     .bist_addr       (bist_addr),
     .bist_din        (bist_din),
-    .lane0_bist_dout (lane0_bist_dout),
-    .lane1_bist_dout (lane1_bist_dout)
+    .bist_expect     (bist_expect),
+    .lane0_mismatch  (lane0_bist_mismatch),
+    .lane1_mismatch  (lane1_bist_mismatch)
   );
 
 endmodule

@@ -21,7 +21,8 @@ module pipit_lane
   input  logic [5:0]  bist_ren,
   input  logic [8:0]  bist_addr,
   input  logic [63:0] bist_din,
-  output logic [63:0] bist_dout [6],
+  input  logic        bist_expect,
+  output logic [5:0]  bist_mismatch,
   output logic        event_valid,
   output logic [63:0] event_data,
   output logic        busy
@@ -48,8 +49,6 @@ module pipit_lane
   logic [63:0]      odd_lo;
   logic [63:0]      odd_hi;
   logic [31:0]      odd_ext;
-  logic [31:0]      bist_dout_even_ext;
-  logic [31:0]      bist_dout_odd_ext;
   logic [7:0][11:0] window;
   pulse_record_t    record;
   logic [11:0]      decision_sample;
@@ -123,9 +122,8 @@ module pipit_lane
     .bist_ren          (bist_ren[2:0]),
     .bist_addr         (bist_addr),
     .bist_din          (bist_din),
-    .bist_dout_lo      (bist_dout[0]),
-    .bist_dout_hi      (bist_dout[1]),
-    .bist_dout_ext     (bist_dout_even_ext)
+    .bist_expect       (bist_expect),
+    .bist_mismatch     (bist_mismatch[2:0])
   );
 
   // Odd wells
@@ -150,13 +148,10 @@ module pipit_lane
     .bist_ren          (bist_ren[5:3]),
     .bist_addr         (bist_addr),
     .bist_din          (bist_din),
-    .bist_dout_lo      (bist_dout[3]),
-    .bist_dout_hi      (bist_dout[4]),
-    .bist_dout_ext     (bist_dout_odd_ext)
+    .bist_expect       (bist_expect),
+    .bist_mismatch     (bist_mismatch[5:3])
   );
 
-  assign bist_dout[2] = {32'h0000_0000, bist_dout_even_ext};
-  assign bist_dout[5] = {32'h0000_0000, bist_dout_odd_ext};
 
   // Select the window, e4
   pipit_window u_window (

@@ -21,6 +21,11 @@ module pipit_reset_sync (
   end
 
   // Bypass in test mode so scan controls the reset from its pin
-  assign sync_rst_n = test_mode ? test_rst_n : reset_stage2;
+  pipit_reset_mux u_bypass (
+    .rst_function_n (reset_stage2),
+    .rst_test_n     (test_rst_n),
+    .select_test    (test_mode),
+    .rst_out_n      (sync_rst_n)
+  );
 
 endmodule

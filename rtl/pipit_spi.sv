@@ -21,6 +21,7 @@ module pipit_spi (
 
   logic        cs_high_synced;
   logic        shift_armed;
+  logic        transfer_rst_n;
   logic        shift_rst_n;
   logic [5:0]  edge_count;
   logic [5:0]  edge_number;
@@ -48,7 +49,14 @@ module pipit_spi (
   // Hold the shift logic in reset between transfers, but not during scan
   // Edges are counted from every chip select, so a transfer is never taken out of step. A transfer that
   // started before the slave was armed is ignored whole, because its command and data are never committed.
-  assign shift_rst_n = test_mode ? rst_n : (rst_n && !spi_cs_n);
+  assign transfer_rst_n = rst_n && !spi_cs_n;
+
+  pipit_reset_mux u_shift_bypass (
+    .rst_function_n (transfer_rst_n),
+    .rst_test_n     (rst_n),
+    .select_test    (test_mode),
+    .rst_out_n      (shift_rst_n)
+  );
   assign spi_miso_enable = !spi_cs_n;
 
   pipit_sync u_sync_read_ack (

@@ -13,7 +13,8 @@ module pipit_sram_512x64 (
   input  logic        bist_ren,
   input  logic [8:0]  bist_addr,
   input  logic [63:0] bist_din,
-  output logic [63:0] bist_dout
+  input  logic        bist_expect,
+  output logic        bist_mismatch
 );
 
   logic        enable_q;
@@ -68,6 +69,7 @@ module pipit_sram_512x64 (
     .A_BIST_BM   ({64{1'b1}})
   );
 
-  assign bist_dout = read_data;
+  // Compare the captured word with the BIST's expected value at the pins
+  assign bist_mismatch = (read_data != {64{bist_expect}});
 
 endmodule
