@@ -18,6 +18,7 @@
     "rtl/pipit_lane.sv",
     "rtl/pipit_output.sv",
     "rtl/pipit_regs.sv",
+    "rtl/pipit_reset_mux.sv",
     "rtl/pipit_reset_sync.sv",
     "rtl/pipit_spi.sv",
     "rtl/pipit_sram_512x32.sv",
@@ -72,7 +73,8 @@
       "+test=resets",
       "+test=spi",
       "+test=bist",
-      "+test=sensor_stop"
+      "+test=sensor_stop",
+      "+test=bist_fault +sram_fault=u_lane1.u_bank_odd.u_sram_hi +sram_fault_bit=37 +bist_fault_index=10"
     ]
   },
   "spec": "doc/spec.rst",

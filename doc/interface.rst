@@ -420,7 +420,9 @@ cycles (53.7 us) after the write reaches the register file.
 Integration notes
 -----------------
 
-* Hold ``test_mode`` and ``test_scan_en`` low on the board.
+* Hold ``test_mode`` and ``test_scan_en`` low on the board. With ``test_mode`` high every register runs on
+  ``clk_core``, so events already queued leave on its rising edges, while ``event_clk`` still copies
+  ``sensor_clk``.
 * Start ``sensor_clk`` before the first frame, but note that soft reset and BIST complete without it.
 * Size the event merger's buffers for an event entry at most 14 core cycles after the input FIFO read.
 * The sensor bus needs 200 million samples per second, two per beat at 100 MHz, and the chip keeps up with

@@ -742,6 +742,67 @@ module pipit_tb;
   endtask
 
   // Power-on reset and sweep
+  // BIST against a macro with a stuck data bit, named by +sram_fault and +bist_fault_index
+  task automatic run_bist_fault();
+    int fault_index;
+    logic [15:0] status;
+    logic [15:0] fail_map;
+    if (!$value$plusargs("bist_fault_index=%d", fault_index))
+      fail("bist_fault needs +bist_fault_index");
+    $display("[%0.1f ns] BIST start with macro %0d faulty", $realtime, fault_index);
+    spi_write(REG_CONTROL, 16'h0002);
+    bist_pending = 1'b1;
+    wait_ready(7000, 1'b0);
+    spi_read(REG_STATUS, status);
+    if (!status[STATUS_BIST_DONE] || !status[STATUS_BIST_FAIL])
+      fail($sformatf("STATUS %04h after BIST of a faulty macro, BIST_DONE and BIST_FAIL expected", status));
+    spi_read(REG_BIST_FAIL_MAP, fail_map);
+    if (fail_map !== 16'(1 << fault_index))
+      fail($sformatf("BIST_FAIL_MAP %04h, %04h expected", fail_map, 16'(1 << fault_index)));
+
+  endtask
+
+  bit serial_watch = 1'b0;
+  int serial_beats = 0;
+  int serial_late = 0;
+
+  always @(event_valid or event_data) begin
+    if (serial_watch && clk_core !== 1'b1)
+      serial_late++;
+  end
+
+  always @(posedge clk_core) begin
+    if (serial_watch && event_valid === 1'b1)
+      serial_beats++;
+  end
+
+  // Events queued under a hold leave on clk_core in test mode, since the link registers then run on it
+  task automatic test_mode_serializer();
+    $display("[%0.1f ns] events queued under a hold, then sent in test mode", $realtime);
+    set_hold(1'b1);
+    for (int frame = 0; frame < 8; frame++)
+      for (int beat = 0; beat < BEATS_PER_FRAME; beat++)
+        link_cycle(1'b1, beat == 0, pattern_beat(frame & 1, 0, beat));
+    park_sensor();
+    monitor_on = 1'b0;
+    repeat (20)
+      @(posedge clk_core);
+    test_mode = 1'b1;
+    event_hold = 1'b0;
+    serial_beats = 0;
+    serial_late = 0;
+    serial_watch = 1'b1;
+    repeat (400)
+      @(posedge clk_core);
+    serial_watch = 1'b0;
+    test_mode = 1'b0;
+    if (serial_beats == 0)
+      fail("no event beat appeared in test mode to check");
+    if (serial_late != 0)
+      fail($sformatf("event outputs changed %0d times while clk_core was low in test mode", serial_late));
+    $display("[%0.1f ns] %0d event beats in test mode", $realtime, serial_beats);
+  endtask
+
   task automatic start_chip();
     logic [15:0] widths;
     #1.0;
@@ -1023,6 +1084,7 @@ module pipit_tb;
         run_case("hold_overflow");
         if (burst_checks == 0)
           fail("no burst after a hold was checked");
+        test_mode_serializer();
       end
       "resets": begin
         run_case("resets");
@@ -1032,6 +1094,7 @@ module pipit_tb;
         soft_reset_in_events();
         reset_in_fourth_beat();
       end
+      "bist_fault": run_bist_fault();
       "detect", "merge_split", "frames", "idle", "bist", "sensor_stop": run_case(test_name);
       default: fail($sformatf("unknown test %s", test_name));
     endcase
