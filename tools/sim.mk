@@ -1,5 +1,6 @@
 # Testbench runs in Poppy and in Verilator
 
+SHELL := /bin/bash
 PDK_ROOT ?= /opt/pdk
 PYTHON ?= python3
 TB_BUILD ?= build/tb
@@ -8,11 +9,10 @@ TEST ?= detect
 PERIOD_NS ?= 8.696
 THREADS ?= 4
 
-SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 KIT_MODELS := \
-	$(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-	$(SRAM_MODELS)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
-	$(SRAM_MODELS)/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
+	tb/models/pipit_sram_model.sv \
+	tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.sv \
+	tb/models/RM_IHPSG13_1P_512x32_c2_bm_bist.sv \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
@@ -20,7 +20,6 @@ KIT_DEFINES := FUNCTIONAL
 
 RTL_FILES := rtl/pipit_pkg.sv $(filter-out rtl/pipit_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 TB_FILES := tb/pipit_tb_pkg.sv tb/pipit_tb.sv
-BENCH_RUNS := workload idle detect merge_split frames hold_overflow registers resets spi bist sensor_stop
 
 VERILATOR_DIR := $(TB_BUILD)/verilator
 VERILATOR_BINARY := $(VERILATOR_DIR)/Vpipit_tb
@@ -50,24 +49,30 @@ run-poppy: $(FILE_LIST)
 # Run every case, and fail where one does not end in BENCH PASS
 bench: $(VERILATOR_BINARY)
 	@mkdir -p $(TB_BUILD)/logs
-	@failed=0; for run in $(BENCH_RUNS); do \
+	@failed=0; \
+	while read -r plusargs; do \
+		run=$$(echo "$$plusargs" | sed 's/^+test=//; s/ .*//'); \
 		start=$$(date +%s.%N); \
-		$(VERILATOR_BINARY) +test=$$run +seed=$(SEED) +period_ns=$(PERIOD_NS) > $(TB_BUILD)/logs/$$run.log 2>&1; \
+		$(VERILATOR_BINARY) $$plusargs +seed=$(SEED) +period_ns=$(PERIOD_NS) > $(TB_BUILD)/logs/$$run.log 2>&1; \
 		end=$$(date +%s.%N); \
 		verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(TB_BUILD)/logs/$$run.log | tail -n 1); \
 		printf '%-14s %-11s %6.1f s\n' $$run "$$verdict" $$(echo "$$end - $$start" | bc); \
 		[ "$$verdict" = "BENCH PASS" ] || failed=1; \
-	done; exit $$failed
+	done < <($(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'); \
+	exit $$failed
 
 bench-poppy: $(FILE_LIST)
 	@mkdir -p $(TB_BUILD)/logs
-	@failed=0; for run in $(BENCH_RUNS); do \
-		poppy sim -f $(FILE_LIST) --top pipit_tb --seed $(SEED) +test=$$run +seed=$(SEED) \
+	@failed=0; \
+	while read -r plusargs; do \
+		run=$$(echo "$$plusargs" | sed 's/^+test=//; s/ .*//'); \
+		poppy sim -f $(FILE_LIST) --top pipit_tb --seed $(SEED) $$plusargs +seed=$(SEED) \
 			+period_ns=$(PERIOD_NS) > $(TB_BUILD)/logs/$$run.poppy.log 2>&1; \
 		verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(TB_BUILD)/logs/$$run.poppy.log | tail -n 1); \
 		printf '%-14s %s\n' $$run "$$verdict"; \
 		[ "$$verdict" = "BENCH PASS" ] || failed=1; \
-	done; exit $$failed
+	done < <($(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'); \
+	exit $$failed
 
 cases:
 	$(PYTHON) model/make_cases.py
