@@ -1,0 +1,10 @@
+# Tool commands for the Makefile
+
+# Synthesis: gatesyn, by the script beside this file
+SYNTHESIZE = gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl
+
+# Floorplan, grid, scan and placement: laypnr, which runs OpenROAD's Tcl
+PNR_RUN = laypnr -threads 8 -no_splash -exit
+
+# Equivalence: eqcheck against gatesyn's reference of the RTL, by the script beside this file
+EQUIV_RUN = tools/equiv.sh
