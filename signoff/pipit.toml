@@ -1,0 +1,127 @@
+# Pipit-PDET sign-off
+include = "signoff/pipit.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/pipit.v"
+def = "build/flow/6_place.def"
+
+# Modes, each with its own constraints
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/bist.sdc"]
+
+# Pad Liberty beside the kit's cells at each corner
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# Macros
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+# Our model also checks the datasheet rule of no access next to a change of A_BIST_EN
+model = ["tb/models/pipit_sram_model.sv", "tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.sv"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+# Our model also checks the datasheet rule of no access next to a change of A_BIST_EN
+model = ["tb/models/pipit_sram_model.sv", "tb/models/RM_IHPSG13_1P_512x32_c2_bm_bist.sv"]
+
+# The flow platform's views, with the pads and bond pads that the layout holds; without them a whole run reads
+# the layout with neither
+[platform]
+lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
+       "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
+
+# Board drivers and loads, as the constraints set them
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 5000
+
+# The board's 5 pF passes the output pads' own capacitance limit, within their tables' 15 pF
+[[timing.macro_pin]]
+name = ["u_pad_event_clk/pad", "u_pad_event_valid/pad", "u_pad_event_first/pad", "u_pad_event_data_*/pad",
+        "u_pad_spi_miso/pad"]
+reason = "the board's trace and receivers load each output with 5 pF, over the pad's Liberty limit of 2.1 pF and within its delay tables"
+
+# Asynchronous inputs
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "bist"]
+reason = "rst_n asserts asynchronously and is released by a two-stage synchronizer in each clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["event_hold"]
+reason = "the board drives event_hold with no relation to clk_link"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["spi_cs_n"]
+to = ["u_core.u_spi.u_sync_cs.sync_stage1*"]
+reason = "chip select arms the SPI slave in clk_core after reset"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_input.u_fifo.wr_gray*", "u_core.u_input.u_fifo.rd_gray*",
+        "u_core.u_output.u_fifo.wr_gray*", "u_core.u_output.u_fifo.rd_gray*"]
+reason = "Gray-coded FIFO pointers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_input.u_fifo.memory*", "u_core.u_output.u_fifo.memory*"]
+reason = "FIFO words, read only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_regs.stop_request*", "u_core.u_output.serial_stopped*", "u_core.u_spi.write_toggle*",
+        "u_core.u_spi.read_toggle*", "u_core.u_regs.read_ack_toggle*"]
+reason = "handshake levels and toggles between the register file, the serializer and the SPI slave"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core.u_clocks.block_core_n*"]
+modes = ["func", "bist"]
+reason = "the block reset asserts the link side asynchronously and is released by its synchronizer in clk_link"
+
+[[crossing]]
+scheme = "static"
+from = ["u_core.u_spi.shift_armed*"]
+reason = "the arming flag rises once after rst_n, while spi_cs_n is high and the master holds spi_sclk still, and then stays set"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi.held_*", "u_core.u_regs.read_data*"]
+reason = "the held SPI word and the read data, taken only after their toggle has passed a synchronizer"
+
+# Scan, added after synthesis
+[[inserted]]
+hold = { test_scan_en = 0, test_mode = 0 }
+stage = "layout"
+reason = "scan flip-flops, chains and the scan-out multiplexers at event_data[7:0] are added in layout and act only in test mode"
+
+# Feed points at the core supply pads, on each pad's strap to the ring; the floorplan check holds them to the layout
+[power]
+sources.VDD = [["TopMetal1", 300.00, 1245.00], ["TopMetal1", 1551.00, 2367.00], ["TopMetal1", 2130.00, 2367.00],
+               ["TopMetal1", 2367.00, 1122.00], ["TopMetal1", 682.00, 300.00], ["TopMetal1", 2130.00, 300.00]]
+sources.VSS = [["TopMetal1", 310.00, 1598.00], ["TopMetal1", 1695.00, 2357.00], ["TopMetal1", 2275.00, 2357.00],
+               ["TopMetal1", 2357.00, 1545.00], ["TopMetal1", 827.00, 310.00], ["TopMetal1", 2275.00, 310.00]]
