@@ -114,6 +114,14 @@ macro inputs need 0.3 to 1.0 ns of hold. Each input is driven straight from a fl
 gets its delay cells from hold repair. ``A_BM`` and ``A_BIST_BM`` are tied high because every write is a
 whole word, which nearly halves the driven pins.
 
+Memory BIST
+-----------
+
+The BIST drives every macro's BIST port from registers in the middle channel. Each SRAM wrapper compares the
+word that its capture flip-flops took from the macro with the expected value that the BIST broadcasts, and
+returns one mismatch bit. The read data of the twelve macros therefore never crosses the channels, and the
+compare fits in one cycle after the capture.
+
 Throughput
 ----------
 
@@ -220,6 +228,107 @@ Targets
      - at most 15% of the full load
    * - FIFO read to event entry
      - at most 14 core cycles
+
+Size
+----
+
+The number of template widths moves the size most, so it was chosen by trial synthesis of the whole chip
+at each accepted value (run r01). Buffers, ties, macros and pads are left out of the count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Widths
+     - Registers
+     - Logic cells
+   * - 3
+     - 4,970
+     - 20,991
+   * - 4
+     - 5,102
+     - 23,264
+   * - 5
+     - 5,234
+     - 25,914
+   * - 6
+     - 5,366
+     - 28,510
+
+Six widths come nearest the planned 31,000 cells, so ``NUM_WIDTHS`` is 6. The throughput does not depend
+on it. After the BIST compare moved to the macro pins, synthesis gives 28,364 logic cells at six widths
+(commit 9e4bd28).
+
+Floorplan
+---------
+
+The core is square and is sized at synthesis for a starting utilization of 53%, counting the cells and the
+macros. With 487,335 um2 of cells and 1,519,699 um2 of macros (commit 9e4bd28), the core is 1,946.9 um
+square at 52.96%. Around it lie 40 um for the core ring, the 180 um pads, the 70 um bond pads and 70 um for
+the seal ring, which gives a die of 2,667 um square. The outline is fixed at RTL freeze.
+
+A row of one bank's three macros would be as long as the core is wide and would leave no gap for signals,
+since the macros block Metal1 to Metal4. The macros therefore stand in five strips with the logic in the
+three channels between them, from north to south:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Row
+     - Contents
+     - Orientation
+   * - 1
+     - Lane 0 even bank, both 512x64 macros
+     - pins facing south
+   * - 2
+     - Lane 0 channel, the lane's pipeline and pin registers
+     -
+   * - 3
+     - Lane 0 odd bank, both 512x64 macros
+     - pins facing north
+   * - 4
+     - Middle channel, input unit at the west end, output unit at the east end, registers, SPI, BIST and the
+       clock root between them, and the pin registers of the 512x32 macros
+     -
+   * - 5
+     - The four 512x32 macros
+     - pins facing north
+   * - 6
+     - Lane 1 even bank
+     - pins facing south
+   * - 7
+     - Lane 1 channel
+     -
+   * - 8
+     - Lane 1 odd bank
+     - pins facing north, at the south core edge
+
+The strips are centred in the core, with 10 um halos, so the crossings between channels pass through the
+gaps at their ends. The floorplan stage counts the nets that cross each strip against the vertical tracks of
+its gaps. Samples enter from the west and events leave to the east, in the direction of their pads.
+
+.. list-table:: Pads
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Edge
+     - Pads, in order (west and east from south to north, north and south from west to east)
+   * - West
+     - ``sensor_data[0:4]``, IOVDD, ``sensor_data[5:8]``, VDD, ``sensor_valid``, ``sensor_clk``,
+       ``sensor_frame``, VSS, ``sensor_data[9:12]``, IOVSS, ``sensor_data[13:15]``
+   * - North
+     - ``sensor_data[16:23]``, VDD, VSS, IOVDD, IOVSS, VDD, VSS
+   * - East
+     - ``event_data[0:4]``, IOVDD, ``event_data[5:7]``, VDD, ``event_valid``, ``event_first``, ``event_clk``,
+       ``event_hold``, VSS, ``event_data[8:11]``, IOVSS, ``event_data[12:15]``
+   * - South
+     - ``test_mode``, ``test_scan_en``, VDD, VSS, ``rst_n``, ``clk_core``, IOVDD, IOVSS, ``spi_sclk``,
+       ``spi_cs_n``, ``spi_mosi``, ``spi_miso``, VDD, VSS
+
+The power grid has a core ring on TopMetal1 and TopMetal2, TopMetal2 straps running east to west and
+TopMetal1 straps running north to south over the whole core, and Metal5 straps east to west over every
+macro strip, which reach the macros' Metal4 supply pins, and in the channels. TopMetal2 lines wider than
+5 um keep 5 um from each other where they run side by side for more than 50 um.
 
 Power budget
 ------------

@@ -27,3 +27,13 @@ every run that decided something. Slack is in ns at the slow corner (setup) and 
      - 
      - 
      - ``r01_template_widths.rst``
+   * - r02
+     - 9e4bd28
+     - placement (ideal clocks)
+     - +0.15 (event_clk), +1.02 (clk_core)
+     - 0.000
+     - -0.278 (before the clock tree)
+     - not routed
+     - not routed
+     - 487,335 at floorplan, 56.9% after repair
+     - ``r02_first_placement.rst``
