@@ -404,6 +404,10 @@ Resets
      - 100 ns
      - Resets the SPI shift register and bit counter only. A write already received is still applied.
 
+A soft reset or BIST started in the middle of a frame abandons it. The event on the bus completes, events
+still queued are discarded, and every well's record is cleared by the sweep, so the next frame start begins
+a fresh history.
+
 No port accepts a transfer while the logic behind it is in reset. Sensor beats are discarded, SPI transfers
 are ignored, and no event starts. The clear sweep writes every well's record to zero in 512 core cycles.
 
