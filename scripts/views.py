@@ -1,0 +1,70 @@
+# Modes, corners and Liberty views from the sign-off configuration
+import glob
+import os
+import tomllib
+
+
+class ViewError(Exception):
+    pass
+
+
+def expand(path):
+    return os.path.expandvars(path)
+
+
+def read_config(path):
+    """The configuration with its included files, tables and lists joined."""
+    try:
+        with open(path, "rb") as stream:
+            config = tomllib.load(stream)
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        raise ViewError(f"cannot read {path}: {error}")
+    includes = config.pop("include", [])
+    for included in [includes] if isinstance(includes, str) else includes:
+        other = read_config(included)
+        for key, value in other.items():
+            if isinstance(value, list) and isinstance(config.get(key), list):
+                config[key] = value + config[key]
+            elif isinstance(value, dict) and isinstance(config.get(key), dict):
+                config[key] = value | config[key]
+            else:
+                config.setdefault(key, value)
+    return config
+
+
+def modes(config):
+    found = [(mode["name"], mode["sdc"]) for mode in config.get("mode", [])]
+    if not found:
+        raise ViewError("the configuration names no [[mode]]")
+    for _, files in found:
+        for sdc in files:
+            if not os.path.isfile(sdc):
+                raise ViewError(f"{sdc} is missing")
+    return found
+
+
+def corners(config):
+    """Each corner's name with its extra Liberty files, in the order first given."""
+    found = {}
+    for corner in config.get("corner", []):
+        found.setdefault(corner["name"], []).extend(expand(path) for path in corner.get("extra_lib", []))
+    if not found:
+        raise ViewError("the configuration names no [[corner]]")
+    return found
+
+
+def libraries(config, corner, kit):
+    """The cells', the extra and the macros' Liberty files of one corner."""
+    process, volts, _ = corner.split("_")
+    cells = os.path.join(kit, "sg13g2_stdcell", "lib", f"sg13g2_stdcell_{corner}.lib")
+    files = [cells] + corners(config)[corner]
+    for macro in config.get("macro", []):
+        # The SRAMs' fast view is characterized at -55 C, not -40 C
+        matches = sorted(glob.glob(os.path.join(kit, "sg13g2_sram", "lib", f"{macro['name']}_{process}_{volts}_*.lib")))
+        if len(matches) != 1:
+            raise ViewError(f"no single {process} {volts} Liberty for {macro['name']}")
+        files.append(matches[0])
+    for path in files:
+        if not os.path.isfile(path):
+            raise ViewError(f"{path} is missing")
+    return files
