@@ -197,6 +197,31 @@ gates are opened by their test enable, the reset synchronizers are bypassed by `
 from ``spi_cs_n`` is blocked. The eight chains are balanced within one flip-flop and stitched by location
 after the first global placement. Chain n is fed by ``sensor_data[n]`` and ends at ``event_data[n]``.
 
+Timing exceptions
+-----------------
+
+Every exception in ``constraints/`` has its reason beside it. Crossings between the three asynchronous clocks
+and the asynchronous inputs keep a bound of one core period with ``set_max_delay -ignore_clock_latency`` and
+drop their hold check, because the two sides have no fixed phase. Two exceptions lie inside one clock and rest
+on the arguments below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Exception
+     - Why it holds
+   * - ``spi_cs_n`` to ``spi_miso``, two SPI periods
+     - The MISO driver is enabled by chip select alone. The master samples MISO first at edge 17, and it
+       keeps ``spi_cs_n`` high for at least 100 ns between transfers, so the enable has two periods either
+       way. The ``spi`` bench run checks that MISO is driven from before the first edge of every transfer and
+       released while ``spi_cs_n`` is high.
+   * - Scan data inputs in ``func`` and ``bist``, bounded with no hold check
+     - A scan flip-flop takes its scan input only while its scan enable is high. In these modes
+       ``test_scan_en`` is held at 0 by case analysis, and every scan enable is driven from that pin through
+       the scan-enable tree, which the floorplan and scan check traces. The chains themselves are timed in
+       ``shift`` mode.
+
 Targets
 -------
 
