@@ -36,6 +36,7 @@ export LIBS_FAST := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
     $(KIT)/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
     $(foreach m,$(MACROS),$(KIT)/sg13g2_sram/lib/$(m)_fast_1p32V_m55C.lib)
 export WIRE_RC := $(PLATFORM)/setRC.tcl
+export RCX_RULES := $(PLATFORM)/IHP_rcx_patterns.rules
 export SIGNOFF_SDC_DIR := /opt/signoff
 
 # Flow settings
@@ -47,7 +48,7 @@ export SDC_DIR := $(CURDIR)/constraints
 export FLOW_MODES := func shift bist
 SDC_FILES := $(wildcard constraints/*.sdc)
 
-.PHONY: ci ci-signoff ci-early all synth floorplan power_grid scan_swap global_place scan_stitch place cts ci ci-flow equiv \
+.PHONY: ci ci-signoff ci-early all synth floorplan power_grid scan_swap global_place scan_stitch place cts grt route final gds handoff signoff picture ci ci-flow equiv \
         check-floorplan check-floorplan-fault early clean FORCE
 .DEFAULT_GOAL := all
 all: place
@@ -68,6 +69,10 @@ $(eval $(call stamp,global_place,$(RESULTS)/3_scan_swap.odb flow/setup.tcl flow/
 $(eval $(call stamp,scan_stitch,$(RESULTS)/4_global_place.odb flow/setup.tcl flow/scan_stitch.tcl flow/scan_settings.tcl,$(RESULTS)/4_global_place.odb))
 $(eval $(call stamp,place,$(RESULTS)/5_scan_stitch.odb flow/setup.tcl flow/place.tcl $(SDC_FILES),$(RESULTS)/5_scan_stitch.odb))
 $(eval $(call stamp,cts,$(RESULTS)/6_place.odb flow/setup.tcl flow/cts.tcl $(SDC_FILES),$(RESULTS)/6_place.odb))
+$(eval $(call stamp,grt,$(RESULTS)/7_cts.odb flow/setup.tcl flow/global_route.tcl $(SDC_FILES),$(RESULTS)/7_cts.odb))
+$(eval $(call stamp,route,$(RESULTS)/8_grt.odb flow/setup.tcl flow/route.tcl,$(RESULTS)/8_grt.odb))
+$(eval $(call stamp,final,$(RESULTS)/9_route.odb flow/setup.tcl flow/final.tcl $(SDC_FILES),$(RESULTS)/9_route.odb))
+$(eval $(call stamp,gds,$(RESULTS)/10_final.def flow/gds.py,$(RESULTS)/10_final.odb))
 
 # Synthesis
 synth: $(SYNTH_DIR)/pipit.v
@@ -106,6 +111,62 @@ $(RESULTS)/6_place.odb: $(STAMPS)/place.sha256
 cts: $(RESULTS)/7_cts.odb
 $(RESULTS)/7_cts.odb: $(STAMPS)/cts.sha256
 	$(PNR_RUN) -log $(RESULTS)/7_cts.log flow/cts.tcl
+
+grt: $(RESULTS)/8_grt.odb
+$(RESULTS)/8_grt.odb: $(STAMPS)/grt.sha256
+	$(PNR_RUN) -log $(RESULTS)/8_grt.log flow/global_route.tcl
+
+route: $(RESULTS)/9_route.odb
+$(RESULTS)/9_route.odb: $(STAMPS)/route.sha256
+	$(PNR_RUN) -log $(RESULTS)/9_route.log flow/route.tcl
+
+final: $(RESULTS)/10_final.odb
+$(RESULTS)/10_final.odb: $(STAMPS)/final.sha256
+	$(PNR_RUN) -log $(RESULTS)/10_final.log flow/final.tcl
+
+# GDS: merge the cells' layouts into the routed DEF, add the seal ring around the die, then fill the metals
+KLAYOUT_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+CELL_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_io/gds/sg13g2_io.gds \
+    $(PLATFORM)/gds/bondpad_70x70.gds $(foreach m,$(MACROS),$(KIT)/sg13g2_sram/gds/$(m).gds)
+KLAYOUT_KIT_RUN = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_KIT) klayout -n sg13g2 -zz
+
+gds: $(RESULTS)/11_gds.gds
+$(RESULTS)/11_gds.gds: $(STAMPS)/gds.sha256
+	die=$$(awk '/^die_side_um/ {print $$2}' $(RESULTS)/outline.txt); \
+	$(KLAYOUT_KIT_RUN) -r $(KLAYOUT_KIT)/tech/scripts/sealring.py -rd width=$$die -rd height=$$die \
+	    -rd output=$(RESULTS)/11_seal_ring.gds 2>&1 | tee $(RESULTS)/11_gds.log
+	klayout -zz -r flow/gds.py -rd design_name=$(DESIGN_TOP) -rd tech_file=$(PLATFORM)/sg13g2.lyt \
+	    -rd layer_map=$(PLATFORM)/sg13g2.map -rd def_file=$(RESULTS)/10_final.def \
+	    -rd lef_files="$(TECH_LEF) $(CELL_LEF) $(IO_LEF) $(BONDPAD_LEF) $(SRAM_LEFS)" \
+	    -rd cell_files="$(CELL_GDS)" -rd seal_file=$(RESULTS)/11_seal_ring.gds \
+	    -rd out_file=$(RESULTS)/11_merged.gds 2>&1 | tee -a $(RESULTS)/11_gds.log
+	$(KLAYOUT_KIT_RUN) -r $(KLAYOUT_KIT)/tech/scripts/filler.py -rd output_file=$@ -rd no_activ \
+	    $(RESULTS)/11_merged.gds 2>&1 | tee -a $(RESULTS)/11_gds.log
+
+# Hand-off views: GDS, LEF, Liberty for each corner, netlist, parasitics and constraints
+# Each corner's Liberty is written in a session of its own, from constraints without the board's driving cell.
+HANDOFF := $(BUILD)/handoff
+handoff: $(RESULTS)/11_gds.gds
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/sdc $(HANDOFF)/model_sdc
+	cp $(SDC_FILES) $(HANDOFF)/model_sdc/
+	sed -i '/^set_driving_cell/d' $(HANDOFF)/model_sdc/board.sdc
+	HANDOFF_CORNER=slow HANDOFF_DIR=$(CURDIR)/$(HANDOFF) $(PNR_RUN) -log $(HANDOFF)/slow.log flow/handoff.tcl
+	HANDOFF_CORNER=fast HANDOFF_DIR=$(CURDIR)/$(HANDOFF) $(PNR_RUN) -log $(HANDOFF)/fast.log flow/handoff.tcl
+	cp $(SDC_FILES) $(HANDOFF)/sdc/
+	rm -r $(HANDOFF)/model_sdc
+	cp $(RESULTS)/11_gds.gds $(HANDOFF)/pipit.gds
+	cp $(RESULTS)/10_final.v $(HANDOFF)/pipit.v
+	cp $(RESULTS)/10_final.spef $(HANDOFF)/pipit.spef
+	ls -l $(HANDOFF)
+
+# Sign-off: the whole build from synthesis to GDS and the hand-off views, the command's checks, then the project's own
+SIGNOFF_OUT := $(BUILD)/signoff/pipit
+signoff: handoff
+	status=0; \
+	signoff run signoff/pipit.toml -j 8 --record --out $(SIGNOFF_OUT) || status=1; \
+	if [ -f tools/checks.mk ]; then $(MAKE) -f tools/checks.mk checks || status=1; fi; \
+	exit $$status
 
 # The continuous-integration flow ends at the stitched global placement
 ci-flow: $(RESULTS)/5_scan_stitch.odb check-floorplan
@@ -153,3 +214,9 @@ ci-early: $(RESULTS)/5_scan_stitch.odb
 
 clean:
 	rm -rf $(SYNTH_DIR) $(RESULTS) $(STAMPS)
+
+# Picture of the final layout, for the README
+picture: $(RESULTS)/10_final.odb
+	PICTURE=$(CURDIR)/doc/layout.png QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl \
+	    > $(RESULTS)/picture.log 2>&1
+	ls -l doc/layout.png

@@ -34,6 +34,14 @@ set scan_data_pins [get_pins -quiet {*/SCD}]
 if {[llength $scan_data_pins]} {
     set_max_delay 8.696 -ignore_clock_latency -to $scan_data_pins
     set_false_path -hold -to $scan_data_pins
+    # Bound the chain inputs to the chains' first flip-flops by the shift period less the tester's input delay. They
+    # reach a scan input only while shifting, when the clock comes through the whole tree and the pin needs that much
+    # hold delay, which the bound above would forbid. The bound goes through the pads, so that the ports stay
+    # synchronous inputs of clk_link.
+    set chain_inputs [get_pins {u_pad_sensor_data_0/p2c u_pad_sensor_data_1/p2c u_pad_sensor_data_2/p2c
+                                u_pad_sensor_data_3/p2c u_pad_sensor_data_4/p2c u_pad_sensor_data_5/p2c
+                                u_pad_sensor_data_6/p2c u_pad_sensor_data_7/p2c}]
+    set_max_delay 22.0 -ignore_clock_latency -through $chain_inputs -to $scan_data_pins
 }
 
 # Sensor bus, 0.0 to 4.0 ns after sensor_clk at the pin

@@ -24,18 +24,26 @@ proc move_to {inst x y} {
     $inst setPlacementStatus PLACED
 }
 
-# Find the middle channel between the 512x32 strip and lane 0's odd strip
-set narrow_top [[[find_inst $block u_core.u_lane0.u_bank_even.u_sram_ext.u_macro] getBBox] yMax]
-set lane0_bottom [[[find_inst $block u_core.u_lane0.u_bank_odd.u_sram_lo.u_macro] getBBox] yMin]
-set core [$block getCoreArea]
-set centre_x [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}]
-set middle_low [expr {$narrow_top / double($dbu) + 20.0}]
-set middle_high [expr {$lane0_bottom / double($dbu) - 20.0}]
-puts [format "cts: middle channel from %.1f to %.1f um" $middle_low $middle_high]
+# Net that a cell drives
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getNet] }
+    }
+    error "cts: [$inst getName] drives nothing"
+}
 
-# Put the link clock multiplexer beside the sensor_clk pad
-# The sensor capture flops stand at the west pads and take their clock from this multiplexer. Placed by the pad, their
-# clock stays short, so that inputs with no minimum delay need few hold cells.
+# Find the lane channels, each between its lane's two strips
+proc macro_box {block path} {
+    return [[find_inst $block u_core.$path.u_macro] getBBox]
+}
+set core [$block getCoreArea]
+set lane0_low [[macro_box $block u_lane0.u_bank_odd.u_sram_lo] yMax]
+set lane0_high [[macro_box $block u_lane0.u_bank_even.u_sram_lo] yMin]
+set lane1_low [[macro_box $block u_lane1.u_bank_odd.u_sram_lo] yMax]
+set lane1_high [[macro_box $block u_lane1.u_bank_even.u_sram_lo] yMin]
+set west_gap [expr {([$core xMin] + [[macro_box $block u_lane0.u_bank_odd.u_sram_lo] xMin]) / 2.0 / $dbu}]
+
+# Put the link clock multiplexer beside the sensor_clk pad, next to the hub that feeds its test input
 set sensor_pad [[find_inst $block u_pad_sensor_clk] getBBox]
 set link_mux [find_inst $block u_core.u_clocks.u_mux_link.u_cell]
 move_to $link_mux [expr {[$core xMin] / double($dbu) + 5.0}] \
@@ -47,16 +55,134 @@ set event_buffer [find_inst $block u_event_clk_buffer.u_cell]
 move_to $event_buffer [expr {[$core xMax] / double($dbu) - 20.0}] \
     [expr {([$event_pad yMin] + [$event_pad yMax]) / 2.0 / $dbu}]
 
-# Put the lane gates at the core's centre, one at each side of the middle channel
-# Each lane's tree starts at its gate. Set 250 um apart, the first buffers of the two trees don't crowd one spot.
-move_to [find_inst $block u_core.u_clocks.u_gate_lane0.u_cell] $centre_x $middle_high
-move_to [find_inst $block u_core.u_clocks.u_gate_lane1.u_cell] $centre_x $middle_low
-move_to [find_inst $block u_core.u_clocks.u_gate_regs.u_cell] [expr {$centre_x - 60.0}] \
-    [expr {($middle_low + $middle_high) / 2.0}]
-move_to [find_inst $block u_core.u_clocks.u_gate_bist.u_cell] [expr {$centre_x + 60.0}] \
-    [expr {($middle_low + $middle_high) / 2.0}]
+# Put the gates and the test multiplexers at the west gap, where the tree starts
+# clk_core comes from its pad on the south edge up the gap west of the strips. A hub there drives the four gates and
+# the test inputs of both multiplexers, and each lane's gate stands at the end of its own channel, so that the first
+# buffers of the trees stand apart instead of crowding one spot.
+set middle_y [expr {([[macro_box $block u_lane0.u_bank_odd.u_sram_lo] yMin] \
+                     + [[macro_box $block u_lane0.u_bank_even.u_sram_ext] yMax]) / 2.0 / $dbu}]
+set lane0_y [expr {($lane0_low + $lane0_high) / 2.0 / $dbu}]
+set lane1_y [expr {($lane1_low + $lane1_high) / 2.0 / $dbu}]
+move_to [find_inst $block u_core.u_clocks.u_gate_lane0.u_cell] $west_gap $lane0_y
+move_to [find_inst $block u_core.u_clocks.u_gate_lane1.u_cell] $west_gap $lane1_y
+move_to [find_inst $block u_core.u_clocks.u_gate_regs.u_cell] [expr {$west_gap + 40.0}] [expr {$middle_y + 40.0}]
+move_to [find_inst $block u_core.u_clocks.u_gate_bist.u_cell] [expr {$west_gap + 40.0}] [expr {$middle_y - 40.0}]
+move_to [find_inst $block u_core.u_clocks.u_mux_spi.u_cell] [expr {$west_gap + 20.0}] [expr {$middle_y - 80.0}]
+
+# Split clk_core at its pad into the hub and the root of the ungated registers
+set db [ord::get_db]
+set pad_net [[[find_inst $block u_pad_clk_core] findITerm p2c] getNet]
+set hub [odb::dbInst_create $block [$db findMaster sg13g2_buf_16] clock_hub]
+set hub_net [odb::dbNet_create $block clock_hub_out]
+set core_root [odb::dbInst_create $block [$db findMaster sg13g2_buf_16] clock_core_root]
+set core_net [odb::dbNet_create $block clock_core_root_out]
+move_to $hub $west_gap $middle_y
+move_to $core_root [expr {$west_gap + 60.0}] $middle_y
+set gates [lmap name {lane0 lane1 regs bist} { find_inst $block u_core.u_clocks.u_gate_$name.u_cell }]
+foreach iterm [$pad_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    $iterm disconnect
+    if {$inst in $gates} {
+        $iterm connect $hub_net
+    } else {
+        $iterm connect $core_net
+    }
+}
+
+# Lead clk_core from its pad to the hub through a trunk of strong buffers
+# The tree builder drives such a run with small cells, which took 3 ns; buffers of the largest size every 280 um
+# or less bring it under 1 ns. The trunk runs north into the lane 1 channel, west to the gap and up it.
+set pad_pin [[[find_inst $block u_pad_clk_core] findITerm p2c] getBBox]
+set pad_x [expr {([$pad_pin xMin] + [$pad_pin xMax]) / 2.0 / $dbu}]
+set trunk_y [expr {$lane1_low / double($dbu) + 15.0}]
+set waypoints [list [list $pad_x $trunk_y]]
+set steps [expr {int(ceil(($pad_x - $west_gap) / 280.0))}]
+for {set step 1} {$step <= $steps} {incr step} {
+    lappend waypoints [list [expr {$pad_x - ($pad_x - $west_gap) * $step / $steps}] $trunk_y]
+}
+set steps [expr {int(ceil(($middle_y - $trunk_y) / 280.0))}]
+for {set step 1} {$step < $steps} {incr step} {
+    lappend waypoints [list $west_gap [expr {$trunk_y + ($middle_y - $trunk_y) * $step / $steps}]]
+}
+set trunk_net $pad_net
+set trunk_master [$db findMaster sg13g2_buf_16]
+set index 0
+foreach point $waypoints {
+    set repeater [odb::dbInst_create $block $trunk_master clock_trunk_$index]
+    set net [odb::dbNet_create $block clock_trunk_${index}_out]
+    $net setSigType CLOCK
+    [$repeater findITerm A] connect $trunk_net
+    [$repeater findITerm X] connect $net
+    move_to $repeater {*}$point
+    lappend trunk $repeater
+    set trunk_net $net
+    incr index
+}
+puts "cts: clk_core trunk of $index buffers from the pad to the hub"
+[$hub findITerm A] connect $trunk_net
+[$hub findITerm X] connect $hub_net
+[$core_root findITerm A] connect $trunk_net
+[$core_root findITerm X] connect $core_net
+foreach net [list $hub_net $core_net] { $net setSigType CLOCK }
+
+# Feed the multiplexers' test inputs from the hub
+# In shift mode the link and SPI registers then take clk_core a gate's delay ahead of the lanes, about where the
+# ungated registers take it.
+set test_muxes [list [find_inst $block u_core.u_clocks.u_mux_link.u_cell] [find_inst $block u_core.u_clocks.u_mux_spi.u_cell]]
+foreach mux $test_muxes {
+    [$mux findITerm A1] disconnect
+    [$mux findITerm A1] connect $hub_net
+}
+
+# Give event_clk a trunk of its own from the sensor_clk pad
+# Left on the pad's net, the link multiplexer beside the pad would be balanced against the far event_clk buffer.
+set sensor_net [[[find_inst $block u_pad_sensor_clk] findITerm p2c] getNet]
+set event_trunk [odb::dbInst_create $block [$db findMaster sg13g2_buf_16] clock_event_trunk]
+set event_net [odb::dbNet_create $block clock_event_trunk_out]
+$event_net setSigType CLOCK
+[$event_buffer findITerm A] disconnect
+[$event_buffer findITerm A] connect $event_net
+[$event_trunk findITerm A] connect $sensor_net
+[$event_trunk findITerm X] connect $event_net
+move_to $event_trunk [expr {[$core xMin] / double($dbu) + 5.0}] [expr {([$sensor_pad yMin] + [$sensor_pad yMax]) / 2.0 / $dbu - 10.0}]
+lappend trunk $event_trunk
+
+# Split the link clock at its multiplexer into a west and an east tree
+# The sensor capture flops and the input FIFO's write side stand at the west end, the output FIFO's read side and the
+# serializer at the east end. Sign-off holds a clock's port registers within 0.5 ns of their mean arrival, so the
+# capture flops can't be clocked early: both trees are delayed to the arrival that lines them up with the core's
+# registers in shift mode, and the sensor pins get their hold delay from repair.
+set link_net [output_net $link_mux]
+set core_middle [expr {([$core xMin] + [$core xMax]) / 2}]
+set link_roots {}
+foreach side {west east} {
+    set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_16] clock_link_$side]
+    set net [odb::dbNet_create $block clock_link_${side}_out]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $link_net
+    [$buffer findITerm X] connect $net
+    move_to $buffer [expr {[$core xMin] / double($dbu) + 10.0}] [expr {([$sensor_pad yMin] + [$sensor_pad yMax]) / 2.0 / $dbu}]
+    dict set link_roots $side [list $buffer $net]
+}
+set link_counts [dict create west 0 east 0]
+foreach iterm [$link_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match clock_link_* [$inst getName]]} continue
+    set side [expr {[lindex [$inst getLocation] 0] < $core_middle ? "west" : "east"}]
+    $iterm disconnect
+    $iterm connect [lindex [dict get $link_roots $side] 1]
+    dict incr link_counts $side
+}
+puts "cts: link clock split into [dict get $link_counts west] west and [dict get $link_counts east] east loads"
+lappend trunk {*}[lmap side {west east} { lindex [dict get $link_roots $side] 0 }]
+
 detailed_placement
 check_placement
+foreach inst [concat $gates $test_muxes $trunk [list $hub $core_root $link_mux $event_buffer]] {
+    $inst setPlacementStatus FIRM
+}
 
 # Take the SRAMs' clock pins off the lane clocks until the register trees stand
 # Left on, the tree builder gives the macros a tree of their own, clocked apart from the flip-flops at their pins.
@@ -71,13 +197,171 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [expr {[llength $macro_clocks] / 2}] macros taken off their clocks"
 
-# Build the trees
-# The Liberty's fanout limit of 8 holds on the clock too, so clusters have at most 8 sinks. The skew bound keeps the
-# port registers within sign-off's reach of their mean arrival.
+# Build a tree on each net of the clock network, from the pads and from each gate, multiplexer and hub
+# Each tree is balanced alone, and the branches are evened out below. The Liberty's fanout limit of 8 holds on the
+# clock too, so clusters have at most 8 sinks.
+set tree_nets [list $hub_net $core_net]
+foreach name {u_pad_spi_sclk u_core.u_clocks.u_mux_spi.u_cell
+              u_core.u_clocks.u_gate_lane0.u_cell u_core.u_clocks.u_gate_lane1.u_cell u_core.u_clocks.u_gate_regs.u_cell
+              u_core.u_clocks.u_gate_bist.u_cell u_core.u_clocks.u_gate_serial.u_cell} {
+    set inst [find_inst $block $name]
+    if {[string match u_pad_* $name]} {
+        lappend tree_nets [[$inst findITerm p2c] getNet]
+    } else {
+        lappend tree_nets [output_net $inst]
+    }
+}
+lappend tree_nets $event_net {*}[lmap side {west east} { lindex [dict get $link_roots $side] 1 }]
 set max_clock_slew 0.25
-clock_tree_synthesis -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-    -distance_between_buffers 160 -max_slew $max_clock_slew -max_skew 0.20 -apply_ndr none
+clock_tree_synthesis -clk_nets [lmap net $tree_nets { $net getName }] -sink_clustering_size 8 \
+    -sink_clustering_max_diameter 60 -distance_between_buffers 300 -max_slew $max_clock_slew -max_skew 0.30 \
+    -apply_ndr none -no_tree_balance -no_gate_clones
 report_cts
+
+# Register clock pins below a net, through the tree's buffers and inverters
+proc branch_sinks {net} {
+    set sinks {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+                lappend nets [output_net $inst]
+            } elseif {[[$iterm getMTerm] getName] eq "CLK" && [string match sg13g2_*df* $master]} {
+                lappend sinks "[$inst getName]/CLK"
+            }
+        }
+    }
+    return $sinks
+}
+
+# Mean latest arrival of the clock at a branch's registers
+proc mean_arrival {sinks} {
+    set total 0.0
+    foreach pin $sinks {
+        set total [expr {$total + [get_property [get_pins $pin] arrival_max_rise]}]
+    }
+    return [expr {$total / [llength $sinks]}]
+}
+
+# Put a chain of buffers in front of an input pin
+proc delay_in_front {iterm count name} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster sg13g2_buf_2]
+    set net [$iterm getNet]
+    lassign [[$iterm getInst] getLocation] x y
+    for {set index 0} {$index < $count} {incr index} {
+        set buffer [odb::dbInst_create $block $master ${name}_$index]
+        set output [odb::dbNet_create $block ${name}_${index}_out]
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $output
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set net $output
+    }
+    $iterm disconnect
+    $iterm connect $net
+}
+
+# Even out the ungated registers and the branches behind the gates, by the slow corner
+# Each tree is balanced alone, so the shorter branches get a chain of buffers in front until their registers'
+# mean arrival meets that of the longest.
+set branches [dict create core [list [$core_root findITerm A] [branch_sinks $core_net]]]
+foreach gate $gates {
+    dict set branches [lindex [split [$gate getName] .] 2] [list [$gate findITerm CLK] [branch_sinks [output_net $gate]]]
+}
+set buffer_delay 0.12
+for {set round 0} {$round < 4} {incr round} {
+    estimate_parasitics -placement
+    set arrivals [dict map {name branch} $branches { mean_arrival [lindex $branch 1] }]
+    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+    puts "cts: round $round, mean arrivals [dict map {name value} $arrivals { format %.3f $value }]"
+    set changed 0
+    dict for {name arrival} $arrivals {
+        set count [expr {int(round(($latest - $arrival) / $buffer_delay))}]
+        if {$count < 1} continue
+        delay_in_front [lindex [dict get $branches $name] 0] $count clock_delay_${name}_$round
+        incr changed
+    }
+    if {!$changed} break
+}
+
+# Line the link and SPI registers up with the rest in shift mode
+# In shift mode these registers take clk_core from the hub through their multiplexer's test input. The link's west
+# tree gets the delay in front of its root, in both modes, measured at the sensor capture flops; the SPI registers
+# get it in front of their multiplexer's test input, so only shift mode sees it. The shift-mode
+# arrival is the hub's arrival at the test input plus the tree below the multiplexer.
+proc shift_arrival {mux sinks} {
+    set below [expr {[mean_arrival $sinks] - [get_property [get_pins [$mux getName]/A0] arrival_max_rise]}]
+    return [expr {[get_property [get_pins [$mux getName]/A1] arrival_max_rise] + $below}]
+}
+set spi_mux [find_inst $block u_core.u_clocks.u_mux_spi.u_cell]
+proc registers_like {block pattern} {
+    set pins {}
+    foreach inst [$block getInsts] {
+        if {[string match $pattern [$inst getName]] && [string match sg13g2_*df* [[$inst getMaster] getName]]} {
+            lappend pins "[$inst getName]/CLK"
+        }
+    }
+    return $pins
+}
+set capture_sinks [registers_like $block u_core.u_input.capture_*]
+set event_sinks [registers_like $block u_core.u_output.event_*]
+foreach entry [list [list $link_mux [lindex [dict get $link_roots west] 0] $capture_sinks] \
+                    [list $spi_mux $spi_mux [branch_sinks [output_net $spi_mux]]]] {
+    lassign $entry mux root sinks
+    set arrival [shift_arrival $mux $sinks]
+    set count [expr {int(round(($latest - $arrival) / $buffer_delay))}]
+    puts [format "cts: %s in shift mode %.3f against %.3f, %d buffers ahead" [$root getName] $arrival $latest \
+              [expr {max($count, 0)}]]
+    if {$count <= 0} continue
+    if {$root eq $mux} {
+        delay_in_front [$mux findITerm A1] $count clock_delay_test_spi
+    } else {
+        delay_in_front [$root findITerm A] $count clock_delay_[$root getName]
+    }
+}
+
+# Bring the capture flops and the event registers within 0.2 ns of each other
+# Sign-off holds the port registers of a clock within 0.5 ns of their mean arrival. The delay goes in front of
+# whichever tree is early, the west one after its shift-mode delay.
+estimate_parasitics -placement
+set apart [expr {[mean_arrival $event_sinks] - [mean_arrival $capture_sinks]}]
+set count [expr {int(round((abs($apart) - 0.2) / $buffer_delay))}]
+set early [expr {$apart > 0 ? "west" : "east"}]
+puts [format "cts: event registers %.3f ns after the capture flops, %d buffers ahead of the %s tree" $apart \
+          [expr {max($count, 0)}] $early]
+if {$count > 0} {
+    delay_in_front [[lindex [dict get $link_roots $early] 0] findITerm A] $count clock_delay_port_$early
+}
+estimate_parasitics -placement
+
+# Delay event_clk to the middle of the event bus's window
+# The board captures the event bus on event_clk, so the forwarded clock is balanced against the serializer's
+# registers by hand. A delay d on it moves the outputs' worst setup slack up by d and their worst hold slack down by d.
+proc event_slacks {} {
+    set setup 1e9
+    set hold 1e9
+    foreach port [get_ports {event_valid event_first event_data[*]}] {
+        set setup [expr {min($setup, [get_property $port slack_max])}]
+        set hold [expr {min($hold, [get_property $port slack_min])}]
+    }
+    return [list $setup $hold]
+}
+estimate_parasitics -placement
+lassign [event_slacks] setup hold
+set count [expr {int(round(($hold - $setup) / 2.0 / $buffer_delay))}]
+puts [format "cts: event bus setup slack %.3f, hold slack %.3f, %d buffers ahead of event_clk" $setup $hold [expr {max($count, 0)}]]
+if {$count > 0} {
+    delay_in_front [$event_buffer findITerm A] $count clock_delay_event
+    estimate_parasitics -placement
+    lassign [event_slacks] setup hold
+    puts [format "cts: event bus setup slack %.3f, hold slack %.3f" $setup $hold]
+}
 
 # Hang each SRAM on the net ahead of the leaf buffer that clocks its read data flip-flops
 # The macro then sees its clock one buffer before those flops, which helps both the read path and the hold of its
@@ -108,6 +392,13 @@ foreach inst [lsort -unique [lmap entry $macro_clocks { lindex $entry 0 }]] {
     }
     set parent [[[$leaf getInst] findITerm A] getNet]
     set loads [expr {[llength [$parent getITerms]] - 1}]
+
+    # Take the leaf net itself where the net ahead of it is full
+    if {$loads + 1 > 8} {
+        set parent [$leaf getNet]
+        set loads [expr {[llength [$parent getITerms]] - 1}]
+        set leaf [lindex [lmap iterm [$parent getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }] 0]
+    }
     if {$loads + 1 > 8} {
         error "cts: [$parent getName] has $loads loads, no room for [$inst getName]"
     }
@@ -132,6 +423,7 @@ foreach inst [lsort -unique [lmap entry $macro_clocks { lindex $entry 0 }]] {
     puts "cts: [$inst getName] clocked from [$parent getName] ($loads loads before)"
     incr macro_index
 }
+
 global_connect
 detailed_placement
 

@@ -60,5 +60,22 @@ set pad_names [lmap inst [$block getInsts] {
 place_bondpad -bond bondpad_70x70 -offset [list 5.0 [expr {-$bond_pad_size}]] $pad_names
 remove_io_rows
 
+# Declare each port on its bond pad's Metal5
+# The bond pad carries its pin on every metal from Metal2 to TopMetal2. On Metal5 the port stays within the signal
+# layers, so that a check of the routing layers sees only wires, while the bond wire still lands on TopMetal2.
+set metal5 [[ord::get_db_tech] findLayer Metal5]
+foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        set boxes [lmap box [$bpin getBoxes] { list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] }]
+        set status [$bpin getPlacementStatus]
+        odb::dbBPin_destroy $bpin
+        set pin [odb::dbBPin_create $bterm]
+        foreach box $boxes {
+            odb::dbBox_create $pin $metal5 {*}[lrange $box 1 end]
+        }
+        $pin setPlacementStatus $status
+    }
+}
+
 puts "pad_ring: [llength [dict get $pad_order west]] west, [llength [dict get $pad_order north]] north,\
  [llength [dict get $pad_order east]] east, [llength [dict get $pad_order south]] south"

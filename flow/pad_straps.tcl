@@ -2,9 +2,11 @@
 
 # Find the layers
 # The pads' core supply pins stop 2 um short of the edge that faces the core, so pdngen's own pad connection finds
-# none of them. Each pad gets a TopMetal1 strap from its pin band. On the north and south sides it runs across the
-# TopMetal2 ring to its net's wire. On the east and west sides the ring is TopMetal1 too, so the strap stops short of
-# the ring and TopMetal2 carries on across the other net's wire.
+# none of them. Each pad gets a strap from the pin band nearest the core on a layer that is free from there to the
+# pad's edge: TopMetal1 for a VSS pad, whose vss bus lies innermost, and TopMetal2 for a VDD pad, whose TopMetal1 vdd
+# bus lies behind the vss bus. Where the ring along that side is on the other top layer, the strap runs across it to
+# its net's wire. Where the ring is on the strap's own layer, the strap stops short of the ring and the other layer
+# carries on across the other net's wire. Each strap keeps clear of the core grid's straps where they meet the ring.
 set tech [ord::get_db_tech]
 set top1 [$tech findLayer TopMetal1]
 set top2 [$tech findLayer TopMetal2]
@@ -62,6 +64,17 @@ foreach net_name {VDD VSS} {
     }
 }
 
+# Make a box from spans along and across the side
+proc side_box {vertical along_low along_high across_low across_high} {
+    set rect [odb::Rect]
+    if {$vertical} {
+        $rect init $across_low $along_low $across_high $along_high
+    } else {
+        $rect init $along_low $across_low $along_high $across_high
+    }
+    return $rect
+}
+
 set strap_count 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
@@ -76,11 +89,13 @@ foreach inst [$block getInsts] {
     set net [$iterm getNet]
     set side [pad_side_of $block $inst]
     set vertical [expr {$side in {north south}}]
-    set strap_layer $top1
+    set strap_layer [expr {$pin eq "vdd" ? $top2 : $top1}]
+    set cross_layer [expr {$pin eq "vdd" ? $top1 : $top2}]
     set ring_layer [expr {$vertical ? $top2 : $top1}]
 
     # Find the pin's band on the strap layer, in die coordinates
     set transform [$inst getTransform]
+    set pad_box [$inst getBBox]
     set band ""
     foreach mpin [[$iterm getMTerm] getMPins] {
         foreach shape [$mpin getGeometry] {
@@ -89,7 +104,6 @@ foreach inst [$block getInsts] {
             $rect init [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
             $transform apply $rect
             # Take the band nearest the core: the pad's other shapes of this pin face the bond pad
-            set pad_box [$inst getBBox]
             set depth [expr {$vertical ? ($side eq "south" ? [$rect yMax] - [$pad_box yMin] : [$pad_box yMax] - [$rect yMin]) \
                                        : ($side eq "west" ? [$rect xMax] - [$pad_box xMin] : [$pad_box xMax] - [$rect xMin])}]
             if {$depth > 100 * $dbu && ($band eq "" || [$rect area] > [$band area])} { set band $rect }
@@ -117,41 +131,105 @@ foreach inst [$block getInsts] {
     }
     set ring [lindex $target 0]
 
-    # Draw the strap from the band across the ring wire, and join them with a via array
-    set swire [odb::dbSWire_create $net ROUTED]
+    # Span of the strap across the side, from the pad inwards, in die coordinates
     if {$vertical} {
-        set x0 [expr {[$band xMin] + $strap_margin}]
-        set x1 [expr {[$band xMax] - $strap_margin}]
-        odb::dbSBox_create $swire $top1 $x0 [expr {min([$band yMin], [$ring yMin])}] \
-            $x1 [expr {max([$band yMax], [$ring yMax])}] STRIPE
-        set overlap [odb::Rect]
-        $overlap init $x0 [$ring yMin] $x1 [$ring yMax]
+        set near [expr {$side eq "south" ? [$pad_box yMax] : [$pad_box yMin]}]
+        set far [expr {$side eq "south" ? [$ring yMax] : [$ring yMin]}]
     } else {
-        # Land on TopMetal2 halfway between the pad and the ring
-        set y0 [expr {[$band yMin] + $strap_margin}]
-        set y1 [expr {[$band yMax] - $strap_margin}]
-        set pad_box [$inst getBBox]
-        if {$side eq "west"} {
-            set edge [$pad_box xMax]
-            set outer [tcl::mathfunc::min {*}[lmap wire [dict get $ring_edges $side] { $wire xMin }]]
-            set landing [odb::Rect]
-            $landing init [expr {$edge + $strap_margin / 5}] $y0 [expr {$outer - $strap_margin / 5}] $y1
-            odb::dbSBox_create $swire $top1 [$band xMin] $y0 [$landing xMax] $y1 STRIPE
-            odb::dbSBox_create $swire $top2 [$landing xMin] $y0 [$ring xMax] $y1 STRIPE
-        } else {
-            set edge [$pad_box xMin]
-            set outer [tcl::mathfunc::max {*}[lmap wire [dict get $ring_edges $side] { $wire xMax }]]
-            set landing [odb::Rect]
-            $landing init [expr {$outer + $strap_margin / 5}] $y0 [expr {$edge - $strap_margin / 5}] $y1
-            odb::dbSBox_create $swire $top1 [$landing xMin] $y0 [$band xMax] $y1 STRIPE
-            odb::dbSBox_create $swire $top2 [$ring xMin] $y0 [$landing xMax] $y1 STRIPE
+        set near [expr {$side eq "west" ? [$pad_box xMax] : [$pad_box xMin]}]
+        set far [expr {$side eq "west" ? [$ring xMax] : [$ring xMin]}]
+    }
+    set low [expr {min($near, $far)}]
+    set high [expr {max($near, $far)}]
+    set reach_low [expr {min($low, $vertical ? [$band yMin] : [$band xMin])}]
+    set reach_high [expr {max($high, $vertical ? [$band yMax] : [$band xMax])}]
+
+    # Narrow the strap to the widest stretch of the band that no grid strap or other net's shape crosses
+    # Along the side, the strap may meet the core grid's straps where they end on the ring, on either top layer.
+    set clear [expr {round(5.0 * $dbu)}]
+    set blocked {}
+    foreach net_name {VDD VSS} {
+        foreach swire [[$block findNet $net_name] getSWires] {
+            foreach shape [$swire getWires] {
+                if {[$shape isVia] || [$shape getWireShapeType] eq "RING"} continue
+                if {[$shape getTechLayer] ni [list $top1 $top2]} continue
+                set box [$shape getBox]
+                set across_low [expr {$vertical ? [$box yMin] : [$box xMin]}]
+                set across_high [expr {$vertical ? [$box yMax] : [$box xMax]}]
+                if {$across_high <= $reach_low || $across_low >= $reach_high} continue
+                lappend blocked [expr {$vertical ? [list [$box xMin] [$box xMax]] : [list [$box yMin] [$box yMax]]}]
+            }
         }
+    }
+    set start [expr {($vertical ? [$band xMin] : [$band yMin]) + $strap_margin}]
+    set end [expr {($vertical ? [$band xMax] : [$band yMax]) - $strap_margin}]
+    set free [list [list $start $end]]
+    foreach span $blocked {
+        lassign $span block_low block_high
+        set block_low [expr {$block_low - $clear}]
+        set block_high [expr {$block_high + $clear}]
+        set pieces {}
+        foreach piece $free {
+            lassign $piece piece_low piece_high
+            if {$block_high <= $piece_low || $block_low >= $piece_high} { lappend pieces $piece; continue }
+            if {$block_low > $piece_low} { lappend pieces [list $piece_low $block_low] }
+            if {$block_high < $piece_high} { lappend pieces [list $block_high $piece_high] }
+        }
+        set free $pieces
+    }
+    set widest ""
+    foreach piece $free {
+        if {$widest eq "" || [lindex $piece 1] - [lindex $piece 0] > [lindex $widest 1] - [lindex $widest 0]} {
+            set widest $piece
+        }
+    }
+    if {$widest eq "" || [lindex $widest 1] - [lindex $widest 0] < 10 * $dbu} {
+        error "pad_straps: no clear stretch for the strap of [$inst getName]"
+    }
+    lassign $widest w0 w1
+
+    # Draw the strap, and join it to the ring with a via array
+    set swire [odb::dbSWire_create $net ROUTED]
+    set band_low [expr {$vertical ? [$band yMin] : [$band xMin]}]
+    set band_high [expr {$vertical ? [$band yMax] : [$band xMax]}]
+    set ring_low [expr {$vertical ? [$ring yMin] : [$ring xMin]}]
+    set ring_high [expr {$vertical ? [$ring yMax] : [$ring xMax]}]
+    set pad_side_low [expr {$near == $low}]
+    if {$strap_layer ne $ring_layer} {
+        set strap [side_box $vertical [expr {min($band_low, $ring_low)}] [expr {max($band_high, $ring_high)}] $w0 $w1]
+        odb::dbSBox_create $swire $strap_layer {*}[lmap v {xMin yMin xMax yMax} { $strap $v }] STRIPE
+    } else {
+        # Land on the other top layer halfway between the pad and the ring
+        set outer [expr {$pad_side_low ? $ring_low : $ring_high}]
+        if {!$vertical} {
+            foreach shape [dict get $ring_edges $side] {
+                set outer [expr {$pad_side_low ? min($outer, [$shape xMin]) : max($outer, [$shape xMax])}]
+            }
+        } else {
+            foreach net_name {VDD VSS} {
+                foreach swire_ring [[$block findNet $net_name] getSWires] {
+                    foreach shape [$swire_ring getWires] {
+                        if {[$shape isVia] || [$shape getWireShapeType] ne "RING" || [$shape getTechLayer] ne $ring_layer} continue
+                        if {[$shape xMin] > [$band xMin] || [$shape xMax] < [$band xMax]} continue
+                        if {$pad_side_low && [$shape yMin] >= $near} { set outer [expr {min($outer, [$shape yMin])}] }
+                        if {!$pad_side_low && [$shape yMax] <= $near} { set outer [expr {max($outer, [$shape yMax])}] }
+                    }
+                }
+            }
+        }
+        set step [expr {$strap_margin / 2}]
+        set landing_low [expr {$pad_side_low ? $near + $step : $outer + $step}]
+        set landing_high [expr {$pad_side_low ? $outer - $step : $near - $step}]
+        set landing [side_box $vertical $landing_low $landing_high $w0 $w1]
+        set first [side_box $vertical [expr {min($band_low, $landing_low)}] [expr {max($band_high, $landing_high)}] $w0 $w1]
+        set second [side_box $vertical [expr {min($landing_low, $ring_low)}] [expr {max($landing_high, $ring_high)}] $w0 $w1]
+        odb::dbSBox_create $swire $strap_layer {*}[lmap v {xMin yMin xMax yMax} { $first $v }] STRIPE
+        odb::dbSBox_create $swire $cross_layer {*}[lmap v {xMin yMin xMax yMax} { $second $v }] STRIPE
         set via [top_via $block $tech $landing pad_landing_via_$strap_count]
         odb::dbSBox_create $swire $via [expr {([$landing xMin] + [$landing xMax]) / 2}] \
             [expr {([$landing yMin] + [$landing yMax]) / 2}] STRIPE
-        set overlap [odb::Rect]
-        $overlap init [$ring xMin] $y0 [$ring xMax] $y1
     }
+    set overlap [side_box $vertical $ring_low $ring_high $w0 $w1]
     set via [top_via $block $tech $overlap pad_strap_via_$strap_count]
     odb::dbSBox_create $swire $via [expr {([$overlap xMin] + [$overlap xMax]) / 2}] \
         [expr {([$overlap yMin] + [$overlap yMax]) / 2}] STRIPE

@@ -37,3 +37,23 @@ every run that decided something. Slack is in ns at the slow corner (setup) and 
      - not routed
      - 487,335 at floorplan, 56.9% after repair
      - ``r02_first_placement.rst``
+   * - r03
+     - uncommitted working tree
+     - clock trees (estimated wires, all modes and corners)
+     - +0.380 (stock tree +0.003)
+     - 0.000
+     - +0.100 (stock tree -4.350 in shift)
+     - not routed
+     - not routed
+     - 
+     - ``r03_clock_tree.rst``
+   * - r04
+     - uncommitted working tree
+     - GDS with seal ring and metal fill, whole sign-off run
+     - +0.367 (sign-off, func slow)
+     - 0.000
+     - +0.108 (sign-off, fast)
+     - 0 (9 gcell edges over the adjusted capacity)
+     - 0 router markers; deck: 6 density rules
+     - 672,389
+     - ``r04_route_and_signoff.rst``

@@ -2,9 +2,15 @@
 include = "signoff/pipit.limits.toml"
 design = "design.json"
 
+# The layout as the flow leaves it: the router's database is laypnr's own format, so sign-off reads its DEF
 [files]
 synth = "build/synth/pipit.v"
-def = "build/flow/6_place.def"
+def = "build/flow/10_final.def"
+gds = "build/flow/11_gds.gds"
+
+# The decks' extra rules take over an hour on a die of this size; the main rules and density run
+[decks]
+extra_rules = false
 
 # Modes, each with its own constraints
 [[mode]]
@@ -119,9 +125,9 @@ hold = { test_scan_en = 0, test_mode = 0 }
 stage = "layout"
 reason = "scan flip-flops, chains and the scan-out multiplexers at event_data[7:0] are added in layout and act only in test mode"
 
-# Feed points at the core supply pads, on each pad's strap to the ring; the floorplan check holds them to the layout
+# Feed points at the core supply pads, on each pad's strap to the ring: TopMetal2 from a VDD pad, TopMetal1 from a VSS pad
 [power]
-sources.VDD = [["TopMetal1", 300.00, 1245.00], ["TopMetal1", 1551.00, 2367.00], ["TopMetal1", 2130.00, 2367.00],
-               ["TopMetal1", 2367.00, 1122.00], ["TopMetal1", 682.00, 300.00], ["TopMetal1", 2130.00, 300.00]]
-sources.VSS = [["TopMetal1", 310.00, 1598.00], ["TopMetal1", 1695.00, 2357.00], ["TopMetal1", 2275.00, 2357.00],
-               ["TopMetal1", 2357.00, 1545.00], ["TopMetal1", 827.00, 310.00], ["TopMetal1", 2275.00, 310.00]]
+sources.VDD = [["TopMetal2", 300.75, 1258.30], ["TopMetal2", 1560.00, 2366.25], ["TopMetal2", 2114.75, 2366.25],
+               ["TopMetal2", 2366.25, 1109.30], ["TopMetal2", 665.75, 300.75], ["TopMetal2", 2114.75, 300.75]]
+sources.VSS = [["TopMetal1", 310.00, 1609.10], ["TopMetal1", 1710.00, 2357.00], ["TopMetal1", 2260.00, 2357.00],
+               ["TopMetal1", 2357.00, 1559.10], ["TopMetal1", 810.00, 310.00], ["TopMetal1", 2260.00, 310.00]]

@@ -1,0 +1,75 @@
+# Last repairs on the routed design, and the sign-off views
+source $::env(FLOW_DIR)/setup.tcl
+read_db $::env(RESULTS)/9_route.odb
+read_libraries
+read_mode_scenes
+source $::env(WIRE_RC)
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+
+# Worst slack of a kind, over every scene
+proc worst {kind} {
+    with_output_to_variable report { report_worst_slack -$kind -digits 4 }
+    regexp {(-?[0-9.]+)} $report -> slack
+    return $slack
+}
+
+# Count the router's markers on the design as it stands
+proc route_markers {file} {
+    detailed_route -check_only -output_drc $file
+    set report [open $file]
+    set count [regexp -all -line {^violation type} [read $report]]
+    close $report
+    return $count
+}
+
+# Time the routed design on extracted wires
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+report_scenes final_before_repair
+set setup_slack [worst max]
+set hold_slack [worst min]
+set markers [route_markers $::env(RESULTS)/10_final_drc_before.rpt]
+puts "final: setup $setup_slack, hold $hold_slack, $markers router markers before repair"
+
+# Repair what fails or comes near, on the routed design
+# Sign-off extracts with 12% more and less capacitance than this nominal extraction, so 0.05 ns of slack and 15% of
+# the load and slew limits are kept in hand. Fillers are taken out first, so that repair cells find room, and put
+# back after; the touched nets are routed anew.
+set margin 0.05
+remove_fillers
+repair_routed_timing -rounds 3 -setup_margin $margin -hold_margin $margin \
+    -design_args {-cap_margin 15 -slew_margin 15} -extract_args [list -ext_model_file $::env(RCX_RULES)]
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+detailed_route -output_drc $::env(RESULTS)/10_final_drc_eco.rpt
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+
+# Mend markers that the router left on signal wires
+if {$markers > 0} {
+    puts "final: [finish_route] markers left after mending"
+}
+
+# Join every supply pin, fillers and diodes included
+global_connect
+check_placement
+check_antennas -report_file $::env(RESULTS)/10_final_antenna.rpt
+set markers [route_markers $::env(RESULTS)/10_final_drc.rpt]
+puts "final: $markers router markers"
+
+# Write the database, its DEF and the netlist without the physical-only cells
+save_stage 10_final
+write_verilog -remove_cells {bondpad_70x70 sg13g2_Corner sg13g2_Filler200 sg13g2_Filler400 sg13g2_Filler1000
+                             sg13g2_Filler2000 sg13g2_Filler4000 sg13g2_Filler10000 sg13g2_fill_1 sg13g2_fill_2
+                             sg13g2_fill_4 sg13g2_fill_8} $::env(RESULTS)/10_final.v
+
+# Extract, write the parasitics and report the final timing
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS)/10_final.spef
+read_spef $::env(RESULTS)/10_final.spef
+report_scenes final
+report_clock_latency -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+report_checks -path_delay max -group_path_count 5 -format end > $::env(RESULTS)/10_final_setup.rpt
+report_checks -path_delay max -digits 3 >> $::env(RESULTS)/10_final_setup.rpt
+report_checks -path_delay min -group_path_count 5 -format end > $::env(RESULTS)/10_final_hold.rpt
+report_checks -path_delay min -digits 3 >> $::env(RESULTS)/10_final_hold.rpt
