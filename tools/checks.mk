@@ -49,7 +49,8 @@ checks:
 	@failed=""; \
 	for check in check-floorplan check-scan check-fourstate check-idle check-tm2 check-slew check-current; do \
 	    if [ $$check = check-current ] && [ ! -d $(CURRENT_DIR) ]; then \
-	        echo "checks: check-current not run, since no sign-off IR output stands at $(CURRENT_DIR)"; continue; fi; \
+	        echo "checks: check-current can't run, since no sign-off IR output stands at $(CURRENT_DIR)"; \
+	        failed="$$failed $$check"; continue; fi; \
 	    echo "checks: $$check"; \
 	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
 	done; \
