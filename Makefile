@@ -10,6 +10,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
 include tools/tools.mk
+include tools/checks.mk
 -include tools/sim.mk
 
 # Sources, in the order of the design's file list
@@ -165,7 +166,7 @@ SIGNOFF_OUT := $(BUILD)/signoff/pipit
 signoff: handoff
 	status=0; \
 	signoff run signoff/pipit.toml -j 8 --record --out $(SIGNOFF_OUT) || status=1; \
-	if [ -f tools/checks.mk ]; then $(MAKE) -f tools/checks.mk checks || status=1; fi; \
+	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
 
 # The continuous-integration flow ends at the stitched global placement

@@ -346,12 +346,14 @@ foreach {net_name master} {VDD sg13g2_IOPadVdd VSS sg13g2_IOPadVss} {
         set pad [$inst getBBox]
         foreach swire [$net getSWires] {
             foreach shape [$swire getWires] {
-                if {[$shape isVia] || [$shape getWireShapeType] ne "STRIPE" || [[$shape getTechLayer] getName] ne "TopMetal1"} continue
+                if {[$shape isVia] || [$shape getWireShapeType] ne "STRIPE"} continue
+                set layer [[$shape getTechLayer] getName]
+                if {$layer ni {TopMetal1 TopMetal2}} continue
                 if {[$shape xMax] <= [$pad xMin] || [$shape xMin] >= [$pad xMax] || [$shape yMax] <= [$pad yMin]
                     || [$shape yMin] >= [$pad yMax]} continue
                 set x [expr {(max([$shape xMin], [$pad xMin]) + min([$shape xMax], [$pad xMax])) / 2.0 / $dbu}]
                 set y [expr {(max([$shape yMin], [$pad yMin]) + min([$shape yMax], [$pad yMax])) / 2.0 / $dbu}]
-                lappend built [format "TopMetal1 %.2f %.2f" $x $y]
+                lappend built [format "%s %.2f %.2f" $layer $x $y]
             }
         }
     }

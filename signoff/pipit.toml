@@ -69,6 +69,13 @@ reason = "the board's trace and receivers load each output with 5 pF, over the p
 
 # Asynchronous inputs
 [[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core.u_spi.*"]
+modes = ["func", "bist"]
+reason = "spi_sclk runs only during a transfer, so no synchronizer can release the SPI registers: rst_n clears them asynchronously, and a transfer that overlaps its release is never committed, because the slave is armed only after spi_cs_n has been high"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func", "bist"]
@@ -127,6 +134,10 @@ reason = "scan flip-flops, chains and the scan-out multiplexers at event_data[7:
 
 # Feed points at the core supply pads, on each pad's strap to the ring: TopMetal2 from a VDD pad, TopMetal1 from a VSS pad
 [power]
+# The power-virus window of the workload run, where both lanes and the event bus are saturated
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
 sources.VDD = [["TopMetal2", 300.75, 1258.30], ["TopMetal2", 1560.00, 2366.25], ["TopMetal2", 2114.75, 2366.25],
                ["TopMetal2", 2366.25, 1109.30], ["TopMetal2", 665.75, 300.75], ["TopMetal2", 2114.75, 300.75]]
 sources.VSS = [["TopMetal1", 310.00, 1609.10], ["TopMetal1", 1710.00, 2357.00], ["TopMetal1", 2260.00, 2357.00],
