@@ -2,7 +2,7 @@ Design review
 =============
 
 The plan was reviewed against the requirements before design work, by working concrete cases through it.
-A second reading of the plan later added the cases R1 to R4. Each row gives the failing case, its severity,
+A second reading of the plan later added the cases R1 to R4, and the first idle power measurement added R5. Each row gives the failing case, its severity,
 the fix and the bench run or flow run that covers it. Runs are those of the top-level testbench
 (``+test=NAME``) unless a flow stage is named.
 
@@ -114,3 +114,13 @@ the fix and the bench run or flow run that covers it. Runs are those of the top-
      - serious
      - The data registers have no reset. Only ``event_valid`` and ``event_first`` are reset.
      - ``resets``
+   * - R5
+     - With the sensor paused, the lane gates closed but 964 flip-flops of the event queues and the output
+       FIFO stayed on the free core clock and 565 of the input FIFO on the free link clock. Standard-cell
+       power read 22.5% of the full load on the routed design, against 15%.
+     - serious
+     - Each lane's event queue, the output FIFO's storage and the input FIFO's storage get a clock gate of
+       their own, enabled by the lane's event offer, by waiting events and by an arriving beat. Run r05 took
+       this change to a routed layout at 9.25%, where the clock tree stage still has to line up the link
+       tree's port registers again, so the change is not in the RTL yet.
+     - ``check-idle``, run r05

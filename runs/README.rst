@@ -38,7 +38,7 @@ every run that decided something. Slack is in ns at the slow corner (setup) and 
      - 487,335 at floorplan, 56.9% after repair
      - ``r02_first_placement.rst``
    * - r03
-     - uncommitted working tree
+     - c51268a
      - clock trees (estimated wires, all modes and corners)
      - +0.380 (stock tree +0.003)
      - 0.000
@@ -48,7 +48,7 @@ every run that decided something. Slack is in ns at the slow corner (setup) and 
      - 
      - ``r03_clock_tree.rst``
    * - r04
-     - uncommitted working tree
+     - c51268a
      - GDS with seal ring and metal fill, whole sign-off run
      - +0.367 (sign-off, func slow)
      - 0.000
@@ -57,3 +57,23 @@ every run that decided something. Slack is in ns at the slow corner (setup) and 
      - 0 router markers; deck: 6 density rules
      - 672,389
      - ``r04_route_and_signoff.rst``
+   * - r05
+     - c51268a with the power window
+     - power and IR over the power-virus window, r04 layout
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 672,389
+     - ``r05_power_window.rst``
+   * - r06
+     - trial, not adopted
+     - storage clock gates, GDS and whole sign-off run
+     - -0.123 (flow), sign-off slack pass
+     - 
+     - sign-off pass
+     - 0
+     - not run
+     - 
+     - ``r06_storage_clock_gates.rst``

@@ -13,7 +13,7 @@ pipit,hold_slack_ns,0.108205
 pipit,max_delays_ns,57.392
 pipit,multicycles,3
 pipit,period_ns,8.696
-pipit,power_mw,79.9734
+pipit,power_mw,122.087
 pipit,setup_slack_ns,0.366748
 pipit,synth_cells,29465
 pipit,timed_endpoints,43063
