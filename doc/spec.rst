@@ -362,3 +362,16 @@ In the power-virus load every macro is accessed in every cycle, because one bank
 writes back. Static IR drop is linear in the load current, so 2% of 1.08 V at 1.25 times the load is 21.6
 mV, or 1.6% (17.3 mV) at the simulated load. Current density is judged at 1.25 times the simulated current
 against 70% of the DC limits of the technology LEF.
+
+The grid is sized from that budget. The power-virus load draws about 125 mA on each rail, 156 mA at 1.25 times,
+fed by six pads. TopMetal1 straps of 6 um and TopMetal2 straps of 10 um, each net every 100 um, give the core about
+0.35 and 0.145 ohm per square, so the mesh from the ring to the centre drops near 1 mV, and the rest of the budget
+is left to the vias and the Metal1 rails. A 512x64 macro draws up to 10 mA at 1.25 times the load, and a Via4 cut
+carries 0.28 mA at 70% of its DC limit, so each macro needs 36 cuts on each net. Metal5 straps of 2 um every
+15.12 um over the macro strips cross the macros' Metal4 supply pins with several cuts each. In the channels, 0.8 um
+Metal5 straps along every 14th row tie the TopMetal1 straps together east to west and take 5% of the Metal5 tracks
+that the lanes' buses share.
+
+Measured on the routed layout over the power-virus window (run r05), the chip draws 122.1 mW at the slow corner,
+and the drop is 0.475% on VDD and 0.461% on VSS at the simulated load. The worst supply segment carries 31.7% of its
+DC limit at 1.25 times the current.
