@@ -18,8 +18,8 @@ KIT_MODELS := \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 KIT_DEFINES := FUNCTIONAL
 
-RTL_FILES := rtl/pipit_pkg.sv $(filter-out rtl/pipit_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-TB_FILES := tb/pipit_tb_pkg.sv tb/pipit_tb.sv
+RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+TB_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 
 VERILATOR_DIR := $(TB_BUILD)/verilator
 VERILATOR_BINARY := $(VERILATOR_DIR)/Vpipit_tb
