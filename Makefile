@@ -9,15 +9,15 @@ PYTHON ?= python3
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
+# Sources, in the order of the design's file list
+RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+ifeq ($(strip $(RTL_FILES)),)
+$(error design.json lists no RTL files)
+endif
+
 include tools/tools.mk
 include tools/checks.mk
--include tools/sim.mk
-
-# Sources, in the order of the design's file list
-RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
-ifeq ($(strip $(RTL_FILES)),)
-RTL_FILES := rtl/pipit_pkg.sv $(filter-out rtl/pipit_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-endif
+include tools/sim.mk
 
 # Kit views
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
