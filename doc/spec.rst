@@ -165,8 +165,11 @@ through dual-clock FIFOs with Gray-coded pointers, two-stage synchronizers, and 
 is qualified by a synchronized flag. Setup uncertainty is 3% of each period and hold uncertainty 50 ps.
 
 Clock gates sit at the root of each lane's tree and in front of the register file, the BIST and the output
-serializer. Their enables come from registers. While the sensor is paused, the lanes' gates close, which is
-what brings the standard-cell power of the paused chip under 15% of the full load.
+serializer. Storage that is written seldom has its own gate: each lane's event queue (enabled by the lane's
+event offer), the output FIFO's words (enabled while either queue holds an event) and the input FIFO's words
+(enabled by an arriving beat). Every enable comes from registers or from logic of registers. While the sensor is
+paused all of these gates close, which brings the standard-cell power of the paused chip under 15% of the full
+load.
 
 Modes
 -----

@@ -128,6 +128,7 @@ module pipit_core
 
   pipit_input u_input (
     .clk_link_root      (clk_link_root),
+    .test_mode          (test_mode),
     .rst_block_link_n   (rst_block_link_n),
     .sensor_valid       (sensor_valid),
     .sensor_frame       (sensor_frame),
@@ -207,6 +208,7 @@ module pipit_core
 
   pipit_output u_output (
     .clk_core              (clk_core),
+    .test_mode             (test_mode),
     .rst_block_core_n      (rst_block_core_n),
     .lane0_event_valid     (lane0_event_valid),
     .lane0_event_data      (lane0_event_data),

@@ -4,6 +4,7 @@ module pipit_gray_fifo #(
   parameter int ADDR_BITS = 4
 ) (
   input  logic             wr_clk,
+  input  logic             wr_memory_clk,
   input  logic             wr_rst_n,
   input  logic             wr_en,
   input  logic [WIDTH-1:0] wr_data,
@@ -54,8 +55,8 @@ module pipit_gray_fifo #(
     end
   end
 
-  // Store the word
-  always_ff @(posedge wr_clk) begin
+  // Store the word, on a clock that runs only while words arrive
+  always_ff @(posedge wr_memory_clk) begin
     if (write_accept) begin
       memory[wr_bin[ADDR_BITS-1:0]] <= wr_data;
     end

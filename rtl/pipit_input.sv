@@ -1,6 +1,7 @@
 // Sensor input unit
 module pipit_input (
   input  logic        clk_link_root,
+  input  logic        test_mode,
   input  logic        rst_block_link_n,
   input  logic        sensor_valid,
   input  logic        sensor_frame,
@@ -40,6 +41,7 @@ module pipit_input (
   logic [LOST_BITS-1:0] lost_beats;
   logic                 fifo_full;
   logic                 fifo_write;
+  logic                 clk_fifo_memory;
   logic [WORD_BITS-1:0] fifo_write_word;
 
   logic                 fifo_empty;
@@ -92,11 +94,20 @@ module pipit_input (
     end
   end
 
+  // Gate the FIFO storage while no beat arrives, as when the sensor pauses
+  pipit_clock_gate u_fifo_gate (
+    .clk         (clk_link_root),
+    .enable      (fifo_write),
+    .test_enable (test_mode),
+    .gated_clk   (clk_fifo_memory)
+  );
+
   pipit_gray_fifo #(
     .WIDTH     (WORD_BITS),
     .ADDR_BITS (4)
   ) u_fifo (
-    .wr_clk   (clk_link_root),
+    .wr_clk        (clk_link_root),
+    .wr_memory_clk (clk_fifo_memory),
     .wr_rst_n (rst_block_link_n),
     .wr_en    (fifo_write),
     .wr_data  (fifo_write_word),

@@ -1,6 +1,7 @@
 // Event output unit
 module pipit_output (
   input  logic        clk_core,
+  input  logic        test_mode,
   input  logic        rst_block_core_n,
   input  logic        lane0_event_valid,
   input  logic [63:0] lane0_event_data,
@@ -45,6 +46,10 @@ module pipit_output (
   logic        last_grant;
   logic        fifo_full;
   logic        fifo_write;
+  logic        clk_queue0;
+  logic        clk_queue1;
+  logic        clk_fifo_memory;
+  logic        events_waiting;
   logic [63:0] fifo_write_data;
   logic [16:0] drops0_sum;
   logic [16:0] drops1_sum;
@@ -103,11 +108,38 @@ module pipit_output (
     end
   end
 
+  // Gate each queue's storage by its lane's offer, and the FIFO's by waiting events
+  pipit_clock_gate u_queue0_gate (
+    .clk         (clk_core),
+    .enable      (lane0_event_valid),
+    .test_enable (test_mode),
+    .gated_clk   (clk_queue0)
+  );
+
+  pipit_clock_gate u_queue1_gate (
+    .clk         (clk_core),
+    .enable      (lane1_event_valid),
+    .test_enable (test_mode),
+    .gated_clk   (clk_queue1)
+  );
+
+  assign events_waiting = (count0 != 3'd0) || (count1 != 3'd0);
+
+  pipit_clock_gate u_fifo_gate (
+    .clk         (clk_core),
+    .enable      (events_waiting),
+    .test_enable (test_mode),
+    .gated_clk   (clk_fifo_memory)
+  );
+
   // Store queued events
-  always_ff @(posedge clk_core) begin
+  always_ff @(posedge clk_queue0) begin
     if (enqueue0) begin
       queue0[tail0] <= lane0_event_data;
     end
+  end
+
+  always_ff @(posedge clk_queue1) begin
     if (enqueue1) begin
       queue1[tail1] <= lane1_event_data;
     end
@@ -139,7 +171,8 @@ module pipit_output (
     .WIDTH     (64),
     .ADDR_BITS (2)
   ) u_fifo (
-    .wr_clk   (clk_core),
+    .wr_clk        (clk_core),
+    .wr_memory_clk (clk_fifo_memory),
     .wr_rst_n (rst_block_core_n),
     .wr_en    (fifo_write),
     .wr_data  (fifo_write_data),
