@@ -32,6 +32,44 @@ proc output_net {inst} {
     error "cts: [$inst getName] drives nothing"
 }
 
+# Corners of a trunk's path, cut into steps of at most 280 um
+# Buffers of the largest size that far apart carry a clock across the die in about 0.15 ns a step, where the tree
+# builder's small cells took three times as long.
+proc trunk_points {corners} {
+    set points {}
+    lassign [lindex $corners 0] x0 y0
+    foreach corner [lrange $corners 1 end] {
+        lassign $corner x1 y1
+        set steps [expr {max(1, int(ceil((abs($x1 - $x0) + abs($y1 - $y0)) / 280.0)))}]
+        for {set step 1} {$step <= $steps} {incr step} {
+            lappend points [list [expr {$x0 + ($x1 - $x0) * $step / double($steps)}] \
+                                [expr {$y0 + ($y1 - $y0) * $step / double($steps)}]]
+        }
+        lassign $corner x0 y0
+    }
+    return $points
+}
+
+# Lay a chain of strong clock buffers on points, and return the last net with the buffers
+proc lay_trunk {net points prefix} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster sg13g2_buf_16]
+    set buffers {}
+    set index 0
+    foreach point $points {
+        set repeater [odb::dbInst_create $block $master ${prefix}_$index]
+        set output [odb::dbNet_create $block ${prefix}_${index}_out]
+        $output setSigType CLOCK
+        [$repeater findITerm A] connect $net
+        [$repeater findITerm X] connect $output
+        move_to $repeater {*}$point
+        lappend buffers $repeater
+        set net $output
+        incr index
+    }
+    return [list $net $buffers]
+}
+
 # Find the lane channels, each between its lane's two strips
 proc macro_box {block path} {
     return [[find_inst $block u_core.$path.u_macro] getBBox]
@@ -42,6 +80,11 @@ set lane0_high [[macro_box $block u_lane0.u_bank_even.u_sram_lo] yMin]
 set lane1_low [[macro_box $block u_lane1.u_bank_odd.u_sram_lo] yMax]
 set lane1_high [[macro_box $block u_lane1.u_bank_even.u_sram_lo] yMin]
 set west_gap [expr {([$core xMin] + [[macro_box $block u_lane0.u_bank_odd.u_sram_lo] xMin]) / 2.0 / $dbu}]
+set macro_east 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { set macro_east [expr {max($macro_east, [[$inst getBBox] xMax])}] }
+}
+set east_gap [expr {($macro_east + [$core xMax]) / 2.0 / $dbu}]
 
 # Put the link clock multiplexer beside the sensor_clk pad, next to the hub that feeds its test input
 set sensor_pad [[find_inst $block u_pad_sensor_clk] getBBox]
@@ -79,11 +122,19 @@ set core_net [odb::dbNet_create $block clock_core_root_out]
 move_to $hub $west_gap $middle_y
 move_to $core_root [expr {$west_gap + 60.0}] $middle_y
 set gates [lmap name {lane0 lane1 regs bist} { find_inst $block u_core.u_clocks.u_gate_$name.u_cell }]
+
+# Keep the output unit's storage gates apart from the ungated registers and the hub
+# On the ungated tree they would move with every delay put in front of it, and the branches would never even out.
+# On the hub, their tree across the die made the hub's other loads 1.7 ns later. They get a trunk of their own below.
+set storage_gates [lmap name {u_queue0_gate u_queue1_gate u_fifo_gate} { find_inst $block u_core.u_output.$name.u_cell }]
+set storage_pins {}
 foreach iterm [$pad_net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
     $iterm disconnect
-    if {$inst in $gates} {
+    if {$inst in $storage_gates} {
+        lappend storage_pins $iterm
+    } elseif {$inst in $gates} {
         $iterm connect $hub_net
     } else {
         $iterm connect $core_net
@@ -126,6 +177,16 @@ puts "cts: clk_core trunk of $index buffers from the pad to the hub"
 [$core_root findITerm X] connect $core_net
 foreach net [list $hub_net $core_net] { $net setSigType CLOCK }
 
+# Lead a second trunk from the first buffer to the storage gates
+# It follows the lane 1 channel east, the gap east of the strips north, and the middle channel west.
+set storage_x [expr {[tcl::mathop::+ {*}[lmap gate $storage_gates { lindex [$gate getLocation] 0 }]] / 3.0 / $dbu}]
+lassign [lay_trunk [output_net [lindex $trunk 0]] \
+             [trunk_points [list [list $pad_x $trunk_y] [list $east_gap $trunk_y] [list $east_gap $middle_y] \
+                                [list $storage_x $middle_y]]] clock_output_trunk] storage_net storage_trunk
+foreach iterm $storage_pins { $iterm connect $storage_net }
+lappend trunk {*}$storage_trunk
+puts "cts: storage gates fed by a trunk of [llength $storage_trunk] buffers"
+
 # Feed the multiplexers' test inputs from the hub
 # In shift mode the link and SPI registers then take clk_core a gate's delay ahead of the lanes, about where the
 # ungated registers take it.
@@ -151,8 +212,7 @@ lappend trunk $event_trunk
 # Split the link clock at its multiplexer into a west and an east tree
 # The sensor capture flops and the input FIFO's write side stand at the west end, the output FIFO's read side and the
 # serializer at the east end. Sign-off holds a clock's port registers within 0.5 ns of their mean arrival, so the
-# capture flops can't be clocked early: both trees are delayed to the arrival that lines them up with the core's
-# registers in shift mode, and the sensor pins get their hold delay from repair.
+# earlier tree is delayed below to meet the later one, and the sensor pins get their hold delay from repair.
 set link_net [output_net $link_mux]
 set core_middle [expr {([$core xMin] + [$core xMax]) / 2}]
 set link_roots {}
@@ -165,11 +225,34 @@ foreach side {west east} {
     move_to $buffer [expr {[$core xMin] / double($dbu) + 10.0}] [expr {([$sensor_pad yMin] + [$sensor_pad yMax]) / 2.0 / $dbu}]
     dict set link_roots $side [list $buffer $net]
 }
+
+# Carry the east tree's root across the die on a trunk through the middle channel
+# Built by the tree builder, the east tree came 2.6 ns after the west one.
+set east_root [lindex [dict get $link_roots east] 0]
+set event_y 0.0
+set event_count 0
+foreach inst [$block getInsts] {
+    if {[string match u_core.u_output.event_* [$inst getName]]} {
+        set event_y [expr {$event_y + [lindex [$inst getLocation] 1] / double($dbu)}]
+        incr event_count
+    }
+}
+set points [trunk_points [list [list [expr {[$core xMin] / double($dbu) + 10.0}] $middle_y] [list $east_gap $middle_y] \
+                              [list $east_gap [expr {$event_y / $event_count}]]]]
+lassign [lay_trunk $link_net [lrange $points 0 end-1] clock_link_trunk] east_net link_trunk
+[$east_root findITerm A] disconnect
+[$east_root findITerm A] connect $east_net
+move_to $east_root {*}[lindex $points end]
+lappend trunk {*}$link_trunk
+
+# Leave the input FIFO's storage gate on the multiplexer's output
+# Below the west root it would come a whole tree later than the capture flops beside it.
+set input_gate [find_inst $block u_core.u_input.u_fifo_gate.u_cell]
 set link_counts [dict create west 0 east 0]
 foreach iterm [$link_net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
-    if {[string match clock_link_* [$inst getName]]} continue
+    if {[string match clock_link_* [$inst getName]] || $inst eq $input_gate} continue
     set side [expr {[lindex [$inst getLocation] 0] < $core_middle ? "west" : "east"}]
     $iterm disconnect
     $iterm connect [lindex [dict get $link_roots $side] 1]
@@ -200,10 +283,12 @@ puts "cts: [expr {[llength $macro_clocks] / 2}] macros taken off their clocks"
 # Build a tree on each net of the clock network, from the pads and from each gate, multiplexer and hub
 # Each tree is balanced alone, and the branches are evened out below. The Liberty's fanout limit of 8 holds on the
 # clock too, so clusters have at most 8 sinks.
-set tree_nets [list $hub_net $core_net]
+set tree_nets [list $hub_net $core_net $storage_net]
 foreach name {u_pad_spi_sclk u_core.u_clocks.u_mux_spi.u_cell
               u_core.u_clocks.u_gate_lane0.u_cell u_core.u_clocks.u_gate_lane1.u_cell u_core.u_clocks.u_gate_regs.u_cell
-              u_core.u_clocks.u_gate_bist.u_cell u_core.u_clocks.u_gate_serial.u_cell} {
+              u_core.u_clocks.u_gate_bist.u_cell u_core.u_clocks.u_gate_serial.u_cell
+              u_core.u_output.u_queue0_gate.u_cell u_core.u_output.u_queue1_gate.u_cell
+              u_core.u_output.u_fifo_gate.u_cell u_core.u_input.u_fifo_gate.u_cell} {
     set inst [find_inst $block $name]
     if {[string match u_pad_* $name]} {
         lappend tree_nets [[$inst findITerm p2c] getNet]
@@ -271,7 +356,7 @@ proc delay_in_front {iterm count name} {
 # Each tree is balanced alone, so the shorter branches get a chain of buffers in front until their registers'
 # mean arrival meets that of the longest.
 set branches [dict create core [list [$core_root findITerm A] [branch_sinks $core_net]]]
-foreach gate $gates {
+foreach gate [concat $gates $storage_gates] {
     dict set branches [lindex [split [$gate getName] .] 2] [list [$gate findITerm CLK] [branch_sinks [output_net $gate]]]
 }
 set buffer_delay 0.12
@@ -290,16 +375,7 @@ for {set round 0} {$round < 4} {incr round} {
     if {!$changed} break
 }
 
-# Line the link and SPI registers up with the rest in shift mode
-# In shift mode these registers take clk_core from the hub through their multiplexer's test input. The link's west
-# tree gets the delay in front of its root, in both modes, measured at the sensor capture flops; the SPI registers
-# get it in front of their multiplexer's test input, so only shift mode sees it. The shift-mode
-# arrival is the hub's arrival at the test input plus the tree below the multiplexer.
-proc shift_arrival {mux sinks} {
-    set below [expr {[mean_arrival $sinks] - [get_property [get_pins [$mux getName]/A0] arrival_max_rise]}]
-    return [expr {[get_property [get_pins [$mux getName]/A1] arrival_max_rise] + $below}]
-}
-set spi_mux [find_inst $block u_core.u_clocks.u_mux_spi.u_cell]
+# Find the port registers of the link clock
 proc registers_like {block pattern} {
     set pins {}
     foreach inst [$block getInsts] {
@@ -311,24 +387,10 @@ proc registers_like {block pattern} {
 }
 set capture_sinks [registers_like $block u_core.u_input.capture_*]
 set event_sinks [registers_like $block u_core.u_output.event_*]
-foreach entry [list [list $link_mux [lindex [dict get $link_roots west] 0] $capture_sinks] \
-                    [list $spi_mux $spi_mux [branch_sinks [output_net $spi_mux]]]] {
-    lassign $entry mux root sinks
-    set arrival [shift_arrival $mux $sinks]
-    set count [expr {int(round(($latest - $arrival) / $buffer_delay))}]
-    puts [format "cts: %s in shift mode %.3f against %.3f, %d buffers ahead" [$root getName] $arrival $latest \
-              [expr {max($count, 0)}]]
-    if {$count <= 0} continue
-    if {$root eq $mux} {
-        delay_in_front [$mux findITerm A1] $count clock_delay_test_spi
-    } else {
-        delay_in_front [$root findITerm A] $count clock_delay_[$root getName]
-    }
-}
 
 # Bring the capture flops and the event registers within 0.2 ns of each other
 # Sign-off holds the port registers of a clock within 0.5 ns of their mean arrival. The delay goes in front of
-# whichever tree is early, the west one after its shift-mode delay.
+# whichever tree is early.
 estimate_parasitics -placement
 set apart [expr {[mean_arrival $event_sinks] - [mean_arrival $capture_sinks]}]
 set count [expr {int(round((abs($apart) - 0.2) / $buffer_delay))}]
@@ -338,7 +400,47 @@ puts [format "cts: event registers %.3f ns after the capture flops, %d buffers a
 if {$count > 0} {
     delay_in_front [[lindex [dict get $link_roots $early] 0] findITerm A] $count clock_delay_port_$early
 }
+
+# Line the input FIFO's storage up with the capture flops
 estimate_parasitics -placement
+set storage_sinks [branch_sinks [output_net $input_gate]]
+set apart [expr {[mean_arrival $capture_sinks] - [mean_arrival $storage_sinks]}]
+set count [expr {int(round($apart / $buffer_delay))}]
+puts [format "cts: input FIFO storage %.3f ns before the capture flops, %d buffers ahead of its gate" $apart \
+          [expr {max($count, 0)}]]
+if {$count > 0} {
+    delay_in_front [$input_gate findITerm CLK] $count clock_delay_input_storage
+}
+
+# Bring the link registers to the core's arrival in both modes
+# In shift mode every register is a port register of clk_core, held within 1.2 ns of the mean, so the link registers
+# must come about when the core's do. In functional mode they are put there too, because the sensor pins' hold delay
+# serves both modes, and a functional clock earlier than the shift clock left too little setup for that delay. The
+# delay goes in front of the multiplexer's inputs: the functional one, and the test one that only shift mode uses.
+# The shift-mode arrival is the hub's arrival at the test input plus the tree below the multiplexer.
+proc shift_arrival {mux sinks} {
+    set below [expr {[mean_arrival $sinks] - [get_property [get_pins [$mux getName]/A0] arrival_max_rise]}]
+    return [expr {[get_property [get_pins [$mux getName]/A1] arrival_max_rise] + $below}]
+}
+estimate_parasitics -placement
+set link_sinks [concat $capture_sinks $event_sinks]
+set count [expr {int(round(($latest - [mean_arrival $link_sinks]) / $buffer_delay))}]
+puts [format "cts: link registers at %.3f against %.3f, %d buffers ahead of the functional input" \
+          [mean_arrival $link_sinks] $latest [expr {max($count, 0)}]]
+if {$count > 0} {
+    delay_in_front [$link_mux findITerm A0] $count clock_delay_link_func
+}
+set spi_mux [find_inst $block u_core.u_clocks.u_mux_spi.u_cell]
+foreach entry [list [list $link_mux $link_sinks] [list $spi_mux [branch_sinks [output_net $spi_mux]]]] {
+    lassign $entry mux sinks
+    estimate_parasitics -placement
+    set arrival [shift_arrival $mux $sinks]
+    set count [expr {int(round(($latest - $arrival) / $buffer_delay))}]
+    puts [format "cts: %s in shift mode %.3f against %.3f, %d buffers ahead" [$mux getName] $arrival $latest \
+              [expr {max($count, 0)}]]
+    if {$count <= 0} continue
+    delay_in_front [$mux findITerm A1] $count clock_delay_test_[lindex [split [$mux getName] .] 2]
+}
 
 # Delay event_clk to the middle of the event bus's window
 # The board captures the event bus on event_clk, so the forwarded clock is balanced against the serializer's

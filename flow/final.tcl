@@ -36,7 +36,7 @@ puts "final: setup $setup_slack, hold $hold_slack, $markers router markers befor
 # back after; the touched nets are routed anew.
 set margin 0.05
 remove_fillers
-repair_routed_timing -rounds 3 -setup_margin $margin -hold_margin $margin \
+repair_routed_timing -rounds 2 -setup_margin $margin -hold_margin $margin \
     -design_args {-cap_margin 15 -slew_margin 15} -extract_args [list -ext_model_file $::env(RCX_RULES)]
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect

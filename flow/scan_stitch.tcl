@@ -118,53 +118,61 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
               [[lindex $order 0] getName] [[lindex $order end] getName]]
 }
 
-# Build a buffer tree for the scan enable, by place, eight loads to a buffer
-set buffer_master [$db findMaster $scan_enable_buffer]
-set loads [lmap iterm [$enable_net getITerms] {
-    if {[$iterm isInputSignal]} { set iterm } else continue
-}]
-set level 0
-while {[llength $loads] > $scan_enable_fanout} {
-    set placed {}
-    foreach iterm $loads {
-        set box [[$iterm getInst] getBBox]
-        lappend placed [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-    }
-    set groups [expr {int(ceil([llength $placed] / double($scan_enable_fanout)))}]
-    set columns [expr {int(ceil(sqrt($groups)))}]
-    set per_column [expr {int(ceil([llength $placed] / double($columns)))}]
-    set next {}
-    set index 0
-    set placed [lsort -integer -index 1 $placed]
-    for {set column 0} {$column < $columns} {incr column} {
-        set slice [lsort -integer -index 2 [lrange $placed [expr {$column * $per_column}] \
-                                                [expr {($column + 1) * $per_column - 1}]]]
-        for {set first 0} {$first < [llength $slice]} {incr first $scan_enable_fanout} {
-            set group [lrange $slice $first [expr {$first + $scan_enable_fanout - 1}]]
-            set name scan_enable_buffer_${level}_$index
-            set buffer [odb::dbInst_create $block $buffer_master $name]
-            set net [odb::dbNet_create $block scan_enable_${level}_$index]
-            set sum_x 0
-            set sum_y 0
-            foreach load $group {
-                lassign $load iterm x y
-                $iterm disconnect
-                $iterm connect $net
-                incr sum_x $x
-                incr sum_y $y
-            }
-            [$buffer findITerm X] connect $net
-            [$buffer findITerm A] connect $enable_net
-            $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
-            $buffer setPlacementStatus PLACED
-            lappend next [$buffer findITerm A]
-            incr index
+# Build a buffer tree on a test net, by place, eight loads to a buffer
+proc buffer_tree {block net prefix} {
+    global scan_enable_buffer scan_enable_fanout
+    set buffer_master [[ord::get_db] findMaster $scan_enable_buffer]
+    set loads [lmap iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { set iterm } else continue
+    }]
+    set level 0
+    while {[llength $loads] > $scan_enable_fanout} {
+        set placed {}
+        foreach iterm $loads {
+            set box [[$iterm getInst] getBBox]
+            lappend placed [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
         }
+        set groups [expr {int(ceil([llength $placed] / double($scan_enable_fanout)))}]
+        set columns [expr {int(ceil(sqrt($groups)))}]
+        set per_column [expr {int(ceil([llength $placed] / double($columns)))}]
+        set next {}
+        set index 0
+        set placed [lsort -integer -index 1 $placed]
+        for {set column 0} {$column < $columns} {incr column} {
+            set slice [lsort -integer -index 2 [lrange $placed [expr {$column * $per_column}] \
+                                                    [expr {($column + 1) * $per_column - 1}]]]
+            for {set first 0} {$first < [llength $slice]} {incr first $scan_enable_fanout} {
+                set group [lrange $slice $first [expr {$first + $scan_enable_fanout - 1}]]
+                set buffer [odb::dbInst_create $block $buffer_master ${prefix}_buffer_${level}_$index]
+                set branch [odb::dbNet_create $block ${prefix}_${level}_$index]
+                set sum_x 0
+                set sum_y 0
+                foreach load $group {
+                    lassign $load iterm x y
+                    $iterm disconnect
+                    $iterm connect $branch
+                    incr sum_x $x
+                    incr sum_y $y
+                }
+                [$buffer findITerm X] connect $branch
+                [$buffer findITerm A] connect $net
+                $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+                $buffer setPlacementStatus PLACED
+                lappend next [$buffer findITerm A]
+                incr index
+            }
+        }
+        puts "scan_stitch: $prefix level $level has $index buffers"
+        set loads $next
+        incr level
     }
-    puts "scan_stitch: scan enable level $level has $index buffers"
-    set loads $next
-    incr level
 }
+
+# Buffer the scan enable and the test mode
+# test_mode reaches every clock gate's test enable, the clock and reset multiplexers and the chains' output
+# multiplexers across the die. It stands under case analysis in every mode, so timing repair never buffers it.
+buffer_tree $block $enable_net scan_enable
+buffer_tree $block $mode_net test_mode
 
 global_connect
 puts "scan_stitch: $flop_count flops in $chain_count chains"
