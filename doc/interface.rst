@@ -418,8 +418,11 @@ Writing ``BIST_START`` holds the input, the lanes and the output in soft reset, 
 all twelve SRAMs in parallel at the core clock. A frame in progress is abandoned, and no event is built from
 test patterns. After the test the clear sweep runs and ``STATUS`` reports ``BIST_DONE`` and
 ``BIST_FAIL``. The chip then waits for a frame start. The march takes 5,632 core cycles and the sweep 512,
-so with the guard cycles around the change of the macros' BIST enable, ``BUSY`` stays set for 6,177 core
-cycles (53.7 us) after the write reaches the register file.
+so with the guard cycles around the change of the macros' BIST enable, ``BUSY`` stays set for 6,177 or 6,178
+core cycles (53.7 us) after the write reaches the register file while ``sensor_clk`` runs and no event is in
+progress. Five or six of those cycles wait for the serializer's answer, depending on the phase of the two clocks.
+With ``sensor_clk`` stopped that wait runs to its bound of 64 cycles, and ``BUSY`` stays set for exactly 6,236
+cycles.
 
 Integration notes
 -----------------
@@ -428,6 +431,9 @@ Integration notes
   ``clk_core``, so events already queued leave on its rising edges, while ``event_clk`` still copies
   ``sensor_clk``.
 * Start ``sensor_clk`` before the first frame, but note that soft reset and BIST complete without it.
+* A soft reset or BIST that completes while ``sensor_clk`` is stopped leaves the link side in reset until two
+  rising edges of ``sensor_clk`` have released its synchronizer. Beats on those two edges are discarded, so
+  send the next frame start on the third edge or later.
 * Size the event merger's buffers for an event entry at most 14 core cycles after the input FIFO read.
 * The sensor bus needs 200 million samples per second, two per beat at 100 MHz, and the chip keeps up with
   it.

@@ -12,6 +12,7 @@ module pipit_tb;
   localparam real RESET_LOW_MIN = 100.0;
   localparam real WATCHDOG_NS = 3.0e6;
   localparam int BIST_MIN_CYCLES = 5632 + 512;
+  localparam int BIST_BUSY_STOPPED = 6177 + 64 - 5;
 
   // Chip ports
   logic        clk_core = 1'b0;
@@ -741,7 +742,6 @@ module pipit_tb;
       fail($sformatf("%0d event beats followed event_hold, at most 6 allowed", hold_worst_beats));
   endtask
 
-  // Power-on reset and sweep
   // BIST against a macro with a stuck data bit, named by +sram_fault and +bist_fault_index
   task automatic run_bist_fault();
     int fault_index;
@@ -760,6 +760,77 @@ module pipit_tb;
     if (fail_map !== 16'(1 << fault_index))
       fail($sformatf("BIST_FAIL_MAP %04h, %04h expected", fail_map, 16'(1 << fault_index)));
 
+  endtask
+
+  // Start a transfer so that its rising edge edge_number comes at edge_time
+  task automatic spi_transfer_at(input logic [7:0] command, input logic [15:0] write_data, input int edges,
+                                 output logic [15:0] read_data, input int edge_number, input realtime edge_time);
+    realtime start;
+    start = edge_time - real'(edge_number - 1) * 2.0 * SPI_HALF - SPI_HALF;
+    if (start < $realtime || start - cs_rise_time < CS_HIGH_MIN)
+      fail($sformatf("transfer for edge %0d at %0.3f ns cannot start in time", edge_number, edge_time));
+    else
+      #(start - $realtime);
+    spi_transfer(command, write_data, edges, read_data);
+  endtask
+
+  // Check BUSY to the cycle after a BIST start with sensor_clk stopped
+  // A stopped link never reports the serializer idle, so the drain runs to its bound of 64 core cycles instead
+  // of the 5 that an idle running link takes, and BUSY lasts 6,177 + 59 core cycles. The STATUS read crosses
+  // into the core clock like the write when its address edge comes a whole number of core cycles later.
+  task automatic bist_busy_edge();
+    logic [15:0] unused;
+    logic [15:0] status;
+    realtime write_edge;
+    int offset;
+    for (int step = 0; step < 2; step++) begin
+      offset = BIST_BUSY_STOPPED + step;
+      $display("[%0.1f ns] BIST with sensor_clk stopped, STATUS read %0d core cycles after the write", $realtime,
+               offset);
+
+      // Place the write's last edge a quarter period after a core clock edge
+      @(posedge clk_core);
+      write_edge = $realtime + 150.0 * core_period + core_period / 4.0;
+      spi_take();
+      spi_transfer_at({1'b0, REG_CONTROL}, 16'h0002, 24, unused, 24, write_edge);
+      bist_pending = 1'b1;
+      spi_transfer_at({1'b1, REG_STATUS}, 16'h0, 32, status, 8, control_write_time + real'(offset) * core_period);
+      spi_busy = 1'b0;
+      if (status[STATUS_BUSY] !== (step == 0))
+        fail($sformatf("STATUS %04h %0d core cycles after a BIST start, BUSY %0d expected", status, offset,
+                       step == 0));
+      wait_ready(7000, 1'b0);
+      expect_register(REG_STATUS, 16'h0002, "(after BIST)");
+    end
+  endtask
+
+  // Restart sensor_clk after a BIST with frame starts on its second and third rising edges
+  // The first two edges release the link side's two-stage reset synchronizer, so the frame start on the second
+  // edge still falls in reset and is discarded, and the one on the third is beat 0 without a frame error.
+  task automatic link_restart();
+    logic [15:0] status;
+    $display("[%0.1f ns] sensor_clk restarted with frame starts on its second and third edges", $realtime);
+    sensor_running = 1'b1;
+    link_cycle(1'b1, 1'b1, 24'h000000);
+    link_cycle(1'b1, 1'b1, 24'h000000);
+    repeat (40)
+      link_cycle(1'b1, 1'b0, 24'h000000);
+    park_sensor();
+    expect_register(REG_FRAME_ERRORS, 16'h0000, "(frame start in the link side's reset)");
+    expect_register(REG_DROPPED, 16'h0000, "(beats after the restart)");
+    spi_read(REG_STATUS, status);
+    if (!status[STATUS_SYNCED])
+      fail($sformatf("STATUS %04h after a frame start on the third edge, SYNCED expected", status));
+  endtask
+
+  // Time the BIST guards and the link reset release with sensor_clk stopped
+  task automatic stopped_link_timing();
+    park_sensor();
+    @(negedge sensor_clk);
+    sensor_running = 1'b0;
+    $display("[%0.1f ns] sensor clock stopped", $realtime);
+    bist_busy_edge();
+    link_restart();
   endtask
 
   bit serial_watch = 1'b0;
@@ -1095,7 +1166,11 @@ module pipit_tb;
         reset_in_fourth_beat();
       end
       "bist_fault": run_bist_fault();
-      "detect", "merge_split", "frames", "idle", "bist", "sensor_stop": run_case(test_name);
+      "sensor_stop": begin
+        run_case("sensor_stop");
+        stopped_link_timing();
+      end
+      "detect", "merge_split", "frames", "idle", "bist": run_case(test_name);
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
