@@ -120,7 +120,7 @@ the fix and the bench run or flow run that covers it. Runs are those of the top-
        power read 22.5% of the full load on the routed design, against 15%.
      - serious
      - Each lane's event queue, the output FIFO's storage and the input FIFO's storage get a clock gate of
-       their own, enabled by the lane's event offer, by waiting events and by an arriving beat. Run r05 took
-       this change to a routed layout at 9.25%, where the clock tree stage still has to line up the link
-       tree's port registers again, so the change is not in the RTL yet.
-     - ``check-idle``, run r05
+       their own, enabled by the lane's event offer, by waiting events and by an arriving beat. The clock tree
+       stage feeds the storage gates and the east link tree by trunks of their own. The routed layout reads
+       8.99%.
+     - ``check-idle``, run r07

@@ -77,3 +77,13 @@ every run that decided something. Slack is in ns at the slow corner (setup) and 
      - not run
      - 
      - ``r06_storage_clock_gates.rst``
+   * - r07
+     - c9d4369
+     - storage clock gates in the RTL, GDS, sign-off without the decks
+     - +0.419 (sign-off, func slow)
+     - 0.000
+     - +0.095 (sign-off, fast)
+     - 0 (307 gcell edges over the adjusted capacity)
+     - 0 router markers; decks not run
+     - 671,284
+     - ``r07_storage_gates_and_trunks.rst``
