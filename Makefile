@@ -73,7 +73,7 @@ $(eval $(call stamp,cts,$(RESULTS)/6_place.odb flow/setup.tcl flow/cts.tcl $(SDC
 $(eval $(call stamp,grt,$(RESULTS)/7_cts.odb flow/setup.tcl flow/global_route.tcl $(SDC_FILES),$(RESULTS)/7_cts.odb))
 $(eval $(call stamp,route,$(RESULTS)/8_grt.odb flow/setup.tcl flow/route.tcl,$(RESULTS)/8_grt.odb))
 $(eval $(call stamp,final,$(RESULTS)/9_route.odb flow/setup.tcl flow/final.tcl $(SDC_FILES),$(RESULTS)/9_route.odb))
-$(eval $(call stamp,gds,$(RESULTS)/10_final.def flow/gds.py,$(RESULTS)/10_final.odb))
+$(eval $(call stamp,gds,$(RESULTS)/10_final.def flow/gds.py flow/fill.py,$(RESULTS)/10_final.odb))
 
 # Synthesis
 synth: $(SYNTH_DIR)/pipit.v
@@ -125,7 +125,9 @@ final: $(RESULTS)/10_final.odb
 $(RESULTS)/10_final.odb: $(STAMPS)/final.sha256
 	$(PNR_RUN) -log $(RESULTS)/10_final.log flow/final.tcl
 
-# GDS: merge the cells' layouts into the routed DEF, add the seal ring around the die, then fill the metals
+# GDS: merge the cells' layouts into the routed DEF, add the seal ring around the die, then fill to the density rules
+# The kit's filler draws only the metal fill here, because its Activ and GatPoly fill ran for over half an hour on
+# this die. flow/fill.py then draws those two and refills the metals in the windows still under their coverage.
 KLAYOUT_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 CELL_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_io/gds/sg13g2_io.gds \
     $(PLATFORM)/gds/bondpad_70x70.gds $(foreach m,$(MACROS),$(KIT)/sg13g2_sram/gds/$(m).gds)
@@ -141,8 +143,10 @@ $(RESULTS)/11_gds.gds: $(STAMPS)/gds.sha256
 	    -rd lef_files="$(TECH_LEF) $(CELL_LEF) $(IO_LEF) $(BONDPAD_LEF) $(SRAM_LEFS)" \
 	    -rd cell_files="$(CELL_GDS)" -rd seal_file=$(RESULTS)/11_seal_ring.gds \
 	    -rd out_file=$(RESULTS)/11_merged.gds 2>&1 | tee -a $(RESULTS)/11_gds.log
-	$(KLAYOUT_KIT_RUN) -r $(KLAYOUT_KIT)/tech/scripts/filler.py -rd output_file=$@ -rd no_activ \
+	$(KLAYOUT_KIT_RUN) -r $(KLAYOUT_KIT)/tech/scripts/filler.py -rd output_file=$(RESULTS)/11_kit_fill.gds -rd no_activ \
 	    $(RESULTS)/11_merged.gds 2>&1 | tee -a $(RESULTS)/11_gds.log
+	klayout -zz -r flow/fill.py -rd in_file=$(RESULTS)/11_kit_fill.gds -rd out_file=$@ -rd threads=8 \
+	    2>&1 | tee -a $(RESULTS)/11_gds.log
 
 # Hand-off views: GDS, LEF, Liberty for each corner, netlist, parasitics and constraints
 # Each corner's Liberty is written in a session of its own, from constraints without the board's driving cell.
