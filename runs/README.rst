@@ -87,3 +87,13 @@ every run that decided something. Slack is in ns at the slow corner (setup) and 
      - 0 router markers; decks not run
      - 671,284
      - ``r07_storage_gates_and_trunks.rst``
+   * - r08
+     - 5eccb90
+     - own density fill, GDS, whole sign-off (``make signoff``), SIGNOFF PASS
+     - +0.419 (sign-off, func slow)
+     - 0.000
+     - +0.095 (sign-off, fast)
+     - 0 (layout of r07)
+     - 0 router markers; deck: 0
+     - 671,284
+     - ``r08_fill_and_signoff.rst``
