@@ -155,44 +155,39 @@ builds read a copy of the netlist in which ``scripts/rename_instances.py`` has r
 Results
 -------
 
-The table gives the figures of the final layout (``10_final``, with the flow's own extraction) and, for
-comparison, of the placed design (``6_place``, with wires estimated from placement and no clock tree). Current
-density was read from a sign-off run on the final layout that had written the IR output of VSS only, so VDD is
-still unchecked.
+The table gives the figures of the final layout of run r08 (``10_final``, with the flow's own extraction, and
+the sign-off run's IR output for current density), all from ``make signoff``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 30 30 20
+   :widths: 24 56 20
 
    * - Check
-     - ``10_final``
-     - ``6_place``
+     - ``10_final``, run r08
      - Limit
+   * - ``check-floorplan``
+     - Pass
+     - Floorplan and scan targets
    * - ``check-scan``
      - Eight chains of 671 and 670 flip-flops pass
-     - Pass; an earlier netlist failed chain 3, where a scanned register cleared the link reset synchronizer
      - Exact length
    * - ``check-fourstate``
      - Pass, RTL and netlist
-     - Pass, RTL and netlist
      - No unknown
    * - ``check-idle``
-     - 22.5% (10.04 mW against 44.62 mW), fails
-     - 25.1% (10.11 mW against 40.25 mW), fails
+     - 8.99% (3.93 mW against 43.74 mW)
      - 15%
    * - ``check-tm2``
-     - No fault in the GDS, closest wide-line spacing 5.000 um
-     - No fault in the DEF, closest 5.000 um
+     - No fault, closest wide-line spacing 5.000 um
      - 5 um
    * - ``check-slew``
      - No SDC sets a clock-path limit
-     - No SDC sets a clock-path limit
      - None set
    * - ``check-current``
-     - VSS 21.6%, on a Metal1 rail; VDD not yet run
-     - Cannot run before routing
+     - 30.8%, on a Metal1 rail
      - 70%
 
-In the placed design, 964 flip-flops (830 of them in the output unit) are clocked by ``clk_core`` ahead of every
-clock gate, and 565 flip-flops of the input unit by ``clk_link``, which keeps running while the sensor is paused.
-Their clock pins draw most of the idle window's power.
+Before the storage clock gates (run r04), 964 flip-flops of the event queues and output FIFO on ``clk_core`` and
+565 of the input FIFO on ``clk_link`` kept their clocks while the sensor was paused, and the idle check read
+22.16%. Their gates now close in the idle window, and the clock network's 2.27 mW is most of the paused chip's
+3.93 mW.

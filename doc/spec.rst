@@ -284,7 +284,7 @@ at each accepted value (run r01). Buffers, ties, macros and pads are left out of
 
 Six widths come nearest the planned 31,000 cells, so ``NUM_WIDTHS`` is 6. The throughput does not depend
 on it. After the BIST compare moved to the macro pins, synthesis gives 28,364 logic cells at six widths
-(commit 9e4bd28).
+(commit 9e4bd28), and 28,324 with the storage clock gates (commit e887a6e, run r07).
 
 Floorplan
 ---------
@@ -292,7 +292,12 @@ Floorplan
 The core is square and is sized at synthesis for a starting utilization of 53%, counting the cells and the
 macros. With 487,335 um2 of cells and 1,519,699 um2 of macros (commit 9e4bd28), the core is 1,946.9 um
 square at 52.96%. Around it lie 40 um for the core ring, the 180 um pads, the 70 um bond pads and 70 um for
-the seal ring, which gives a die of 2,667 um square. The outline is fixed at RTL freeze.
+the seal ring, which gives a die of 2,667 um square.
+
+The RTL is frozen at commit e887a6e, and with it this outline: a die of 2,667 x 2,667 um and a core of
+1,946.88 x 1,946.7 um whose lower left corner stands at (360.0, 359.1) um. An RTL change after the freeze needs a
+reason taken from a report, a review or a failing test, and that reason goes in its commit message and in the
+design review.
 
 A row of one bank's three macros would be as long as the core is wide and would leave no gap for signals,
 since the macros block Metal1 to Metal4. The macros therefore stand in five strips with the logic in the
@@ -375,6 +380,6 @@ carries 0.28 mA at 70% of its DC limit, so each macro needs 36 cuts on each net.
 Metal5 straps along every 14th row tie the TopMetal1 straps together east to west and take 5% of the Metal5 tracks
 that the lanes' buses share.
 
-Measured on the routed layout over the power-virus window (run r05), the chip draws 122.1 mW at the slow corner,
-and the drop is 0.475% on VDD and 0.461% on VSS at the simulated load. The worst supply segment carries 31.7% of its
+Measured on the routed layout over the power-virus window (run r08), the chip draws 121.4 mW at the slow corner,
+and the drop is 0.458% on VDD and 0.462% on VSS at the simulated load. The worst supply segment carries 30.8% of its
 DC limit at 1.25 times the current.
