@@ -12,7 +12,7 @@ def report(message):
     print(f"fill: {message} [{time.time() - start:.0f} s]", flush=True)
 
 
-# Read the layout that the kit's filler wrote
+# Read the kit-filled layout
 layout = pya.Layout()
 layout.read(in_file)
 top = layout.top_cell()
@@ -28,7 +28,7 @@ def layer(number, datatype):
     return layout.layer(number, datatype)
 
 
-# Rule values of the kit's deck and layout rules (5.6, 5.9, 5.17, 5.18, 6.10), in um or as fractions
+# Set the deck's rule values (layout rules 5.6, 5.9, 5.17, 5.18, 6.10)
 rules = {
     "AFil.a": 5.0, "AFil.a1": 1.0, "AFil.b": 0.42, "AFil.c": 1.1, "AFil.c1": 0.42, "AFil.d": 1.0, "AFil.e": 1.0,
     "AFil.i": 1.5, "AFil.g": 0.35, "AFil.g1": 0.55, "AFil.g2": 0.25, "AFil.g3": 0.65,
@@ -38,7 +38,7 @@ rules = {
     "Mn.j": 0.35, "Mn.k": 0.6, "Seal.b": 4.9, "window": 800.0,
 }
 
-# Take the chip area as the deck does: prBoundary, else the seal ring's boundary, else the extent
+# Find the chip area like the deck
 chip = pya.Region(top.begin_shapes_rec(layer(189, 0)))
 if chip.is_empty():
     chip = pya.Region(top.begin_shapes_rec(layer(39, 4)))
@@ -47,7 +47,7 @@ if chip.is_empty():
 chip_box = chip.bbox()
 chip_area = chip.area()
 
-# Place the density windows as the deck steps them, with a last row and column on the chip's edge
+# Step the density windows like the deck
 window = um(rules["window"])
 step = window // 2
 
@@ -63,7 +63,7 @@ def window_starts(low, high):
 x_starts = window_starts(chip_box.left, chip_box.right)
 y_starts = window_starts(chip_box.bottom, chip_box.top)
 
-# Join the density layers as the deck does: drawing, filler and mask, less the slits of the metals
+# Join the density layers like the deck
 density_layers = {
     "Activ": ([(1, 0), (1, 22), (1, 20)], None),
     "GatPoly": ([(5, 0), (5, 22)], None),
@@ -83,7 +83,7 @@ class TileAreas(pya.TileOutputReceiver):
         self.areas[(tile.left, tile.bottom)] = obj
 
 
-# Measure the layers on tiles of half a window, one tiling for each offset of the window starts
+# Measure on half-window tiles
 def measure(names):
     tiles = {}
     whole_chip = {}
@@ -140,12 +140,12 @@ def summary(name, density):
             f"({lowest[0] * dbu:.0f}, {lowest[1] * dbu:.0f}) to {100 * windows[highest]:.2f}%")
 
 
-# Measure the densities before the fill
+# Measure before filling
 before = measure(list(density_layers))
 for name, density in before.items():
     report("before: " + summary(name, density))
 
-# Find the outlines of the placed cells, pads and bond pads, leaving out vias, fill cells and the seal ring
+# Find the cell and pad outlines
 outlines = {}
 for instance in top.each_inst():
     cell = instance.cell
@@ -194,12 +194,12 @@ for (number, datatype), spacing in feol_spacing.items():
     feol_keep += pya.Region(top.shapes(layer(number, datatype))).sized(um(spacing))
 feol_keep.merge()
 
-# Fill inside the seal ring, clear of it by the Activ spacing to the seal ring
+# Fill inside the seal ring, kept Seal.b from it
 seal_inside = pya.Region(top.begin_shapes_rec(layer(39, 0))).holes()
 feol_free = seal_inside.sized(-um(rules["Seal.b"])) - feol_keep
 report(f"Activ and GatPoly fill area {feol_free.area() * dbu * dbu / 1e6:.3f} mm2")
 
-# Draw an Activ tile with two GatPoly bars across it, each bar capped past the tile's edges
+# Draw the Activ and GatPoly tile
 activ_width = um(4.6)
 activ_height = um(4.0)
 bar_width = um(1.0)
@@ -209,7 +209,7 @@ feol_cell.shapes(layer(1, 22)).insert(pya.Box(0, 0, activ_width, activ_height))
 for left in (um(0.8), um(2.8)):
     feol_cell.shapes(layer(5, 22)).insert(pya.Box(left, -bar_cap, left + bar_width, activ_height + bar_cap))
 
-# Step the tiles by the Activ filler space across and the GatPoly filler space between bar ends
+# Step the tiles by the filler spaces
 feol_footprint = feol_cell.bbox()
 feol_pitch_x = activ_width + um(rules["AFil.b"])
 feol_pitch_y = feol_footprint.height() + um(rules["GFil.c"])
@@ -218,7 +218,7 @@ top.fill_region(feol_free, feol_cell.cell_index(), feol_footprint, pya.Vector(fe
 tiles = sum(instance.size() for instance in top.each_inst() if instance.cell_index == feol_cell.cell_index())
 report(f"placed {tiles} Activ and GatPoly tiles")
 
-# Refill the metals in the windows under their coverage, in passes from large squares down to small ones
+# Refill the metals in the windows under a point above their coverage limit, largest tiles first
 # The kit's tiles leave gaps too narrow for more fill, so its fill inside those windows is taken out first.
 target = rules["MFil.h"] + 0.01
 spacing = um(max(rules["MFil.b"], rules["MFil.c"]))
@@ -229,7 +229,7 @@ for name, number in metal_numbers.items():
         report(f"{name}: every window is at {100 * target:.1f}% or more")
         continue
 
-    # Take out the kit's tiles that lie wholly inside a low window
+    # Take out kit tiles in low windows
     kit_cells = set()
     for cell in layout.each_cell():
         used = [index for index in layout.layer_indexes() if not cell.shapes(index).is_empty()]
@@ -251,7 +251,7 @@ for name, number in metal_numbers.items():
     for cell_inst, prop_id in kept:
         top.insert(cell_inst, prop_id)
 
-    # Fill only inside the seal ring and outside the outlines of cells that use the layer
+    # Limit the fill zone
     zone = pya.Region()
     for box in low:
         zone.insert(box)
@@ -265,7 +265,7 @@ for name, number in metal_numbers.items():
         for trans in instance.cell_inst.each_cplx_trans():
             zone -= pya.Region(outlines[instance.cell_index].transformed(trans))
 
-    # Keep the fill clear of the layer's shapes and fill, and out of its exclusion layers
+    # Clear existing shapes and exclusions
     processor = pya.TilingProcessor()
     processor.threads = threads
     processor.dbu = dbu
@@ -289,7 +289,7 @@ for name, number in metal_numbers.items():
     report(f"{name}: {len(low)} windows under {100 * target:.1f}%, took out {removed} of the kit's tiles, "
            f"fill area {free.area() * dbu * dbu / 1e6:.3f} mm2")
 
-    # Place each shape in what the larger ones left
+    # Place tiles, largest first
     placed = 0
     for width, height in shapes:
         cell = layout.create_cell(f"PIPIT_FILL_{name.upper()}_{width:.1f}X{height:.1f}".replace(".", "P"))
@@ -303,12 +303,12 @@ for name, number in metal_numbers.items():
         free = remaining
     report(f"{name}: placed {placed} tiles")
 
-# Measure the densities after the fill
+# Measure after filling
 after = measure(list(density_layers))
 for name, density in after.items():
     report("after: " + summary(name, density))
 
-# Check every limit of the layers that this fill draws on
+# Check the density limits
 limits = {
     "Activ": (rules["AFil.g"], rules["AFil.g1"], rules["AFil.g2"], rules["AFil.g3"]),
     "GatPoly": (rules["GFil.g"], 1.0, 0.0, 1.0),
