@@ -85,3 +85,9 @@ a clock-path transition limit.
      - 30.8%, on Metal1
    * - DRC markers, LVS
      - 0, clean
+
+Not checked: timing with the fill in place, because the parasitics are extracted from the routed DEF, which holds
+no fill, and the refill puts tiles 0.42 um from signal wires in the cell areas. A run of the kit's full main deck
+outside sign-off, with density, reported 926 markers on the pads' recommended rules (Pad.fR on Metal2 to
+TopMetal2) and on Metal1 pins off grid. The same markers stand in the layout before the fill, which draws on
+neither, and sign-off's decks do not report them.
