@@ -156,21 +156,8 @@ set steps [expr {int(ceil(($middle_y - $trunk_y) / 280.0))}]
 for {set step 1} {$step < $steps} {incr step} {
     lappend waypoints [list $west_gap [expr {$trunk_y + ($middle_y - $trunk_y) * $step / $steps}]]
 }
-set trunk_net $pad_net
-set trunk_master [$db findMaster sg13g2_buf_16]
-set index 0
-foreach point $waypoints {
-    set repeater [odb::dbInst_create $block $trunk_master clock_trunk_$index]
-    set net [odb::dbNet_create $block clock_trunk_${index}_out]
-    $net setSigType CLOCK
-    [$repeater findITerm A] connect $trunk_net
-    [$repeater findITerm X] connect $net
-    move_to $repeater {*}$point
-    lappend trunk $repeater
-    set trunk_net $net
-    incr index
-}
-puts "cts: clk_core trunk of $index buffers from the pad to the hub"
+lassign [lay_trunk $pad_net $waypoints clock_trunk] trunk_net trunk
+puts "cts: clk_core trunk of [llength $trunk] buffers from the pad to the hub"
 [$hub findITerm A] connect $trunk_net
 [$hub findITerm X] connect $hub_net
 [$core_root findITerm A] connect $trunk_net
@@ -179,7 +166,8 @@ foreach net [list $hub_net $core_net] { $net setSigType CLOCK }
 
 # Lead a second trunk from the first buffer to the storage gates
 # It follows the lane 1 channel east, the gap east of the strips north, and the middle channel west.
-set storage_x [expr {[tcl::mathop::+ {*}[lmap gate $storage_gates { lindex [$gate getLocation] 0 }]] / 3.0 / $dbu}]
+set storage_x [expr {[tcl::mathop::+ {*}[lmap gate $storage_gates { lindex [$gate getLocation] 0 }]] \
+                       / double([llength $storage_gates]) / $dbu}]
 lassign [lay_trunk [output_net [lindex $trunk 0]] \
              [trunk_points [list [list $pad_x $trunk_y] [list $east_gap $trunk_y] [list $east_gap $middle_y] \
                                 [list $storage_x $middle_y]]] clock_output_trunk] storage_net storage_trunk
