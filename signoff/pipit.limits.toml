@@ -91,3 +91,10 @@ density = true
 [[goal]]
 figure = "bench_throughput_msps"
 min = 199.8
+
+# Outline fixed at RTL freeze: a square die of 2,667 um, from the
+# 53% starting core utilization
+[[goal]]
+figure = "die_area_um2"
+min = 7112000
+max = 7113000
