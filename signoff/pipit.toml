@@ -2,11 +2,15 @@
 include = "signoff/pipit.limits.toml"
 design = "design.json"
 
-# The layout as the flow leaves it: the router's database is laypnr's own format, so sign-off reads its DEF
+# Layout folder, which a run may point at an older layout (-D layout=FOLDER)
+[vars]
+layout = "build/flow"
+
+# The layout as the flow leaves it: sign-off reads the router's DEF, since its database is in the router's own format
 [files]
 synth = "build/synth/pipit.v"
-def = "build/flow/10_final.def"
-gds = "build/flow/11_gds.gds"
+def = "$layout/10_final.def"
+gds = "$layout/11_gds.gds"
 
 # The decks' extra rules take over an hour on a die of this size; the main rules and density run
 [decks]
