@@ -1,0 +1,12 @@
+# Router commands beyond OpenROAD's, for the final stage
+
+# Repair setup, hold, slew and load on extracted wires, and route the touched nets again
+proc repair_routed {margin rules} {
+    repair_routed_timing -rounds 2 -setup_margin $margin -hold_margin $margin \
+        -design_args {-cap_margin 15 -slew_margin 15} -extract_args [list -ext_model_file $rules]
+}
+
+# Mend the router's markers on signal wires, and give how many are left
+proc mend_route_markers {} {
+    return [finish_route]
+}
