@@ -72,7 +72,7 @@ $(eval $(call stamp,place,$(RESULTS)/5_scan_stitch.odb flow/setup.tcl flow/place
 $(eval $(call stamp,cts,$(RESULTS)/6_place.odb flow/setup.tcl flow/cts.tcl $(SDC_FILES),$(RESULTS)/6_place.odb))
 $(eval $(call stamp,grt,$(RESULTS)/7_cts.odb flow/setup.tcl flow/global_route.tcl $(SDC_FILES),$(RESULTS)/7_cts.odb))
 $(eval $(call stamp,route,$(RESULTS)/8_grt.odb flow/setup.tcl flow/route.tcl,$(RESULTS)/8_grt.odb))
-$(eval $(call stamp,final,$(RESULTS)/9_route.odb flow/setup.tcl flow/final.tcl $(SDC_FILES),$(RESULTS)/9_route.odb))
+$(eval $(call stamp,final,$(RESULTS)/9_route.odb flow/setup.tcl flow/final.tcl tools/route_hooks.tcl $(SDC_FILES),$(RESULTS)/9_route.odb))
 $(eval $(call stamp,gds,$(RESULTS)/10_final.def flow/gds.py flow/fill.py,$(RESULTS)/10_final.odb))
 
 # Synthesis
@@ -225,3 +225,19 @@ picture: $(RESULTS)/10_final.odb
 	PICTURE=$(CURDIR)/doc/layout.png QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl \
 	    > $(RESULTS)/picture.log 2>&1
 	ls -l doc/layout.png
+
+# Power density of the standard cells and the hold repair cells, from a sign-off run
+# Point ANALYSIS_SIGNOFF and ANALYSIS_FLOW at a frozen run to study it, e.g. build/r08/signoff and build/r08/flow.
+ANALYSIS ?= $(BUILD)/analysis
+ANALYSIS_SIGNOFF ?= $(SIGNOFF_OUT)
+ANALYSIS_FLOW ?= $(RESULTS)
+ANALYSIS_CURRENT ?= $(BUILD)/checks/current/worst.txt
+ANALYSIS_LEFS = $(TECH_LEF) $(CELL_LEF) $(IO_LEF) $(BONDPAD_LEF) $(SRAM_LEFS)
+
+.PHONY: power-map
+power-map:
+	@mkdir -p $(ANALYSIS)
+	$(PYTHON) scripts/power_map.py --def $(ANALYSIS_SIGNOFF)/layout/final.def --lef $(ANALYSIS_LEFS) \
+	    --power $(ANALYSIS_SIGNOFF)/power/instances.tsv --ir $(ANALYSIS_SIGNOFF)/ir \
+	    --settings flow/floorplan_settings.tcl --outline $(ANALYSIS_FLOW)/outline.txt --current $(ANALYSIS_CURRENT) \
+	    --tsv $(ANALYSIS)/power_tiles.tsv --png $(ANALYSIS)/power_map.png | tee $(ANALYSIS)/power_map.log

@@ -1,5 +1,6 @@
 # Last repairs on the routed design, and the sign-off views
 source $::env(FLOW_DIR)/setup.tcl
+source $::env(ROUTE_HOOKS)
 read_db $::env(RESULTS)/9_route.odb
 read_libraries
 read_mode_scenes
@@ -36,8 +37,7 @@ puts "final: setup $setup_slack, hold $hold_slack, $markers router markers befor
 # back after; the touched nets are routed anew.
 set margin 0.05
 remove_fillers
-repair_routed_timing -rounds 2 -setup_margin $margin -hold_margin $margin \
-    -design_args {-cap_margin 15 -slew_margin 15} -extract_args [list -ext_model_file $::env(RCX_RULES)]
+repair_routed $margin $::env(RCX_RULES)
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 detailed_route -output_drc $::env(RESULTS)/10_final_drc_eco.rpt
@@ -45,7 +45,7 @@ extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 
 # Mend markers that the router left on signal wires
 if {$markers > 0} {
-    puts "final: [finish_route] markers left after mending"
+    puts "final: [mend_route_markers] markers left after mending"
 }
 
 # Join every supply pin, fillers and diodes included
