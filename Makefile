@@ -148,22 +148,7 @@ $(RESULTS)/11_gds.gds: $(STAMPS)/gds.sha256
 	klayout -zz -r flow/fill.py -rd in_file=$(RESULTS)/11_kit_fill.gds -rd out_file=$@ -rd threads=8 \
 	    2>&1 | tee -a $(RESULTS)/11_gds.log
 
-# Hand-off views: GDS, LEF, Liberty for each corner, netlist, parasitics and constraints
-# Each corner's Liberty is written in a session of its own, from constraints without the board's driving cell.
-HANDOFF := $(BUILD)/handoff
-handoff: $(RESULTS)/11_gds.gds
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/sdc $(HANDOFF)/model_sdc
-	cp $(SDC_FILES) $(HANDOFF)/model_sdc/
-	sed -i '/^set_driving_cell/d' $(HANDOFF)/model_sdc/board.sdc
-	HANDOFF_CORNER=slow HANDOFF_DIR=$(CURDIR)/$(HANDOFF) $(PNR_RUN) -log $(HANDOFF)/slow.log flow/handoff.tcl
-	HANDOFF_CORNER=fast HANDOFF_DIR=$(CURDIR)/$(HANDOFF) $(PNR_RUN) -log $(HANDOFF)/fast.log flow/handoff.tcl
-	cp $(SDC_FILES) $(HANDOFF)/sdc/
-	rm -r $(HANDOFF)/model_sdc
-	cp $(RESULTS)/11_gds.gds $(HANDOFF)/pipit.gds
-	cp $(RESULTS)/10_final.v $(HANDOFF)/pipit.v
-	cp $(RESULTS)/10_final.spef $(HANDOFF)/pipit.spef
-	ls -l $(HANDOFF)
+include flow/handoff.mk
 
 # Sign-off: the whole build from synthesis to GDS and the hand-off views, the command's checks, then the project's own
 SIGNOFF_OUT := $(BUILD)/signoff/pipit
