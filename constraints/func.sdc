@@ -20,6 +20,11 @@ create_clock -name clk_spi -period 40.0 [get_ports spi_sclk]
 set_clock_uncertainty -setup 1.2 [get_clocks clk_spi]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_spi]
 
+# Clock slew
+# Hold every clock pin to 225 ps, the slow-corner limit: sign-off's 150 ps at typical times the kit's slow to typical
+# ratio of buffer slew. It binds at every corner, and a tree that meets it at the slow corner meets it at the others.
+set_max_transition 0.225 -clock_path [all_clocks]
+
 source [file join [file dirname [info script]] board.sdc]
 
 # Test pins
@@ -27,9 +32,10 @@ source [file join [file dirname [info script]] board.sdc]
 set_case_analysis 0 [get_ports test_mode]
 # Hold test_scan_en low: the scan flip-flops take their functional data outside scan shift.
 set_case_analysis 0 [get_ports test_scan_en]
-# Bound the scan data inputs like a crossing: they act only while test_scan_en is high, and the scan flops' Liberty
-# does not make their checks depend on SCE, so a chain that passes from one clock to another would else be timed as
-# a synchronous path. The chains are timed in shift mode; the netlist before scan has no such pins.
+# Bound the scan data inputs like a crossing, with no hold check: they act only while test_scan_en is high, and the
+# scan flops' Liberty does not make their checks depend on SCE, so every link of a chain would else be timed as a
+# functional path, across clocks too. Case analysis holds every SCE pin at 0 here, and the chains are timed in shift
+# mode. The netlist before scan has no such pins.
 set scan_data_pins [get_pins -quiet {*/SCD}]
 if {[llength $scan_data_pins]} {
     set_max_delay 8.696 -ignore_clock_latency -to $scan_data_pins

@@ -5,6 +5,10 @@ create_clock -name clk_scan -period 40.0 [get_ports clk_core]
 set_clock_uncertainty -setup 1.2 [get_clocks clk_scan]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_scan]
 
+# Clock slew
+# Hold every clock pin to the slow-corner limit of 225 ps, as in functional mode.
+set_max_transition 0.225 -clock_path [all_clocks]
+
 source [file join [file dirname [info script]] board.sdc]
 
 # Tester settings

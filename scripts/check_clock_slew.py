@@ -27,7 +27,7 @@ def limits_set(files):
 def run(job):
     mode, corner, environment, log = job
     with open(log, "w") as stream:
-        result = subprocess.run(["openroad", "-no_splash", "-threads", "4", "-exit", SCRIPT], env=environment,
+        result = subprocess.run(["openroad", "-no_splash", "-threads", "2", "-exit", SCRIPT], env=environment,
                                 stdout=stream, stderr=subprocess.STDOUT)
     lines = [line.rstrip() for line in open(log) if line.startswith("check_clock_slew:")]
     return mode, corner, result.returncode, lines
@@ -56,9 +56,9 @@ def main():
         return 1
     setting = limits_set(sdc_files)
     if not setting:
-        print(f"check_clock_slew: N/A, no SDC in {arguments.constraints}/ sets set_max_transition -clock_path, "
-              "so there is no limit to judge; this is not a pass of a limit")
-        return 0
+        print(f"check_clock_slew: FAIL no SDC in {arguments.constraints}/ sets set_max_transition -clock_path, "
+              "so there is no limit to judge")
+        return 1
     print(f"check_clock_slew: clock-path limits in {', '.join(setting)}")
 
     # Gather each mode and corner's views
@@ -99,7 +99,7 @@ def main():
     print(f"check_clock_slew: {len(jobs)} mode and corner pairs on {arguments.def_file}, parasitics "
           f"{'from ' + arguments.spef_dir if arguments.spef_dir else 'estimated from placement'}")
 
-    # Run two sessions at a time, four threads each
+    # Run two sessions at a time, two threads each
     failed = 0
     with concurrent.futures.ThreadPoolExecutor(max_workers=2) as pool:
         for mode, corner, code, lines in pool.map(run, jobs):

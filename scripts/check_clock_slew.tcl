@@ -40,9 +40,34 @@ foreach {clock value} $::clock_limits {
         dict set limits $clock $value
     }
 }
+
+# Every clock of the mode must have a limit
+set failures 0
+foreach clock [all_clocks] {
+    if {![dict exists $limits [get_name $clock]]} {
+        puts "check_clock_slew: FAIL $mode $corner [get_name $clock]: the SDC sets no clock-path limit"
+        incr failures
+    }
+}
 if {![dict size $limits]} {
-    puts "check_clock_slew: $mode $corner: the SDC sets no clock-path limit in this mode"
-    exit 0
+    puts "check_clock_slew: FAIL $mode $corner: the SDC sets no clock-path limit in this mode"
+    exit 1
+}
+
+# Name the kind of cell that a clock pin sits on
+proc pin_kind {pin} {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    set direction [get_property $pin direction]
+    switch -glob $master {
+        sg13g2_IOPad* { set kind pad }
+        sg13g2_buf_* - sg13g2_inv_* { set kind buffer }
+        sg13g2_slgcp_* - sg13g2_lgcp_* { set kind gate }
+        sg13g2_mux* { set kind mux }
+        sg13g2_sdf* - sg13g2_df* - sg13g2_dl* { set kind register }
+        RM_IHPSG13_* { set kind macro }
+        default { set kind logic }
+    }
+    return "$kind [expr {$direction eq "output" ? "output" : "input"}] $master"
 }
 
 # Leave out the ports and the pads' outer pins, whose slew the board's driver and load set
@@ -61,7 +86,6 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 # Read the slew at every pin on the clock nets
 set report [open $::env(CHECK_OUT) w]
-set failures 0
 set clock_pins {}
 foreach db_net [sta::find_all_clk_nets] {
     set net [sta::find_net [$db_net getName]]
@@ -78,6 +102,7 @@ dict for {clock limit} $limits {
     set over 0
     set worst 0.0
     set worst_pin ""
+    set kind_worst [dict create]
     foreach pin $clock_pins {
         set names [lmap each [get_property $pin clocks] { get_name $each }]
         if {$clock ni $names} continue
@@ -92,13 +117,19 @@ dict for {clock limit} $limits {
             continue
         }
         incr count
+        set kind [pin_kind $pin]
+        set group [join [lrange $kind 0 1] " "]
+        if {![dict exists $kind_worst $group] || $slew > [lindex [dict get $kind_worst $group] 0]} {
+            dict set kind_worst $group [list $slew [get_full_name $pin]]
+        }
         if {$slew > $worst} {
             set worst $slew
             set worst_pin [get_full_name $pin]
         }
         if {$slew > $limit} {
             incr over
-            puts $report [format "%s\t%s\t%s\t%s\t%.4f\t%.4f" $mode $corner $clock [get_full_name $pin] $slew $limit]
+            puts $report [format "%s\t%s\t%s\t%s\t%s\t%.4f\t%.4f" $mode $corner $clock [get_full_name $pin] \
+                              $kind $slew $limit]
         }
     }
     if {!$count && $left_out} {
@@ -112,6 +143,10 @@ dict for {clock limit} $limits {
     }
     puts [format "check_clock_slew: %s %s %s: %d pins, worst %.3f ns at %s, limit %.3f ns, %d over" \
               $mode $corner $clock $count $worst $worst_pin $limit $over]
+    foreach group [lsort [dict keys $kind_worst]] {
+        lassign [dict get $kind_worst $group] slew name
+        puts [format "check_clock_slew: %s %s %s:   worst %s pin %.3f ns at %s" $mode $corner $clock $group $slew $name]
+    }
     incr failures $over
 }
 close $report

@@ -53,17 +53,24 @@ def corners(config):
     return found
 
 
+def platform_first(kit_path):
+    """The flow platform's copy of a kit Liberty file where it has one, as sign-off reads them."""
+    platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2", "lib",
+                            os.path.basename(kit_path))
+    return platform if os.path.isfile(platform) else kit_path
+
+
 def libraries(config, corner, kit):
     """The cells', the extra and the macros' Liberty files of one corner."""
     process, volts, _ = corner.split("_")
-    cells = os.path.join(kit, "sg13g2_stdcell", "lib", f"sg13g2_stdcell_{corner}.lib")
+    cells = platform_first(os.path.join(kit, "sg13g2_stdcell", "lib", f"sg13g2_stdcell_{corner}.lib"))
     files = [cells] + corners(config)[corner]
     for macro in config.get("macro", []):
         # The SRAMs' fast view is characterized at -55 C, not -40 C
         matches = sorted(glob.glob(os.path.join(kit, "sg13g2_sram", "lib", f"{macro['name']}_{process}_{volts}_*.lib")))
         if len(matches) != 1:
             raise ViewError(f"no single {process} {volts} Liberty for {macro['name']}")
-        files.append(matches[0])
+        files.append(platform_first(matches[0]))
     for path in files:
         if not os.path.isfile(path):
             raise ViewError(f"{path} is missing")
