@@ -42,12 +42,13 @@ FOURSTATE_MODELS = +define+FUNCTIONAL $(CHECK_SRAM_MODELS) $(CHECK_IO_MODEL) \
 
 .PHONY: checks check-faults check-scan check-scan-fault check-fourstate check-fourstate-fault check-idle \
         check-idle-fault check-current check-current-fault check-tm2 check-tm2-fault check-slew check-slew-fault \
-        checks-always
+        exception-report exception-report-fault checks-always
 
 # Run every check whose inputs exist
 checks:
 	@failed=""; \
-	for check in check-floorplan check-scan check-fourstate check-idle check-tm2 check-slew check-current; do \
+	for check in check-floorplan check-scan check-fourstate check-idle check-tm2 check-slew exception-report \
+	    check-current; do \
 	    if [ $$check = check-current ] && [ ! -d $(CURRENT_DIR) ]; then \
 	        echo "checks: check-current can't run, since no sign-off IR output stands at $(CURRENT_DIR)"; \
 	        failed="$$failed $$check"; continue; fi; \
@@ -57,7 +58,8 @@ checks:
 	if [ -n "$$failed" ]; then echo "checks: FAIL$$failed"; exit 1; fi; echo "checks: no check failed"
 
 # Show that every check fails on its bad input
-check-faults: check-scan-fault check-fourstate-fault check-idle-fault check-current-fault check-tm2-fault check-slew-fault
+check-faults: check-scan-fault check-fourstate-fault check-idle-fault check-current-fault check-tm2-fault check-slew-fault \
+    exception-report-fault
 
 # Make cell models from Liberty, which leaves out the clock gate (tests/cell_models.v)
 $(CHECKS)/cells/stdcell_zero.v: $(CHECK_CELL_LIB)
@@ -219,7 +221,7 @@ check-tm2-fault:
 	then echo "check-tm2-fault: both close pairs were caught, and no legal pair"; \
 	else echo "check-tm2-fault: FAIL the check did not find exactly the two close pairs"; exit 1; fi
 
-# Clock tree slew at every mode and corner, where the SDC limits it
+# Clock tree slew at every mode and corner against the SDC's clock-path limit, which every mode must set
 check-slew:
 	$(PYTHON) scripts/check_clock_slew.py --def $(CHECK_DEF) $(addprefix --lef ,$(CHECK_LEFS)) \
 	    $(if $(CHECK_SPEF_DIR),--spef-dir $(CHECK_SPEF_DIR),--rc $(CHECK_RC)) --out $(CHECKS)/slew
@@ -231,3 +233,32 @@ check-slew-fault:
 	    --out $(CHECKS)/slew-fault > $(CHECKS)/slew-fault.log; \
 	then cat $(CHECKS)/slew-fault.log; echo "check-slew-fault: FAIL the check passed a 50 ps limit"; exit 1; \
 	else grep 'FAIL' $(CHECKS)/slew-fault.log | head -5; echo "check-slew-fault: the 50 ps limit was caught"; fi
+
+# Endpoints under each timing exception in every mode, at the slow corner
+EXCEPTION_MODES := func shift bist
+EXCEPTION_LIBS := $(CHECK_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $(CHECK_KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+    $(CHECK_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+    $(CHECK_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+EXCEPTION_RUN = CHECK_DEF=$(CHECK_DEF) CHECK_LEFS="$(CHECK_LEFS)" CHECK_LIBS="$(EXCEPTION_LIBS)" CHECK_RC=$(CHECK_RC) \
+    openroad -no_splash -threads 1 -exit scripts/exception_report.tcl
+
+exception-report:
+	@mkdir -p $(CHECKS)/exceptions
+	@failed=""; for mode in $(EXCEPTION_MODES); do \
+	    CHECK_MODE=$$mode CHECK_SDC=constraints/$$mode.sdc CHECK_OUT=$(CHECKS)/exceptions/$$mode.tsv $(EXCEPTION_RUN) \
+	        > $(CHECKS)/exceptions/$$mode.log 2>&1 || failed="$$failed $$mode"; \
+	    grep '^exception_report:' $(CHECKS)/exceptions/$$mode.log; \
+	    grep -q "^exception_report: $$mode: [0-9]* exceptions$$" $(CHECKS)/exceptions/$$mode.log || failed="$$failed $$mode"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "exception-report: FAIL in$$failed; see $(CHECKS)/exceptions"; exit 1; fi
+
+# An exception whose register is missing must fail, not cover everything
+exception-report-fault:
+	@mkdir -p $(CHECKS)/exceptions-fault
+	@if CHECK_MODE=func CHECK_SDC="constraints/func.sdc tests/cases/exception_missing_object.sdc" \
+	    CHECK_OUT=$(CHECKS)/exceptions-fault/func.tsv $(EXCEPTION_RUN) > $(CHECKS)/exceptions-fault/func.log 2>&1; \
+	then grep '^exception_report:' $(CHECKS)/exceptions-fault/func.log | tail -3; \
+	    echo "exception-report-fault: FAIL the report passed an exception with no registers"; exit 1; fi
+	@grep 'FAIL\|Error' $(CHECKS)/exceptions-fault/func.log | head -5
+	@echo "exception-report-fault: the exception with no registers was caught"
