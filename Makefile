@@ -226,3 +226,30 @@ power-map:
 	    --power $(ANALYSIS_SIGNOFF)/power/instances.tsv --ir $(ANALYSIS_SIGNOFF)/ir \
 	    --settings flow/floorplan_settings.tcl --outline $(ANALYSIS_FLOW)/outline.txt --current $(ANALYSIS_CURRENT) \
 	    --tsv $(ANALYSIS)/power_tiles.tsv --png $(ANALYSIS)/power_map.png | tee $(ANALYSIS)/power_map.log
+
+# Hold repair cells by what they serve, timed at the fast corner in each mode
+HOLD_MODES := func shift bist
+HOLD_THREADS ?= 4
+.PHONY: hold-cells
+hold-cells:
+	@mkdir -p $(ANALYSIS)
+	for mode in $(HOLD_MODES); do \
+	    HOLD_LEFS="$(ANALYSIS_LEFS)" HOLD_LIBS="$(LIBS_FAST)" HOLD_DEF=$(ANALYSIS_SIGNOFF)/layout/final.def \
+	    HOLD_SPEF=$(ANALYSIS_SIGNOFF)/parasitics/fast_1p32V_m40C.spef HOLD_SDC=constraints/$$mode.sdc HOLD_MODE=$$mode \
+	    HOLD_OUT=$(ANALYSIS)/hold_$$mode.tsv openroad -no_splash -threads $(HOLD_THREADS) -exit scripts/hold_cells.tcl \
+	        > $(ANALYSIS)/hold_$$mode.log 2>&1 || { echo "hold-cells: $$mode failed, see $(ANALYSIS)/hold_$$mode.log"; exit 1; }; \
+	done
+	$(PYTHON) scripts/hold_cells.py --def $(ANALYSIS_SIGNOFF)/layout/final.def --lef $(ANALYSIS_LEFS) \
+	    --power $(ANALYSIS_SIGNOFF)/power/instances.tsv \
+	    --modes $(foreach mode,$(HOLD_MODES),$(mode)=$(ANALYSIS)/hold_$(mode).tsv) | tee $(ANALYSIS)/hold_cells.txt
+
+# Layout pictures: the cells by unit for the README, the routed layout with its grid for the run records
+.PHONY: layout-picture
+layout-picture:
+	@mkdir -p $(ANALYSIS)
+	$(PYTHON) scripts/layout_picture.py --def $(ANALYSIS_FLOW)/10_final.def --lef $(ANALYSIS_LEFS) \
+	    --out $(ANALYSIS)/layout.png
+	$(PYTHON) scripts/layout_picture.py --routed --def $(ANALYSIS_FLOW)/10_final.def --lef $(ANALYSIS_LEFS) \
+	    --out $(ANALYSIS)/routed.png --pixels 1600
+	$(PYTHON) scripts/layout_picture.py --routed --def $(ANALYSIS_FLOW)/10_final.def --lef $(ANALYSIS_LEFS) \
+	    --out $(ANALYSIS)/routed_detail.png --pixels 1200 --window 340 1300 640 1600
