@@ -30,12 +30,15 @@ export CELL_LEF := $(PLATFORM)/lef/sg13g2_stdcell.lef
 export IO_LEF := $(PLATFORM)/lef/sg13g2_io.lef
 export BONDPAD_LEF := $(PLATFORM)/lef/bondpad_70x70.lef
 export SRAM_LEFS := $(foreach m,$(MACROS),$(firstword $(wildcard $(PLATFORM)/lef/$(m).lef) $(KIT)/sg13g2_sram/lef/$(m).lef))
-export LIBS_SLOW := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+# Liberty views as sign-off reads them: the flow platform's cells and macros, and the kit's where the platform has none
+# The platform's cell Liberty is another revision than the kit's, and sign-off times with the platform's.
+platform_lib = $(firstword $(wildcard $(PLATFORM)/lib/$(notdir $(1))) $(1))
+export LIBS_SLOW := $(call platform_lib,$(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib) \
     $(KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
-    $(foreach m,$(MACROS),$(KIT)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
-export LIBS_FAST := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $(foreach m,$(MACROS),$(call platform_lib,$(KIT)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib))
+export LIBS_FAST := $(call platform_lib,$(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib) \
     $(KIT)/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
-    $(foreach m,$(MACROS),$(KIT)/sg13g2_sram/lib/$(m)_fast_1p32V_m55C.lib)
+    $(foreach m,$(MACROS),$(call platform_lib,$(KIT)/sg13g2_sram/lib/$(m)_fast_1p32V_m55C.lib))
 export WIRE_RC := $(PLATFORM)/setRC.tcl
 export RCX_RULES := $(PLATFORM)/IHP_rcx_patterns.rules
 export SIGNOFF_SDC_DIR := /opt/signoff

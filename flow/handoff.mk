@@ -10,8 +10,8 @@ handoff_work := $(HANDOFF)/work
 # Corners and their Liberty
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 PAD_LIB_TYP := $(KIT)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
-LIBS_TYP := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(PAD_LIB_TYP) \
-    $(foreach m,$(MACROS),$(KIT)/sg13g2_sram/lib/$(m)_typ_1p20V_25C.lib)
+LIBS_TYP := $(call platform_lib,$(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib) $(PAD_LIB_TYP) \
+    $(foreach m,$(MACROS),$(call platform_lib,$(KIT)/sg13g2_sram/lib/$(m)_typ_1p20V_25C.lib))
 handoff_libs.slow_1p08V_125C := $(LIBS_SLOW)
 handoff_libs.typ_1p20V_25C := $(LIBS_TYP)
 handoff_libs.fast_1p32V_m40C := $(LIBS_FAST)
