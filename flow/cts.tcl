@@ -144,10 +144,14 @@ foreach iterm [$pad_net getITerms] {
 # Lead clk_core from its pad to the hub through a trunk of strong buffers
 # The tree builder drives such a run with small cells, which took 3 ns; buffers of the largest size every 280 um
 # or less bring it under 1 ns. The trunk runs north into the lane 1 channel, west to the gap and up it.
+# The first buffer stands at the core's edge above the pad, in the gap west of the strips, so that the pad drives a
+# short wire. Under a strip the pad's wire ran round the macro, 0.08 pF, and its slew was 0.34 ns at the slow corner.
 set pad_pin [[[find_inst $block u_pad_clk_core] findITerm p2c] getBBox]
-set pad_x [expr {([$pad_pin xMin] + [$pad_pin xMax]) / 2.0 / $dbu}]
+set gap_east [expr {[[macro_box $block u_lane1.u_bank_odd.u_sram_lo] xMin] / double($dbu) - 20.0}]
+set pad_x [expr {min(([$pad_pin xMin] + [$pad_pin xMax]) / 2.0 / $dbu, $gap_east)}]
+set edge_y [expr {[$core yMin] / double($dbu) + 5.0}]
 set trunk_y [expr {$lane1_low / double($dbu) + 15.0}]
-set waypoints [list [list $pad_x $trunk_y]]
+set waypoints [list [list $pad_x $edge_y] [list $pad_x $trunk_y]]
 set steps [expr {int(ceil(($pad_x - $west_gap) / 280.0))}]
 for {set step 1} {$step <= $steps} {incr step} {
     lappend waypoints [list [expr {$pad_x - ($pad_x - $west_gap) * $step / $steps}] $trunk_y]
@@ -165,12 +169,14 @@ puts "cts: clk_core trunk of [llength $trunk] buffers from the pad to the hub"
 foreach net [list $hub_net $core_net] { $net setSigType CLOCK }
 
 # Lead a second trunk from the first buffer to the storage gates
-# It follows the lane 1 channel east, the gap east of the strips north, and the middle channel west.
+# It follows the main trunk up the west gap, 20 um beside it, and the middle channel east.
 set storage_x [expr {[tcl::mathop::+ {*}[lmap gate $storage_gates { lindex [$gate getLocation] 0 }]] \
                        / double([llength $storage_gates]) / $dbu}]
+set storage_y [expr {$middle_y - 20.0}]
 lassign [lay_trunk [output_net [lindex $trunk 0]] \
-             [trunk_points [list [list $pad_x $trunk_y] [list $east_gap $trunk_y] [list $east_gap $middle_y] \
-                                [list $storage_x $middle_y]]] clock_output_trunk] storage_net storage_trunk
+             [trunk_points [list [list $pad_x $edge_y] [list [expr {$west_gap + 20.0}] $edge_y] \
+                                [list [expr {$west_gap + 20.0}] $storage_y] [list $storage_x $storage_y]]] \
+             clock_output_trunk] storage_net storage_trunk
 foreach iterm $storage_pins { $iterm connect $storage_net }
 lappend trunk {*}$storage_trunk
 puts "cts: storage gates fed by a trunk of [llength $storage_trunk] buffers"
@@ -249,6 +255,38 @@ foreach iterm [$link_net getITerms] {
 puts "cts: link clock split into [dict get $link_counts west] west and [dict get $link_counts east] east loads"
 lappend trunk {*}[lmap side {west east} { lindex [dict get $link_roots $side] 0 }]
 
+# Drive the multiplexer's loads through one buffer beside it
+# The two roots, the storage gate and the delays in front of them made the multiplexer's slew 0.33 ns.
+set link_root [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] clock_link_root]
+set link_root_net [odb::dbNet_create $block clock_link_root_out]
+$link_root_net setSigType CLOCK
+foreach iterm [$link_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    $iterm disconnect
+    $iterm connect $link_root_net
+}
+[$link_root findITerm A] connect $link_net
+[$link_root findITerm X] connect $link_root_net
+move_to $link_root [expr {[$core xMin] / double($dbu) + 8.0}] [expr {([$sensor_pad yMin] + [$sensor_pad yMax]) / 2.0 / $dbu + 8.0}]
+lappend trunk $link_root
+
+# Buffer spi_sclk at the core's edge above its pad, where its tree starts
+set spi_pad [find_inst $block u_pad_spi_sclk]
+set spi_pad_net [[$spi_pad findITerm p2c] getNet]
+set spi_pin [[$spi_pad findITerm p2c] getBBox]
+set spi_buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] clock_spi_pad]
+set spi_net [odb::dbNet_create $block clock_spi_pad_out]
+$spi_net setSigType CLOCK
+foreach iterm [$spi_pad_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    $iterm disconnect
+    $iterm connect $spi_net
+}
+[$spi_buffer findITerm A] connect $spi_pad_net
+[$spi_buffer findITerm X] connect $spi_net
+move_to $spi_buffer [expr {min(([$spi_pin xMin] + [$spi_pin xMax]) / 2.0 / $dbu, $gap_east)}] $edge_y
+lappend trunk $spi_buffer
+
 detailed_placement
 check_placement
 foreach inst [concat $gates $test_muxes $trunk [list $hub $core_root $link_mux $event_buffer]] {
@@ -278,14 +316,15 @@ foreach name {u_pad_spi_sclk u_core.u_clocks.u_mux_spi.u_cell
               u_core.u_output.u_queue0_gate.u_cell u_core.u_output.u_queue1_gate.u_cell
               u_core.u_output.u_fifo_gate.u_cell u_core.u_input.u_fifo_gate.u_cell} {
     set inst [find_inst $block $name]
-    if {[string match u_pad_* $name]} {
-        lappend tree_nets [[$inst findITerm p2c] getNet]
+    if {$name eq "u_pad_spi_sclk"} {
+        lappend tree_nets $spi_net
     } else {
         lappend tree_nets [output_net $inst]
     }
 }
 lappend tree_nets $event_net {*}[lmap side {west east} { lindex [dict get $link_roots $side] 1 }]
-set max_clock_slew 0.25
+# Build to 0.2 ns, under the constraints' 0.225 ns, since the builder estimates wires that extraction later measures
+set max_clock_slew 0.2
 clock_tree_synthesis -clk_nets [lmap net $tree_nets { $net getName }] -sink_clustering_size 8 \
     -sink_clustering_max_diameter 60 -distance_between_buffers 300 -max_slew $max_clock_slew -max_skew 0.30 \
     -apply_ndr none -no_tree_balance -no_gate_clones
@@ -523,10 +562,12 @@ estimate_parasitics -placement
 report_scenes cts_before_repair
 
 # Repair slews, then setup, then hold with margin
-# Hold is repaired with 0.1 ns in hand, which the SRAM inputs need at sign-off.
+# Hold is repaired with 0.05 ns in hand on the placement's wire estimate. With 0.1 ns, the cells put in here kept
+# 0.17 to 0.32 ns of hold slack after routing, since routed wires slow the data more than the clocks.
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin 0.1
+pad_delay_cells
+repair_timing -hold -hold_margin 0.05
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -10,6 +10,8 @@ set least_pad_gap 2.0
 set pad_to_core 40.0
 
 # Pads of each side, west and east from south to north, north and south from west to east
+# clk_core and spi_sclk take the first south pads, below the gap west of the strips, so that each clock's first
+# buffer stands at the core's edge. Under a strip the pad's wire must run round the macro.
 set pad_order [dict create \
     west {
         sensor_data_0 sensor_data_1 sensor_data_2 sensor_data_3 sensor_data_4 iovdd_0
@@ -28,8 +30,8 @@ set pad_order [dict create \
         event_data_11 iovss_2 event_data_12 event_data_13 event_data_14 event_data_15
     } \
     south {
-        test_mode test_scan_en vdd_4 vss_4 rst_n clk_core iovdd_3 iovss_3
-        spi_sclk spi_cs_n spi_mosi spi_miso vdd_5 vss_5
+        clk_core spi_sclk vdd_4 vss_4 rst_n test_mode iovdd_3 iovss_3
+        test_scan_en spi_cs_n spi_mosi spi_miso vdd_5 vss_5
     }]
 
 # Ports whose pads each side must hold
