@@ -37,6 +37,7 @@ puts "final: setup $setup_slack, hold $hold_slack, $markers router markers befor
 # back after; the touched nets are routed anew.
 set margin 0.05
 remove_fillers
+pad_delay_cells
 repair_routed $margin $::env(RCX_RULES)
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
@@ -73,3 +74,28 @@ report_checks -path_delay max -group_path_count 5 -format end > $::env(RESULTS)/
 report_checks -path_delay max -digits 3 >> $::env(RESULTS)/10_final_setup.rpt
 report_checks -path_delay min -group_path_count 5 -format end > $::env(RESULTS)/10_final_hold.rpt
 report_checks -path_delay min -digits 3 >> $::env(RESULTS)/10_final_hold.rpt
+
+# List the nets that metal fill must keep clear of: every clock net, and each net with less setup slack than fill
+# could take from it
+set keepout_slack 1.0
+set stream [open $::env(RESULTS)/10_final_fill_keepout.txt w]
+set counts [dict create SIGNAL 0 CLOCK 0]
+foreach net [[ord::get_db_block] getNets] {
+    set type [$net getSigType]
+    if {$type ni {SIGNAL CLOCK}} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    if {$type eq "SIGNAL"} {
+        set pin [get_pins -quiet "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+        if {$pin eq ""} {
+            error "final: no timing pin for the driver of [$net getName]"
+        }
+        set slack [get_property $pin slack_max]
+        if {![string is double -strict $slack] || $slack >= $keepout_slack} continue
+    }
+    puts $stream [$net getName]
+    dict incr counts $type
+}
+close $stream
+puts "final: fill keeps clear of [dict get $counts CLOCK] clock nets and [dict get $counts SIGNAL] nets under\
+      $keepout_slack ns of setup slack"

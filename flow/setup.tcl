@@ -73,3 +73,10 @@ proc report_scenes {stage} {
     report_worst_slack -max -digits 3
     report_worst_slack -min -digits 3
 }
+
+# Keep a site free on each side of every delay cell
+# Hold repair strings delay cells beside the registers that they serve, and on the sensor inputs those chains made
+# the densest tile of the die.
+proc pad_delay_cells {} {
+    set_placement_padding -masters [get_lib_cells sg13g2_dlygate*] -left 1 -right 1
+}
