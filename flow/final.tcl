@@ -32,13 +32,15 @@ set markers [route_markers $::env(RESULTS)/10_final_drc_before.rpt]
 puts "final: setup $setup_slack, hold $hold_slack, $markers router markers before repair"
 
 # Repair what fails or comes near, on the routed design
-# Sign-off extracts with 12% more and less capacitance than this nominal extraction, so 0.05 ns of slack and 15% of
-# the load and slew limits are kept in hand. Fillers are taken out first, so that repair cells find room, and put
-# back after; the touched nets are routed anew.
+# Sign-off's slow corner has 12% more capacitance than this nominal extraction, and metal fill adds up to about 10%
+# more on long nets, which the extraction cannot see. Repair therefore takes the wires of the nets near the target at
+# 20% more capacitance, keeps 0.05 ns of slack and 15% of the load and slew limits in hand. Fillers are taken out
+# first, so that repair cells find room, and put back after; the touched nets are routed anew.
 set margin 0.05
+set wire_share 0.02
 remove_fillers
 pad_delay_cells
-repair_routed $margin $::env(RCX_RULES)
+repair_routed $margin $::env(RCX_RULES) $wire_share
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 detailed_route -output_drc $::env(RESULTS)/10_final_drc_eco.rpt
