@@ -76,7 +76,7 @@ $(eval $(call stamp,cts,$(RESULTS)/6_place.odb flow/setup.tcl flow/cts.tcl $(SDC
 $(eval $(call stamp,grt,$(RESULTS)/7_cts.odb flow/setup.tcl flow/global_route.tcl $(SDC_FILES),$(RESULTS)/7_cts.odb))
 $(eval $(call stamp,route,$(RESULTS)/8_grt.odb flow/setup.tcl flow/route.tcl,$(RESULTS)/8_grt.odb))
 $(eval $(call stamp,final,$(RESULTS)/9_route.odb flow/setup.tcl flow/final.tcl tools/route_hooks.tcl $(SDC_FILES),$(RESULTS)/9_route.odb))
-$(eval $(call stamp,gds,$(RESULTS)/10_final.def flow/gds.py flow/fill.py,$(RESULTS)/10_final.odb))
+$(eval $(call stamp,gds,$(RESULTS)/10_final.def $(RESULTS)/10_final_fill_keepout.txt flow/gds.py flow/fill_keepout.py flow/fill.py,$(RESULTS)/10_final.odb))
 
 # Synthesis
 synth: $(SYNTH_DIR)/pipit.v
@@ -129,6 +129,9 @@ $(RESULTS)/10_final.odb: $(STAMPS)/final.sha256
 	$(PNR_RUN) -log $(RESULTS)/10_final.log flow/final.tcl
 
 # GDS: merge the cells' layouts into the routed DEF, add the seal ring around the die, then fill to the density rules
+# Fill keeps FILL_KEEPOUT_UM from the wires of the nets that the final stage lists (clocks, and nets with little setup
+# slack), and the rules' 0.42 um from the rest.
+FILL_KEEPOUT_UM := 1.68
 # The kit's filler draws only the metal fill here, because its Activ and GatPoly fill ran for over half an hour on
 # this die. flow/fill.py then draws those two and refills the metals in the windows still under their coverage.
 KLAYOUT_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
@@ -146,19 +149,23 @@ $(RESULTS)/11_gds.gds: $(STAMPS)/gds.sha256
 	    -rd lef_files="$(TECH_LEF) $(CELL_LEF) $(IO_LEF) $(BONDPAD_LEF) $(SRAM_LEFS)" \
 	    -rd cell_files="$(CELL_GDS)" -rd seal_file=$(RESULTS)/11_seal_ring.gds \
 	    -rd out_file=$(RESULTS)/11_merged.gds 2>&1 | tee -a $(RESULTS)/11_gds.log
+	klayout -zz -r flow/fill_keepout.py -rd distance=$(FILL_KEEPOUT_UM) -rd nets_file=$(RESULTS)/10_final_fill_keepout.txt \
+	    -rd def_file=$(RESULTS)/10_final.def -rd lef_files="$(TECH_LEF) $(CELL_LEF) $(IO_LEF) $(BONDPAD_LEF) $(SRAM_LEFS)" \
+	    -rd in_file=$(RESULTS)/11_merged.gds -rd out_file=$(RESULTS)/11_keepout.gds 2>&1 | tee -a $(RESULTS)/11_gds.log
 	$(KLAYOUT_KIT_RUN) -r $(KLAYOUT_KIT)/tech/scripts/filler.py -rd output_file=$(RESULTS)/11_kit_fill.gds -rd no_activ \
-	    $(RESULTS)/11_merged.gds 2>&1 | tee -a $(RESULTS)/11_gds.log
+	    $(RESULTS)/11_keepout.gds 2>&1 | tee -a $(RESULTS)/11_gds.log
 	klayout -zz -r flow/fill.py -rd in_file=$(RESULTS)/11_kit_fill.gds -rd out_file=$@ -rd threads=8 \
 	    2>&1 | tee -a $(RESULTS)/11_gds.log
 
 include flow/handoff.mk
+include flow/workloads.mk
 
 # Sign-off: the whole build from synthesis to GDS and the hand-off views, the command's checks, then the project's own
 SIGNOFF_OUT := $(BUILD)/signoff/pipit
 signoff: handoff
 	status=0; \
 	signoff run signoff/pipit.toml -j 8 --record --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory checks CHECK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
 	exit $$status
 
 # The continuous-integration flow ends at the stitched global placement
