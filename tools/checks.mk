@@ -42,13 +42,13 @@ FOURSTATE_MODELS = +define+FUNCTIONAL $(CHECK_SRAM_MODELS) $(CHECK_IO_MODEL) \
 
 .PHONY: checks check-faults check-scan check-scan-fault check-fourstate check-fourstate-fault check-idle \
         check-idle-fault check-current check-current-fault check-tm2 check-tm2-fault check-slew check-slew-fault \
-        exception-report exception-report-fault checks-always
+        exception-report exception-report-fault check-fill check-fill-fault checks-always
 
 # Run every check whose inputs exist
 checks:
 	@failed=""; \
 	for check in check-floorplan check-scan check-fourstate check-idle check-tm2 check-slew exception-report \
-	    check-current; do \
+	    check-fill check-current; do \
 	    if [ $$check = check-current ] && [ ! -d $(CURRENT_DIR) ]; then \
 	        echo "checks: check-current can't run, since no sign-off IR output stands at $(CURRENT_DIR)"; \
 	        failed="$$failed $$check"; continue; fi; \
@@ -59,7 +59,7 @@ checks:
 
 # Show that every check fails on its bad input
 check-faults: check-scan-fault check-fourstate-fault check-idle-fault check-current-fault check-tm2-fault check-slew-fault \
-    exception-report-fault
+    exception-report-fault check-fill-fault
 
 # Make cell models from Liberty, which leaves out the clock gate (tests/cell_models.v)
 $(CHECKS)/cells/stdcell_zero.v: $(CHECK_CELL_LIB)
@@ -262,3 +262,22 @@ exception-report-fault:
 	    echo "exception-report-fault: FAIL the report passed an exception with no registers"; exit 1; fi
 	@grep 'FAIL\|Error' $(CHECKS)/exceptions-fault/func.log | head -5
 	@echo "exception-report-fault: the exception with no registers was caught"
+
+# Setup and hold with and without the GDS's metal fill, at the slow and fast corners of every mode
+FILL_GDS ?= $(BUILD)/flow/11_gds.gds
+FILL_SETUP_MARGIN ?= 0.10
+FILL_HOLD_MARGIN ?= 0.02
+FILL_RULES ?= $(CHECK_PLATFORM)/IHP_rcx_patterns.rules
+FILL_TIMING = $(PYTHON) scripts/fill_timing.py --def $(CHECK_DEF) $(addprefix --lef ,$(CHECK_LEFS)) --rules $(FILL_RULES) \
+    --setup-margin $(FILL_SETUP_MARGIN) --hold-margin $(FILL_HOLD_MARGIN)
+
+check-fill:
+	@mkdir -p $(CHECKS)
+	$(FILL_TIMING) --gds $(FILL_GDS) --out $(CHECKS)/fill
+
+# The merged GDS before fill holds no fill tile, which the check must refuse
+check-fill-fault:
+	@mkdir -p $(CHECKS)
+	@if $(FILL_TIMING) --gds $(dir $(FILL_GDS))11_merged.gds --out $(CHECKS)/fill-fault > $(CHECKS)/fill-fault.log 2>&1; \
+	then cat $(CHECKS)/fill-fault.log; echo "check-fill-fault: FAIL the check passed a GDS without fill"; exit 1; \
+	else grep 'FAIL' $(CHECKS)/fill-fault.log | head -3; echo "check-fill-fault: the GDS without fill was caught"; fi
