@@ -79,6 +79,7 @@ def main():
     parser.add_argument("--max-pct", type=float, default=15.0)
     parser.add_argument("--min-cover-pct", type=float, default=95.0)
     parser.add_argument("--seed", default="1")
+    parser.add_argument("--workload", default="workload", help="the bench run that gives the full load, with its window")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
     os.makedirs(arguments.out, exist_ok=True)
@@ -102,7 +103,8 @@ def main():
 
         # Record both windows and report their power
         results = {}
-        for run, names in (("workload", ("workload_start_ns", "workload_end_ns")), ("idle", ("idle_start_ns", "idle_end_ns"))):
+        load = arguments.workload
+        for run, names in ((load, (f"{load}_start_ns", f"{load}_end_ns")), ("idle", ("idle_start_ns", "idle_end_ns"))):
             activity, length = window(arguments.bench, run, names, arguments.out, arguments.seed)
             cells, groups, cover = power(activity, environment, os.path.join(arguments.out, f"{run}.power.log"))
             if cover is None:
@@ -113,7 +115,7 @@ def main():
                   f"{cover:.1f}% of pins annotated over {length:g} ns")
             if cover < arguments.min_cover_pct:
                 raise CheckError(f"only {cover:.1f}% of the pins have activity from the {run} window")
-            results[run] = cells
+            results["workload" if run == load else run] = cells
     except (CheckError, views.ViewError, KeyError) as error:
         print(f"check_idle: FAIL {error}")
         return 1
