@@ -265,7 +265,7 @@ exception-report-fault:
 
 # Setup and hold with and without the GDS's metal fill, at the slow and fast corners of every mode
 FILL_GDS ?= $(BUILD)/flow/11_gds.gds
-FILL_SETUP_MARGIN ?= 0.10
+FILL_SETUP_MARGIN ?= 0.40
 FILL_HOLD_MARGIN ?= 0.02
 FILL_RULES ?= $(CHECK_PLATFORM)/IHP_rcx_patterns.rules
 FILL_TIMING = $(PYTHON) scripts/fill_timing.py --def $(CHECK_DEF) $(addprefix --lef ,$(CHECK_LEFS)) --rules $(FILL_RULES) \
