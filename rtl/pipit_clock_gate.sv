@@ -13,4 +13,10 @@ module pipit_clock_gate (
     .SCE  (test_enable)
   );
 
+  // Check that the gated clock rises only with its source clock
+  // An immediate check, because a sampled one would see the source clock's value from before the edge.
+  always @(posedge gated_clk) begin
+    assert (clk !== 1'b0);
+  end
+
 endmodule

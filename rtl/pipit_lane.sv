@@ -89,6 +89,14 @@ module pipit_lane
 
   assign busy = |valid_q || sweep_q;
 
+  // Check that the sweep flag clears in reset and is set once the sweep is past its first address
+  // Both are checked between clock edges, after the flag has taken the edge and any reset, and an unknown
+  // value before the first reset passes.
+  always @(negedge clk) begin
+    assert (rst_n !== 1'b0 || sweep_q !== 1'b1);
+    assert (!(rst_n === 1'b1 && sweep_active === 1'b1 && (sweep_addr != 9'd0) === 1'b1) || sweep_q !== 1'b0);
+  end
+
   // Request bank accesses
   // Reads at e2 and writes at e9 and e11 of the same bank fall on opposite phases, so they never meet.
   assign read_even = issue_valid && !issue_beat[0];

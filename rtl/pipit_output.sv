@@ -72,6 +72,10 @@ module pipit_output (
   assign drop0 = lane0_event_valid && full0;
   assign drop1 = lane1_event_valid && full1;
 
+  // Check that a lane drops an event only while its queue holds four entries
+  assert property (@(posedge clk_core) !drop0 || count0 == 3'(QUEUE_DEPTH));
+  assert property (@(posedge clk_core) !drop1 || count1 == 3'(QUEUE_DEPTH));
+
   // Grant alternately when both queues hold an event
   assign grant0 = !fifo_full && (count0 != 3'd0) && ((count1 == 3'd0) || last_grant);
   assign grant1 = !fifo_full && (count1 != 3'd0) && ((count0 == 3'd0) || !last_grant);

@@ -33,6 +33,9 @@ module pipit_sram_512x64 (
     end
   end
 
+  // Check that the BIST enable comes only inside the block reset, which already holds the normal port disabled
+  assert property (@(posedge clk) !bist_en || !rst_n);
+
   always_ff @(posedge clk) begin
     read_q <= read;
     write_q <= write;
