@@ -64,14 +64,14 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
+      "+test=sustained",
       "+test=idle",
       "+test=detect",
       "+test=merge_split",
       "+test=frames",
       "+test=hold_overflow",
-      "+test=registers",
+      "+test=registers_spi",
       "+test=resets",
-      "+test=spi",
       "+test=bist",
       "+test=sensor_stop",
       "+test=bist_fault +sram_fault=u_lane1.u_bank_odd.u_sram_hi +sram_fault_bit=37 +bist_fault_index=10"

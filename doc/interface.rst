@@ -278,12 +278,19 @@ The chip samples ``spi_mosi`` on rising edges.
      - Bits
    * - Write
      - Edges 1 to 8 carry the command byte, 0 followed by the 7-bit address. Edges 9 to 24 carry the data.
-       The register takes the value within five core cycles of edge 24, even when ``spi_cs_n`` rises right
-       after it.
+       The register takes the value at the fourth rising edge of ``clk_core`` after edge 24, even when
+       ``spi_cs_n`` rises right after it.
    * - Read
      - Edges 1 to 8 carry 1 followed by the address. Edges 9 to 16 are a turnaround byte, in which
        ``spi_mosi`` is ignored. The chip changes ``spi_miso`` just after each rising edge 16 + i to bit 15 - i
        of the data, so you sample bit 15 - i at edge 17 + i.
+
+The chip samples the register of a read as it stands after the third rising edge of ``clk_core`` that follows
+edge 8. While a soft reset or BIST is waiting, resetting or testing, the register file's clock runs without a
+break, so a write is taken at the third edge and a read samples after the second, one core cycle earlier. The
+edges are counted from the first rising edge of ``clk_core`` after the SPI edge. An SPI edge that falls within a
+flip-flop's setup window of a ``clk_core`` edge can be counted from the next one instead, which adds one core
+cycle.
 
 ``spi_miso`` drives 0 before edge 16 and is high impedance while ``spi_cs_n`` is high, because other chips on
 the board share the line. Edges past the end of a transfer are ignored until ``spi_cs_n`` rises. Keep
@@ -422,7 +429,8 @@ so with the guard cycles around the change of the macros' BIST enable, ``BUSY`` 
 core cycles (53.7 us) after the write reaches the register file while ``sensor_clk`` runs and no event is in
 progress. Five or six of those cycles wait for the serializer's answer, depending on the phase of the two clocks.
 With ``sensor_clk`` stopped that wait runs to its bound of 64 cycles, and ``BUSY`` stays set for exactly 6,236
-cycles.
+cycles. ``BIST_DONE`` is then set 5,722 cycles after the write reaches the register file, while the sequence
+still runs.
 
 Integration notes
 -----------------

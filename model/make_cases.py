@@ -321,6 +321,45 @@ def case_workload(num_widths, rng):
     return words, MODE_SUBSEQUENCE
 
 
+# Pulse profiles of the sustained load, with their amplitude ranges: a plain rise and fall, a long one, a dip that
+# is merged (only at moderate amplitudes) and a second hump that splits the pulse
+PROFILES = {
+    "plain": ([0.5, 1.0, 0.6, 0.3], (500, 1500)),
+    "long": ([0.3, 0.6, 0.9, 1.0, 0.8, 0.6, 0.4, 0.2], (500, 1500)),
+    "merged": ([0.8, 1.0, -0.5, -0.2, 0.7, 1.0, 0.4], (450, 800)),
+    "split": ([0.6, 1.0, 0.5, 1.7, 0.6], (500, 1200)),
+}
+
+
+def profiled_pulse(rng):
+    shape, (low, high) = PROFILES[rng.choice(list(PROFILES))]
+    amplitude = rng.randint(low, high)
+    return [int(amplitude * scale) + rng.randint(-8, 8) for scale in shape]
+
+
+def case_sustained(num_widths, rng):
+    frames = 16
+    scene = Scene(frames, rng, noise=32)
+
+    # Start every pulse by frame 6, since the wide templates hold a pulse open for several frames after it ends
+    for _ in range(1200):
+        values = profiled_pulse(rng) if rng.random() < 0.7 else random_pulse(rng)
+        scene.add(rng.randrange(pm.WELLS), rng.randint(0, frames - 10), values)
+
+    # Keep the link busy on every beat; the window leaves out the first and the last frame
+    def build(grid):
+        words = config_words(400, 250, 3, matched_gains(num_widths))
+        words += frame_words(grid[0])
+        words += [pm.program_word(pm.OP_MARK, pm.MARK_DROPPED_BEFORE), pm.program_word(pm.OP_MARK, pm.MARK_WINDOW_START)]
+        for row in grid[1:-1]:
+            words += frame_words(row)
+        words += [pm.program_word(pm.OP_MARK, pm.MARK_WINDOW_END)]
+        words += frame_words(grid[-1])
+        return words
+
+    return settle(scene, build, num_widths, MODE_EXACT), MODE_EXACT
+
+
 def case_idle(num_widths, rng):
     scene = Scene(3, rng, noise=0)
     for _ in range(80):
@@ -451,6 +490,7 @@ CASES = {
     "frames": case_frames,
     "hold_overflow": case_hold_overflow,
     "workload": case_workload,
+    "sustained": case_sustained,
     "idle": case_idle,
     "resets": case_resets,
     "bist": case_bist,

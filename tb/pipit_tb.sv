@@ -13,6 +13,13 @@ module pipit_tb;
   localparam real WATCHDOG_NS = 3.0e6;
   localparam int BIST_MIN_CYCLES = 5632 + 512;
   localparam int BIST_BUSY_STOPPED = 6177 + 64 - 5;
+  localparam int BIST_DONE_STOPPED = 5722;
+
+  // Core edges from an SPI edge to the register file: a write lands at the fourth, and a read samples after the
+  // third, or after the second while a soft reset or BIST holds the register clock on
+  localparam int WRITE_EDGE = 4;
+  localparam int READ_EDGE_IDLE = 3;
+  localparam int READ_EDGE_SEQUENCE = 2;
 
   // Chip ports
   logic        clk_core = 1'b0;
@@ -776,15 +783,16 @@ module pipit_tb;
 
   // Check BUSY to the cycle after a BIST start with sensor_clk stopped
   // A stopped link never reports the serializer idle, so the drain runs to its bound of 64 core cycles instead
-  // of the 5 that an idle running link takes, and BUSY lasts 6,177 + 59 core cycles. The STATUS read crosses
-  // into the core clock like the write when its address edge comes a whole number of core cycles later.
+  // of the 5 that an idle running link takes, and BUSY lasts 6,177 + 59 core cycles. Each STATUS read is placed
+  // by the access latencies, so a register file that takes an access a cycle early or late misses the edge.
   task automatic bist_busy_edge();
     logic [15:0] unused;
     logic [15:0] status;
     realtime write_edge;
     int offset;
+    int done_offset;
     for (int step = 0; step < 2; step++) begin
-      offset = BIST_BUSY_STOPPED + step;
+      offset = BIST_BUSY_STOPPED + WRITE_EDGE - READ_EDGE_IDLE - 1 + step;
       $display("[%0.1f ns] BIST with sensor_clk stopped, STATUS read %0d core cycles after the write", $realtime,
                offset);
 
@@ -794,6 +802,15 @@ module pipit_tb;
       spi_take();
       spi_transfer_at({1'b0, REG_CONTROL}, 16'h0002, 24, unused, 24, write_edge);
       bist_pending = 1'b1;
+
+      // Read BIST_DONE in the cycle before it is set and in the cycle it is set
+      done_offset = BIST_DONE_STOPPED + WRITE_EDGE - READ_EDGE_SEQUENCE - 1 + step;
+      spi_transfer_at({1'b1, REG_STATUS}, 16'h0, 32, status, 8,
+                      control_write_time + real'(done_offset) * core_period);
+      if (status !== {14'd0, step == 1, 1'b1})
+        fail($sformatf("STATUS %04h %0d core cycles after a BIST start, BUSY 1 and BIST_DONE %0d expected", status,
+                       done_offset, step == 1));
+
       spi_transfer_at({1'b1, REG_STATUS}, 16'h0, 32, status, 8, control_write_time + real'(offset) * core_period);
       spi_busy = 1'b0;
       if (status[STATUS_BUSY] !== (step == 0))
@@ -876,18 +893,39 @@ module pipit_tb;
 
   task automatic start_chip();
     logic [15:0] widths;
+
+    // Judge the design's assertions only once every reset has acted, since a random start is no state of the chip
+    $assertoff(0, dut);
     #1.0;
     rst_n = 1'b0;
     #(200.0);
     rst_n = 1'b1;
 
-    // Reset a second time, so that every synchronized reset falls once even where
-    // two-state simulation starts it at 0 and an asynchronous reset sees no edge
-    #(200.0);
-    rst_n = 1'b0;
-    #(RESET_LOW_MIN);
-    rst_n = 1'b1;
+    // Reset twice more, the first time with chip select low across the assertion
+    // A flip-flop clears on the level of its reset, but two-state simulation starts every net at 0 or 1 and clears
+    // it only on a falling edge, which a reset that starts low never makes. Each release lets one more derived
+    // reset rise (core, then block, then link), so that the next assertion gives it its edge, and the SPI shift
+    // reset falls with rst_n while chip select is low. A transfer that overlaps rst_n is ignored whole.
+    for (int pulse = 0; pulse < 2; pulse++) begin
+      #(200.0 - 1.0);
+      if (pulse == 0)
+        spi_cs_n = 1'b0;
+      #1.0;
+      rst_n = 1'b0;
+      #(RESET_LOW_MIN / 2.0);
+      if (pulse == 0) begin
+        spi_cs_n = 1'b1;
+        cs_rise_time = $realtime;
+      end
+      #(RESET_LOW_MIN / 2.0);
+      rst_n = 1'b1;
+    end
     reset_release_time = $realtime;
+    $asserton(0, dut);
+
+    // Count chip select as risen at the release, so that the first STATUS read waits the 100 ns after rst_n
+    // that a transfer needs to be taken; an ignored read returns 0 and would end the wait at once
+    cs_rise_time = $realtime;
     monitor_on = 1'b1;
     num_widths = 4;
     wait_ready(1000, 1'b0);
@@ -918,7 +956,9 @@ module pipit_tb;
     check_events();
   endtask
 
-  task automatic report_workload();
+  // Only the sustained run prints the throughput figure, so that sign-off takes it from there and not from the
+  // power-virus run that its power check names
+  task automatic report_workload(string name);
     real window_us;
     real accepted;
     window_us = (window_end - window_start) / 1000.0;
@@ -927,13 +967,18 @@ module pipit_tb;
       return;
     end
     accepted = real'(offered_samples) - real'(dropped_after - dropped_before);
-    $display("FIGURE workload_start_ns %0.1f", window_start);
-    $display("FIGURE workload_end_ns %0.1f", window_end);
-    $display("[%0.1f ns] window %0.2f us, offered %0d samples, dropped %0d", $realtime, window_us,
-             offered_samples, dropped_after - dropped_before);
-    $display("FIGURE throughput_msps %0.2f", accepted / window_us);
-    if (alternation_count < 100)
-      fail($sformatf("only %0d events in the alternation window", alternation_count));
+    $display("FIGURE %s_start_ns %0.1f", name, window_start);
+    $display("FIGURE %s_end_ns %0.1f", name, window_end);
+    $display("[%0.1f ns] window %0.2f us, offered %0d samples, dropped %0d, %0.2f Msps", $realtime, window_us,
+             offered_samples, dropped_after - dropped_before, accepted / window_us);
+    if (name == "sustained") begin
+      $display("FIGURE throughput_msps %0.2f", accepted / window_us);
+    end else begin
+      if (dropped_after != dropped_before)
+        fail($sformatf("%0d samples dropped under the power-virus load", dropped_after - dropped_before));
+      if (alternation_count < 100)
+        fail($sformatf("only %0d events in the alternation window", alternation_count));
+    end
   endtask
 
   // Register map
@@ -1147,9 +1192,17 @@ module pipit_tb;
     case (test_name)
       "registers": run_registers();
       "spi": run_spi();
+      "registers_spi": begin
+        run_registers();
+        run_spi();
+      end
       "workload": begin
         run_case("workload");
-        report_workload();
+        report_workload("workload");
+      end
+      "sustained": begin
+        run_case("sustained");
+        report_workload("sustained");
       end
       "hold_overflow": begin
         run_case("hold_overflow");

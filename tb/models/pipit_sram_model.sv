@@ -82,6 +82,10 @@ module pipit_sram_model #(
         $error("SRAM %m: access within a cycle of A_BIST_EN changing to %b", bist_select);
       if (changed_last && access)
         $error("SRAM %m: access in the cycle after A_BIST_EN changed to %b", select_last);
+
+      // The banks put reads and writes on opposite phases, so a write-through means that they met
+      if (!bist_select && enable && write && read)
+        $error("SRAM %m: read and write in one access at address %0d", address);
     end
     if (access || bist_select)
       quiet_edges <= (quiet_edges >= 4) ? quiet_edges : 0;
