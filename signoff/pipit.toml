@@ -2,9 +2,11 @@
 include = "signoff/pipit.limits.toml"
 design = "design.json"
 
-# Layout folder, which a run may point at an older layout (-D layout=FOLDER)
+# Layout folder, which a run may point at an older layout (-D layout=FOLDER), and the bench run whose window
+# gives power, which may be the sustained load (-D workload=sustained)
 [vars]
 layout = "build/flow"
+workload = "workload"
 
 # The layout as the flow leaves it: sign-off reads the router's DEF, since its database is in the router's own format
 [files]
@@ -139,10 +141,67 @@ reason = "scan flip-flops, chains and the scan-out multiplexers at event_data[7:
 # Feed points at the core supply pads, on each pad's strap to the ring: TopMetal2 from a VDD pad, TopMetal1 from a VSS pad
 [power]
 # The power-virus window of the workload run, where both lanes and the event bus are saturated
-workload = "test=workload"
-from_ns = "workload_start_ns"
-to_ns = "workload_end_ns"
+workload = "test=$workload"
+from_ns = "${workload}_start_ns"
+to_ns = "${workload}_end_ns"
 sources.VDD = [["TopMetal2", 300.75, 1258.30], ["TopMetal2", 1560.00, 2366.25], ["TopMetal2", 2114.75, 2366.25],
                ["TopMetal2", 2366.25, 1109.30], ["TopMetal2", 665.75, 300.75], ["TopMetal2", 2114.75, 300.75]]
 sources.VSS = [["TopMetal1", 310.00, 1609.10], ["TopMetal1", 1710.00, 2357.00], ["TopMetal1", 2260.00, 2357.00],
                ["TopMetal1", 2357.00, 1559.10], ["TopMetal1", 810.00, 310.00], ["TopMetal1", 2260.00, 310.00]]
+
+# Faults of the design review, each planted in the RTL, which the bench must catch
+
+# D1 chip select clears the held SPI word
+[[fault]]
+patch = "tests/faults/spi_chip_select_reset.patch"
+fails = "bench"
+
+# D2 split after a dip below the low threshold
+[[fault]]
+patch = "tests/faults/split_after_dip.patch"
+fails = "bench"
+
+# D3 fixed priority at the merge
+[[fault]]
+patch = "tests/faults/fixed_priority_merge.patch"
+fails = "bench"
+
+# D4 lanes leave soft reset during BIST
+[[fault]]
+patch = "tests/faults/bist_without_soft_reset.patch"
+fails = "bench"
+
+# D4 no guard cycle before A_BIST_EN falls
+[[fault]]
+patch = "tests/faults/bist_no_guard.patch"
+fails = "bench"
+
+# D5 lost events left out of the drop counter
+[[fault]]
+patch = "tests/faults/uncounted_drop.patch"
+fails = "bench"
+
+# D5 events dropped before the queue is full
+[[fault]]
+patch = "tests/faults/early_drop.patch"
+fails = "bench"
+
+# D6 spi_miso driven while deselected
+[[fault]]
+patch = "tests/faults/miso_always_driven.patch"
+fails = "bench"
+
+# R2 samples taken as unsigned
+[[fault]]
+patch = "tests/faults/unsigned_samples.patch"
+fails = "bench"
+
+# R3 drain with no time limit
+[[fault]]
+patch = "tests/faults/drain_without_timeout.patch"
+fails = "bench"
+
+# R4 reset on the event data registers
+[[fault]]
+patch = "tests/faults/reset_event_data.patch"
+fails = "bench"
