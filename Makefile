@@ -166,6 +166,7 @@ signoff: handoff
 	status=0; \
 	signoff run signoff/pipit.toml -j 8 --record --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory checks CHECK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
+	$(MAKE) --no-print-directory power-map || status=1; \
 	exit $$status
 
 # The continuous-integration flow ends at the stitched global placement
@@ -194,7 +195,7 @@ early: $(RESULTS)/6_place.odb
 
 # Continuous integration: the model, the sources and bench with coverage and mutants, the flow through global
 # placement with its floorplan check, its equivalence with the RTL, and the early sign-off on its placed design
-CI_STEPS := model-test ci-signoff ci-flow check-floorplan-fault equiv ci-early
+CI_STEPS := model-test ci-signoff proof-interlock proof-interlock-fault ci-flow check-floorplan-fault equiv ci-early
 
 ci:
 	@passed=0; failed=0; \
@@ -235,7 +236,16 @@ power-map:
 	$(PYTHON) scripts/power_map.py --def $(ANALYSIS_SIGNOFF)/layout/final.def --lef $(ANALYSIS_LEFS) \
 	    --power $(ANALYSIS_SIGNOFF)/power/instances.tsv --ir $(ANALYSIS_SIGNOFF)/ir \
 	    --settings flow/floorplan_settings.tcl --outline $(ANALYSIS_FLOW)/outline.txt --current $(ANALYSIS_CURRENT) \
-	    --tsv $(ANALYSIS)/power_tiles.tsv --png $(ANALYSIS)/power_map.png | tee $(ANALYSIS)/power_map.log
+	    --tsv $(ANALYSIS)/power_tiles.tsv --png $(ANALYSIS)/power_map.png $(POWER_MAP_ARGS) | tee $(ANALYSIS)/power_map.log
+
+# A current-density budget of 20%, under what the worst rail already carries, must put tiles over their limit
+.PHONY: power-map-fault
+power-map-fault:
+	@mkdir -p $(ANALYSIS)/fault
+	@if $(MAKE) --no-print-directory power-map ANALYSIS=$(ANALYSIS)/fault POWER_MAP_ARGS="--current-budget 20" \
+	    > $(ANALYSIS)/fault/power_map.log 2>&1; \
+	then echo "power-map-fault: FAIL the map passed a 20% budget"; exit 1; \
+	else grep 'FAIL' $(ANALYSIS)/fault/power_map.log | head -2; echo "power-map-fault: the 20% budget was caught"; fi
 
 # Hold repair cells by what they serve, timed at the fast corner in each mode
 HOLD_MODES := func shift bist
@@ -263,3 +273,18 @@ layout-picture:
 	    --out $(ANALYSIS)/routed.png --pixels 1600
 	$(PYTHON) scripts/layout_picture.py --routed --def $(ANALYSIS_FLOW)/10_final.def --lef $(ANALYSIS_LEFS) \
 	    --out $(ANALYSIS)/routed_detail.png --pixels 1200 --window 340 1300 640 1600
+
+# Proof that sign-off's surviving mutant 14, the 512x32 wrapper without its !bist_en term, keeps the wrapper's pins
+# in functional mode, and the bad input where the register file releases the block reset as BIST starts
+.PHONY: proof-interlock proof-interlock-fault
+proof-interlock:
+	@mkdir -p $(BUILD)/proofs
+	cd tests/cases/interlock && sby -f interlock.sby -d $(CURDIR)/$(BUILD)/proofs/interlock pdr
+
+proof-interlock-fault:
+	@mkdir -p $(BUILD)/proofs
+	@if (cd tests/cases/interlock && sby -f interlock_fault.sby -d $(CURDIR)/$(BUILD)/proofs/interlock_fault pdr) \
+	    > $(BUILD)/proofs/interlock_fault.log 2>&1; \
+	then echo "proof-interlock-fault: FAIL the proof passed with the early release"; exit 1; \
+	else grep 'failed assertion' $(BUILD)/proofs/interlock_fault.log | head -1; \
+	    echo "proof-interlock-fault: the early release was caught"; fi

@@ -388,6 +388,7 @@ def main():
     for tile in flagged:
         print(row_text(tile))
     flagged = [tile for tile in ranked if tile["ratio"] > limits[tile["channel"]]]
+    over_ceiling = len(flagged)
     print(f"\n{len(flagged)} tiles over their own channel's limit, that is over {ceiling:.1f} mW/mm2")
     if flagged:
         print(HEADER)
@@ -408,6 +409,10 @@ def main():
     if arguments.png:
         draw(arguments.png, tiles, instances, masters, strips, core, drivers, limit)
         print(f"power_map: wrote {arguments.png}")
+    if over_ceiling:
+        print(f"power_map: FAIL {over_ceiling} tiles over their channel's limit")
+        return 1
+    print("power_map: pass")
     return 0
 
 
