@@ -20,10 +20,16 @@ print(f"gds: read {def_file}, {layout.cells()} cells")
 for cell in layout.each_cell():
     if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
         cell.clear()
+        cell.ghost_cell = True
 
 # Read the layouts of the cells, pads, bond pads and SRAMs into them
+# The SRAM files share over a hundred subcells by name. Each is kept from the first file that has it, because a
+# plain read adds the second file's copy on top and doubles the shapes. Emptied abstracts are ghost cells, which a
+# read always fills.
+cell_options = pya.LoadLayoutOptions()
+cell_options.cell_conflict_resolution = pya.LoadLayoutOptions.SkipNewCell
 for gds in cell_files.split():
-    layout.read(gds)
+    layout.read(gds, cell_options)
     print(f"gds: read {gds}")
 
 # Keep only the design's tree, and stop on a cell without a layout
