@@ -128,6 +128,30 @@ Throughput
 The link supplies 200 million samples per second. The two lanes take 230 million, 15% more. The phase rule
 costs at most one cycle after the FIFO runs empty, so the lanes keep up with a continuous link.
 
+Workloads
+---------
+
+The testbench has two workloads. Each prints the start and end of its window, so that power is taken over the
+window alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - Run
+     - Load
+     - Window and use
+   * - ``sustained``
+     - Sixteen frames back to back at the full link rate, with plain, long, merged and split pulses on a baseline
+       of uniform noise within 32 of zero. Each of the 414 events on the bus is compared with the reference
+       model.
+     - The 14 middle frames (143.36 us). The throughput is measured here, and the power of normal operation.
+   * - ``workload``
+     - The power virus. Full-scale samples of alternating sign on every well split a pulse every few samples, so
+       both lanes overflow their event queues and the event bus is saturated. ``event_hold`` toggles in the
+       frames before and after the window. No sample may be dropped.
+     - Four frames (40.96 us). Sign-off takes power and IR drop here, where the IR limit binds.
+
 Clocks
 ------
 
@@ -171,6 +195,39 @@ event offer), the output FIFO's words (enabled while either queue holds an event
 paused all of these gates close, which brings the standard-cell power of the paused chip under 15% of the full
 load.
 
+Clock slew
+~~~~~~~~~~
+
+Sign-off holds every register clock pin to 150 ps at the typical corner. The slow-corner limit is that figure
+scaled by the kit's own slowdown. Across the Liberty tables of ``sg13g2_buf_1`` to ``sg13g2_buf_16``, the output
+transition at 1.08 V and 125 C is 1.24 to 1.65 times that at 1.20 V and 25 C for the same input slew and load,
+1.52 on average, where the typical transition lies between 100 and 200 ps. 150 ps times 1.52 is 228 ps, which is
+rounded down to the limit below. The tables of the scan flip-flops (``sg13g2_sdfrbpq_1`` and ``_2``, every register
+of the layout) and of the clock gate ``sg13g2_slgcp_1`` are characterized for a clock transition of 18.6 ps to
+2.507 ns at both corners, so 225 ps falls between their points at 174 and 329 ps and no check is extrapolated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Pins
+     - Limit
+     - Corner
+   * - Register clock pins
+     - 150 ps
+     - typical, judged by sign-off
+   * - Every clock tree pin: pad outputs, buffers, multiplexers, gates, macro and register clock pins
+     - 225 ps
+     - slow, ``set_max_transition -clock_path`` on every clock of every mode
+
+The limit holds at every corner, since an SDC has no corner, and a tree that meets it at the slow corner meets it
+at the others. The pads'
+outer pins are left out, because the board's driver and load set their slew. ``make -f tools/checks.mk
+check-slew`` reads the slew at every pin of the clock nets in each mode and corner and fails where a pin is over
+the limit, and also where a mode or one of its clocks has no limit at all. Note that in the OpenROAD build
+used here ``report_check_types -max_slew`` did not apply the clock-path limit to these pins, and sign-off's
+electrical check passed layout r08 while ``check-slew`` found pins over it, so only ``check-slew`` judges it.
+
 Modes
 -----
 
@@ -203,27 +260,271 @@ after the first global placement. Chain n is fed by ``sensor_data[n]`` and ends 
 Timing exceptions
 -----------------
 
-Every exception in ``constraints/`` has its reason beside it. Crossings between the three asynchronous clocks
-and the asynchronous inputs keep a bound of one core period with ``set_max_delay -ignore_clock_latency`` and
-drop their hold check, because the two sides have no fixed phase. Two exceptions lie inside one clock and rest
-on the arguments below.
+The three clocks are asynchronous to each other, so every crossing and every asynchronous input keeps a bound,
+one core period unless the table says otherwise (``set_max_delay -ignore_clock_latency``), and drops its hold
+check, because the two sides have no fixed phase. Each bound names its real endpoints, the first stages of the
+synchronizers or the registers that take the held data, and never a whole clock. Test pins are held by case
+analysis. No clock groups and no disabled arcs are used, and sign-off finds no loop that needs one. Every
+exception has its reason in a comment right above it or above the bound that it pairs with.
+
+The table gives every exception with its endpoint count on layout r08 at the slow corner. ``bist`` sources the
+functional constraints and has the same counts as ``func``. For a path exception the count is the timing endpoints
+that its paths reach, and "in one clock" counts those reached from a startpoint of the same clock. For case
+analysis it is the endpoints in the pin's fanout that take a constant. Line numbers are those of the constraints
+as the table was made.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 14 22 8 12 44
 
-   * - Exception
-     - Why it holds
-   * - ``spi_cs_n`` to ``spi_miso``, two SPI periods
-     - The MISO driver is enabled by chip select alone. The master samples MISO first at edge 17, and it
-       keeps ``spi_cs_n`` high for at least 100 ns between transfers, so the enable has two periods either
-       way. The ``spi`` bench run checks that MISO is driven from before the first edge of every transfer and
-       released while ``spi_cs_n`` is high.
-   * - Scan data inputs in ``func`` and ``bist``, bounded with no hold check
-     - A scan flip-flop takes its scan input only while its scan enable is high. In these modes
-       ``test_scan_en`` is held at 0 by case analysis, and every scan enable is driven from that pin through
-       the scan-enable tree, which the floorplan and scan check traces. The chains themselves are timed in
-       ``shift`` mode.
+   * - SDC line
+     - Exception
+     - Modes
+     - Endpoints
+     - Reason, proof or assertion
+   * - ``func.sdc:32``
+     - ``set_case_analysis 0 test_mode``
+     - func, bist
+     - 10
+     - The clock multiplexers, clock gates and reset bypasses stay in their functional state.
+   * - ``func.sdc:34``
+     - ``set_case_analysis 0 test_scan_en``
+     - func, bist
+     - 5,367
+     - Every scan flip-flop takes its functional data outside scan shift.
+   * - ``func.sdc:41``
+     - ``set_max_delay 8.696`` to every ``SCD`` pin
+     - func, bist
+     - 5,366 (5,270 in one clock)
+     - The scan input acts only while its scan enable is high, and the flip-flops' Liberty checks do not depend on ``SCE``, so without the bound every chain link is timed as a functional path, across clocks too. Proof for the links inside one clock: the report finds ``SCE`` held at 0 by case analysis on every one of the 5,270 flip-flops, and the cells' next state is ``(SCE*SCD)+(!SCE*D)``. The chains are timed in ``shift`` mode.
+   * - ``func.sdc:42``
+     - ``set_false_path -hold`` to every ``SCD`` pin
+     - func, bist
+     - 5,366 (5,270 in one clock)
+     - Hold check of the bound above, with the same proof.
+   * - ``func.sdc:50``
+     - ``set_max_delay 22.0`` through the ``sensor_data`` pads to ``SCD``
+     - func, bist
+     - 8 (6 in one clock)
+     - The chain inputs reach the first flip-flop of each chain, which needs the hold delay of the shift clock, and the one-period bound above would forbid it. 22 ns is the shift period less the tester's input delay. Proof as for the ``SCD`` bound: ``SCE`` is held at 0 on all six flip-flops in ``clk_link``.
+   * - ``func.sdc:71``
+     - ``set_multicycle_path 2 -setup``, ``spi_cs_n`` to ``spi_miso``
+     - func, bist
+     - 1 (in one clock)
+     - The MISO driver is enabled by chip select alone. The master samples MISO first at edge 17 and keeps ``spi_cs_n`` high for at least 100 ns between transfers, so the enable has two SPI periods either way. Testbench assertions in ``pipit_tb``: "spi_miso is ... before edge N, expected 0" (driven before each of the first 16 edges of every transfer) and "spi_miso drives ... while spi_cs_n is high" (released, checked on every falling edge of ``clk_core``).
+   * - ``func.sdc:72``
+     - ``set_multicycle_path 1 -hold``, ``spi_cs_n`` to ``spi_miso``
+     - func, bist
+     - 1 (in one clock)
+     - Hold edge of the multicycle path above, with the same assertions.
+   * - ``crossings.sdc:15``
+     - ``set_max_delay 8.696`` from ``rst_n``
+     - func, bist
+     - 52
+     - ``rst_n`` asserts asynchronously at the core reset synchronizer (2 pins) and the SPI registers (50 pins). It is released through two stages of ``clk_core``, and on the SPI side while ``spi_cs_n`` keeps the slave unarmed.
+   * - ``crossings.sdc:16``
+     - ``set_false_path -hold`` from ``rst_n``
+     - func, bist
+     - 52
+     - Hold check of the bound above. ``rst_n`` has no input delay, so the hold exception is not on a
+       clocked port.
+   * - ``crossings.sdc:20``
+     - ``set_max_delay 8.696`` from ``event_hold``
+     - func, bist
+     - 1
+     - The board drives ``event_hold`` with no relation to any clock; it enters a synchronizer in ``clk_link``.
+   * - ``crossings.sdc:21``
+     - ``set_false_path -hold`` from ``event_hold``
+     - func, bist
+     - 1
+     - Hold check of the bound above, now to the synchronizer alone.
+   * - ``crossings.sdc:26``
+     - ``set_max_delay 26.696`` from ``spi_cs_n``
+     - func, bist
+     - 1
+     - Chip select arms the SPI slave through a synchronizer in ``clk_core``. The bound counts from the SPI clock edge, so it holds the 18 ns input delay and one core period.
+   * - ``crossings.sdc:27``
+     - ``set_false_path -hold`` from ``spi_cs_n``
+     - func, bist
+     - 1
+     - Hold check of the bound above, to the synchronizer alone.
+   * - ``crossings.sdc:31``
+     - ``set_max_delay``, input FIFO write pointer
+     - func, bist
+     - 5
+     - Gray code: one bit changes at a time, so skew under a period keeps the pointer whole.
+   * - ``crossings.sdc:33``
+     - ``set_false_path -hold``, input FIFO write pointer
+     - func, bist
+     - 5
+     - Hold check of the bound above.
+   * - ``crossings.sdc:36``
+     - ``set_max_delay``, input FIFO read pointer
+     - func, bist
+     - 5
+     - Gray code, as above.
+   * - ``crossings.sdc:38``
+     - ``set_false_path -hold``, input FIFO read pointer
+     - func, bist
+     - 5
+     - Hold check of the bound above.
+   * - ``crossings.sdc:48``
+     - ``set_max_delay``, input FIFO words
+     - func, bist
+     - 68
+     - A word is read two core cycles after its pointer is synchronized. Bound to the read-side registers that decode it, in place of all of ``clk_core``.
+   * - ``crossings.sdc:49``
+     - ``set_false_path -hold``, input FIFO words
+     - func, bist
+     - 68
+     - Hold check of the bound above.
+   * - ``crossings.sdc:53``
+     - ``set_max_delay``, output FIFO write pointer
+     - func, bist
+     - 3
+     - Gray code, as above.
+   * - ``crossings.sdc:55``
+     - ``set_false_path -hold``, output FIFO write pointer
+     - func, bist
+     - 3
+     - Hold check of the bound above.
+   * - ``crossings.sdc:58``
+     - ``set_max_delay``, output FIFO read pointer
+     - func, bist
+     - 3
+     - Gray code, as above.
+   * - ``crossings.sdc:60``
+     - ``set_false_path -hold``, output FIFO read pointer
+     - func, bist
+     - 3
+     - Hold check of the bound above.
+   * - ``crossings.sdc:64``
+     - ``set_max_delay``, output FIFO words
+     - func, bist
+     - 64
+     - A word is read two link cycles after its pointer is synchronized. Bound to the serializer's registers, in place of all of ``clk_link``.
+   * - ``crossings.sdc:65``
+     - ``set_false_path -hold``, output FIFO words
+     - func, bist
+     - 64
+     - Hold check of the bound above.
+   * - ``crossings.sdc:69``
+     - ``set_max_delay``, stop request
+     - func, bist
+     - 1
+     - A level that the register file holds until it is answered.
+   * - ``crossings.sdc:71``
+     - ``set_false_path -hold``, stop request
+     - func, bist
+     - 1
+     - Hold check of the bound above.
+   * - ``crossings.sdc:74``
+     - ``set_max_delay``, serializer stopped flag
+     - func, bist
+     - 1
+     - A level held until the request falls. The bound now starts at ``serial_stopped`` only.
+   * - ``crossings.sdc:76``
+     - ``set_false_path -hold``, serializer stopped flag
+     - func, bist
+     - 1
+     - Hold check of the bound above.
+   * - ``crossings.sdc:81``
+     - ``set_max_delay``, SPI write and read toggles
+     - func, bist
+     - 2
+     - Each toggle changes once a transfer. The bound now starts at the two toggles only.
+   * - ``crossings.sdc:83``
+     - ``set_false_path -hold``, SPI write and read toggles
+     - func, bist
+     - 2
+     - Hold check of the bound above.
+   * - ``crossings.sdc:93``
+     - ``set_max_delay``, held SPI word
+     - func, bist
+     - 114
+     - The word stands from edge 24 until the next transfer, and the register file takes it only once the write or read toggle has passed its synchronizer. Bound to the registers that it writes or addresses.
+   * - ``crossings.sdc:94``
+     - ``set_false_path -hold``, held SPI word
+     - func, bist
+     - 114
+     - Hold check of the bound above.
+   * - ``crossings.sdc:100``
+     - ``set_max_delay``, read data
+     - func, bist
+     - 16
+     - The data stands from its acknowledge toggle, which the SPI side synchronizes during the turnaround byte, until the next read. Bound to the shift register and the MISO flip-flop.
+   * - ``crossings.sdc:101``
+     - ``set_false_path -hold``, read data
+     - func, bist
+     - 16
+     - Hold check of the bound above.
+   * - ``crossings.sdc:103``
+     - ``set_max_delay``, read acknowledge toggle
+     - func, bist
+     - 1
+     - A toggle into its synchronizer.
+   * - ``crossings.sdc:105``
+     - ``set_false_path -hold``, read acknowledge toggle
+     - func, bist
+     - 1
+     - Hold check of the bound above.
+   * - ``crossings.sdc:111``
+     - ``set_max_delay``, core block reset
+     - func, bist
+     - 2
+     - Asserts the link reset synchronizer asynchronously and is released by two stages of ``clk_link``.
+   * - ``crossings.sdc:113``
+     - ``set_false_path -hold``, core block reset
+     - func, bist
+     - 2
+     - Hold check of the bound above.
+   * - ``crossings.sdc:119``
+     - ``set_max_delay``, SPI arming flag
+     - func, bist
+     - 26
+     - Rises once after ``rst_n``, while ``spi_cs_n`` is high and the shift logic is held in reset. Bound to the SPI registers that it enables.
+   * - ``crossings.sdc:120``
+     - ``set_false_path -hold``, SPI arming flag
+     - func, bist
+     - 26
+     - Hold check of the bound above.
+   * - ``shift.sdc:16``
+     - ``set_case_analysis 1 test_mode``
+     - shift
+     - 461
+     - The multiplexers put every register on ``clk_core`` and the clock gates open.
+   * - ``shift.sdc:18``
+     - ``set_case_analysis 1 rst_n``
+     - shift
+     - 481
+     - In test mode ``rst_n`` reaches every register's reset, and the tester keeps it released while shifting.
+   * - ``shift.sdc:20``
+     - ``set_case_analysis 0`` on ``sensor_clk`` and ``spi_sclk``
+     - shift
+     - 4
+     - The tester stops both clocks while shifting, so ``event_clk`` stands still.
+   * - ``shift.sdc:22``
+     - ``set_case_analysis 1 spi_cs_n``
+     - shift
+     - 26
+     - The tester deselects the SPI slave, so ``spi_miso`` stays at high impedance.
+
+Exceptions inside one clock need a proof or a testbench assertion, and only four lines have any such endpoints:
+the ``SCD`` bound and its hold exception, the chain-input bound, and the two multicycle lines. The report finds no
+crossing exception that reaches a path inside one clock, and none at all in ``shift``.
+
+Narrowing the bounds to their endpoints took the excepted endpoints of ``func`` from 11,554 to 11,472 (sign-off
+counts 23,108 before and 22,944 after, over ``func`` and ``bist``). The endpoints that left were scan inputs
+reached by a word or a held register through a chain, which the ``SCD`` bound already covers, and five pins of
+reset-bypass gates and the ``rst_n`` bond pad that ``rst_n`` reached with no ``-to``. Sign-off's slack did not
+change in any mode or corner, and its timed endpoints fell from 43,075 to 43,065, by those five pins in two modes.
+
+``make -f tools/checks.mk exception-report`` reads each mode's constraints on the layout, counts the endpoints of
+every exception with the clocks of its paths, and writes ``build/checks/exceptions/MODE.tsv`` and a list of the
+endpoints beside it. For each exception inside one clock it checks that the scan enable of every such endpoint is
+held at 0. It fails when an exception names no object or reaches no endpoint, and when any pattern that a
+constraint looks up finds nothing. ``exception-report-fault`` shows both on exceptions whose registers do not
+exist.
 
 Targets
 -------
@@ -355,13 +656,40 @@ its gaps. Samples enter from the west and events leave to the east, in the direc
      - ``event_data[0:4]``, IOVDD, ``event_data[5:7]``, VDD, ``event_valid``, ``event_first``, ``event_clk``,
        ``event_hold``, VSS, ``event_data[8:11]``, IOVSS, ``event_data[12:15]``
    * - South
-     - ``test_mode``, ``test_scan_en``, VDD, VSS, ``rst_n``, ``clk_core``, IOVDD, IOVSS, ``spi_sclk``,
+     - ``clk_core``, ``spi_sclk``, VDD, VSS, ``rst_n``, ``test_mode``, IOVDD, IOVSS, ``test_scan_en``,
        ``spi_cs_n``, ``spi_mosi``, ``spi_miso``, VDD, VSS
+
+``clk_core`` and ``spi_sclk`` take the first south pads, below the gap west of the strips, so that each clock's
+first buffer stands at the core's edge beside its pad. A pad below a strip must reach the rows round the macro,
+and in run r08 that wire (0.08 pF) gave the ``clk_core`` pad a slew of 0.34 ns at the slow corner.
 
 The power grid has a core ring on TopMetal1 and TopMetal2, TopMetal2 straps running east to west and
 TopMetal1 straps running north to south over the whole core, and Metal5 straps east to west over every
 macro strip, which reach the macros' Metal4 supply pins, and in the channels. TopMetal2 lines wider than
 5 um keep 5 um from each other where they run side by side for more than 50 um.
+
+Metal fill
+----------
+
+The density rules need fill on every metal. The kit's filler draws tiles 0.42 um (rule MFil.b) from any metal,
+and the flow's own fill adds tiles in the 800 um windows that stay under 26%. The parasitic extraction that sign-off
+and the flow use reads no fill, so the fill's capacitance is invisible to both. Drawn at 0.42 um from every wire,
+fill took up to 0.50 ns of setup slack at the slow corner in run r08, measured with the tiles taken as grounded
+wires, which overstates floating tiles.
+
+Fill therefore keeps 1.68 um from the wires of every clock net and of every net with less than 1.0 ns of setup
+slack, on the wire's own metal. At 1.68 um the extraction rules give a wire the capacitance of one with no
+neighbour (Metal2 over Metal1 0.0575 fF/um at 1.68 and 2.1 um, against 0.0878 fF/um at 0.42 um), and 1.0 ns is
+twice the largest loss above, so every path that fill at the rules' spacing could take near zero is kept clear.
+The other nets keep the rules' 0.42 um. A clear band on the metals above and below as well left windows over the
+strips under the 25% minimum (Metal4 22%), so the fill over and under a listed wire stays, and the repair after
+routing covers it: it takes the wires of the nets near its target at 20% more capacitance (the slow corner's 12%
+and about 10% for fill), on top of the 0.05 ns it keeps for the extraction.
+
+The fill check extracts the routed layout with and without the GDS's metal fill, the tiles drawn as grounded
+wires, and times every mode at the slow and fast corners. Fill may take at most 0.40 ns of setup slack and 0.02 ns
+of hold slack, and must leave every slack positive. The 0.40 ns is the largest loss that remained in r08 once the
+keep-out stood, on a BIST compare path whose cells drive 0.2 to 0.4 pF with 1.4 ns transitions.
 
 Power budget
 ------------
