@@ -149,6 +149,23 @@ sources.VDD = [["TopMetal2", 300.75, 1258.30], ["TopMetal2", 1560.00, 2366.25], 
 sources.VSS = [["TopMetal1", 310.00, 1609.10], ["TopMetal1", 1710.00, 2357.00], ["TopMetal1", 2260.00, 2357.00],
                ["TopMetal1", 2357.00, 1559.10], ["TopMetal1", 810.00, 310.00], ["TopMetal1", 2260.00, 310.00]]
 
+# Committed hand-off views, each equal to the one that make handoff has just built
+[[rebuilt]]
+committed = "doc/pinout.rst"
+built = "build/handoff/pinout.rst"
+
+[[rebuilt]]
+committed = "doc/pinout.csv"
+built = "build/handoff/pinout.csv"
+
+[[rebuilt]]
+committed = "views/pipit.lef"
+built = "build/handoff/pipit.lef"
+
+[[rebuilt]]
+committed = "views/pipit_*.lib"
+built = "build/handoff/pipit_*.lib"
+
 # Faults of the design review, each planted in the RTL, which the bench must catch
 
 # D1 chip select clears the held SPI word
