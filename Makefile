@@ -218,7 +218,7 @@ clean:
 
 # Picture of the final layout, for the README
 picture: $(RESULTS)/10_final.odb
-	PICTURE=$(CURDIR)/doc/layout.png QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl \
+	$(PYTHON) scripts/layout_picture.py --def $(RESULTS)/10_final.def --lef $(ANALYSIS_LEFS) --out doc/layout.png \
 	    > $(RESULTS)/picture.log 2>&1
 	ls -l doc/layout.png
 
