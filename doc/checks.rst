@@ -82,10 +82,29 @@ Checks
      - At least 5 um
      - Two close pairs beside three legal ones
    * - ``check-slew``
-     - Slew at every pin of each clock's network in every mode and corner, when an SDC in ``constraints/`` sets
-       ``set_max_transition -clock_path``
-     - The SDC's clock-path limit
+     - Slew at every pin of each clock's network (pads' inner pins, buffers, gates, multiplexers, macro and
+       register clock pins) in every mode and corner, on sign-off's parasitics
+     - The SDC's clock-path limit, 225 ps, which every mode must set
      - A 50 ps limit on every clock
+   * - ``check-fill``
+     - Setup and hold slack of every mode at the slow and fast corners, extracted with and without the GDS's
+       metal fill
+     - Fill takes at most 0.40 ns of setup and 0.02 ns of hold, and leaves every slack positive
+     - The merged GDS, which holds no fill
+   * - ``exception-report``
+     - The endpoints under each timing exception in each mode, and the clocks at both ends of its paths
+     - Every exception reaches an endpoint, and every pattern finds its objects
+     - An SDC with an exception whose objects are missing
+   * - ``power-map``
+     - Standard-cell power on 50 um tiles from sign-off's per-instance power, with the static drop, against
+       each channel's mean (run by ``make signoff`` after the checks)
+     - No tile over its channel's limit, the current-density ceiling divided by the channel's mean
+     - A current-density budget of 20% (``power-map-fault``)
+   * - ``proof-interlock``
+     - The 512x32 wrapper without its ``!bist_en`` term (sign-off's surviving mutant 14) against the wrapper, with
+       the register file, BIST controller and clock unit, in functional mode (PDR)
+     - Equal pins, and ``bist_en`` only inside the block reset
+     - A register file that releases the block reset as BIST starts
    * - ``check-floorplan``
      - Utilization, outline, macro strips, pin sides and chains of the placed design (the flow's own check)
      - The floorplan settings
@@ -140,13 +159,91 @@ TopMetal2 spacing
    router check looks at this rule.
 
 Clock slew
-   ``scripts/check_clock_slew.py`` looks for ``set_max_transition -clock_path`` in ``constraints/``. When none is
-   set, it prints that there is no limit to judge and ends with status 0, which is not a pass of a limit. When
-   one is set, it runs ``scripts/check_clock_slew.tcl`` for each mode and corner of ``signoff/pipit.toml``, with
-   clocks propagated. The Tcl script records the limit of each clock as the SDC sets it, reads the slew at every
+   ``scripts/check_clock_slew.py`` looks for ``set_max_transition -clock_path`` in ``constraints/`` and fails
+   when no SDC sets it, when a mode reads none, or when a clock has none. It runs
+   ``scripts/check_clock_slew.tcl`` for each mode and corner of ``signoff/pipit.toml``, with clocks propagated, on
+   the parasitics of the sign-off run (``make signoff`` passes ``CHECK_SPEF_DIR``) and with the Liberty views that
+   sign-off reads. The Tcl script records the limit of each clock as the SDC sets it, reads the slew at every
    pin of the clock nets, and fails where one is over. Ports and the pads' outer pins are left out, because the
    board's driver and load set their slew. ``event_clk`` is defined at its output port and has no pin on the chip
    of its own, since its tree is that of ``clk_link``.
+
+Metal fill
+   Sign-off's extraction and the flow's read no fill, so ``scripts/fill_timing.py`` measures what the GDS's fill
+   does to timing. It reads every metal fill tile (datatype 22) of the final GDS, and ``scripts/fill_extract.tcl``
+   extracts the routed DEF twice with the kit's rules, once as it stands and once with the tiles drawn as the
+   wires of one grounded net, since the extractor passes over DEF fill. A grounded tile couples more than a
+   floating one, so the change is an upper bound. Each extraction is scaled to the slow and the fast corner as
+   sign-off scales its own (capacitance times 1.12 and 0.88), and ``scripts/fill_sta.tcl`` times every mode with
+   on-chip variation and the clock pessimism removed. Without fill, its figures equal sign-off's to the
+   picosecond on run r08. It writes the worst slack of each kind and the three worst paths of each mode, with and
+   without fill, to ``build/checks/fill/fill_timing.txt``.
+
+Timing exceptions
+   ``scripts/exception_report.tcl`` reads each mode's SDC and records every exception as the timer takes it. For
+   each one it finds the endpoints that it covers and the clocks at both ends, and it fails on an exception that
+   reaches nothing or on a pattern that finds no object. The table of the specification's "Timing exceptions"
+   gives its counts.
+
+Power map
+   ``scripts/power_map.py`` places each instance of sign-off's ``power/instances.tsv`` on 50 um tiles of the
+   channels between the strips and of the gaps at their ends, and reads the static drop of each tile from
+   sign-off's ``ir/`` output. A tile may draw at most what its Metal1 rails carry at 70% of their DC limit at 1.25
+   times the load. The ceiling comes from the worst rail that ``check-current`` finds: the power density of its
+   two rows times 70% over its share of the limit. Against each channel's mean that ceiling is the channel's
+   limit. IR drop allows far more (over 28 times the mean in every channel), so current density binds.
+
+Hold repair cells
+   ``make hold-cells`` (``scripts/hold_cells.tcl`` and ``scripts/hold_cells.py``) times every hold delay cell
+   of the layout at the fast corner in each mode, and sorts it by the end of its path: an SRAM pin, a scan input,
+   a sensor input port, a path between two clock trees, or a path inside one tree. It gives each class's cells,
+   area and power from sign-off's per-instance power.
+
+Mutants and random starts
+   Sign-off simulates each mutant as a flat netlist of the RTL without its assertions, so a mutant is caught by
+   the bench's checks at the ports and by the memory models' checks at the macro pins, never by an assertion in
+   ``rtl/``. The assertions run in every other RTL simulation, sign-off's bench check among them. Of the six
+   survivors of run r07, mutant 110 (``regs_enable`` stuck at 1) is caught by the STATUS reads of ``sensor_stop``
+   at the register file's exact latencies, and mutant 101 (``read_q`` stuck at 1) by the memory model's check that
+   no access reads and writes at once. Mutants 5 (a queue gate's clock inverted), 26 (a lane's ``sweep_q`` never
+   reset) and 97 (``sweep_q`` stuck at 0) change nothing at the ports. The clock gate's and the lane's assertions
+   catch each of them in an RTL simulation of a mutated copy (10, 4 and 12 of the 12 runs), but sign-off still
+   lists them as survivors. Mutant 14 (``!bist_en`` stuck at 1 in a 512x32 wrapper) is proved equivalent in
+   functional mode (``make proof-interlock``), and stays listed too. A proof of mutant 5 had not ended after 15
+   minutes and is not claimed.
+
+   Two-state simulation starts every net at 0 or 1, and a flip-flop's asynchronous reset acts there only on its
+   falling edge, whereas the cell clears on the level. A derived reset that starts low clears nothing until it has
+   risen and fallen. The SPI shift reset is low whenever ``spi_cs_n`` is high, so from such a start ``spi_miso``
+   and the edge counter kept their random values through every ``rst_n`` pulse, and the core and block resets
+   could stay low through the first pulse. Every four-state run passes from unknown registers, on the RTL and on
+   the netlist, so the resets clear the chip from any start, and the failures were the two-state model's. The
+   bench therefore pulses ``rst_n`` three times at start-up, 200 ns apart, with ``spi_cs_n`` low across the
+   second assertion, so that each derived reset sees a falling edge, and switches the design's assertions on at
+   the last release. The runs that failed before now pass:
+
+   .. list-table::
+      :header-rows: 1
+      :widths: 50 25 25
+
+      * - Runs, twelve bench runs each
+        - Old start-up
+        - New start-up
+      * - RTL, Verilator, seeds 11, 17, 20, 23
+        - 0 of 48
+        - 48 of 48
+      * - RTL, four-state
+        - 12 of 12
+        - 12 of 12
+      * - RTL, four-state simulator in two states, starts 11, 17, 20, 23
+        - 12 of 48
+        - 48 of 48
+      * - Final netlist of r08, Verilator, seeds 1, 2, 3, 11, 17, 20, 23 and all ones
+        - 48 of 48 (seeds 11 to 23)
+        - 96 of 96
+      * - Final netlist of r08, four-state, the kit's cell models
+        - 12 of 12
+        - 12 of 12
 
 Verilator refuses an instance that shares its name with a net, as the clock tree's cells do, so the Verilator
 builds read a copy of the netlist in which ``scripts/rename_instances.py`` has renamed those instances.
@@ -155,15 +252,15 @@ builds read a copy of the netlist in which ``scripts/rename_instances.py`` has r
 Results
 -------
 
-The table gives the figures of the final layout of run r08 (``10_final``, with the flow's own extraction, and
-the sign-off run's IR output for current density), all from ``make signoff``.
+The table gives the figures of run r11 (``make signoff`` from a clean build on commit 309890d): the final layout,
+sign-off's parasitics for the clock slew, and its IR and power output for current density and the power map.
 
 .. list-table::
    :header-rows: 1
    :widths: 24 56 20
 
    * - Check
-     - ``10_final``, run r08
+     - Run r11
      - Limit
    * - ``check-floorplan``
      - Pass
@@ -172,20 +269,82 @@ the sign-off run's IR output for current density), all from ``make signoff``.
      - Eight chains of 671 and 670 flip-flops pass
      - Exact length
    * - ``check-fourstate``
-     - Pass, RTL and netlist
+     - Pass, RTL and netlist, 3,614 samples with no unknown
      - No unknown
    * - ``check-idle``
-     - 8.99% (3.93 mW against 43.74 mW)
+     - 8.38% (3.53 mW against 42.12 mW)
      - 15%
    * - ``check-tm2``
      - No fault, closest wide-line spacing 5.000 um
      - 5 um
    * - ``check-slew``
-     - No SDC sets a clock-path limit
-     - None set
+     - 0.205 ns worst at the slow corner (a lane tree's buffer), 0.189 ns on ``clk_link`` and ``clk_spi``, no pin
+       over
+     - 0.225 ns
+   * - ``exception-report``
+     - 45 exceptions, each reaching its endpoints; only the ``SCD`` bound, the chain-input bound and the
+       ``spi_cs_n`` multicycle path cover paths inside one clock, with the proofs and assertions of the
+       specification's table
+     - Every exception reaches an endpoint
+   * - ``check-fill``
+     - Fill takes 0.215 ns of setup (slow corner, +0.447 to +0.232 ns) and 0.010 ns of hold (shift, fast corner,
+       +0.077 to +0.067 ns)
+     - 0.40 and 0.02 ns, every slack positive
    * - ``check-current``
-     - 30.8%, on a Metal1 rail
+     - 31.56%, on a Metal1 rail of VDD
      - 70%
+   * - ``power-map``
+     - No tile over its channel's limit (ceiling 138.0 mW/mm2). The densest tile is 113.0 mW/mm2, 6.4 times its
+       channel's mean, mostly registers; tiles holding the clock root, trunks or gates reach 4.2 times
+     - The channel's limit
+   * - ``proof-interlock``
+     - Proved (PDR, 5 s); the bad input fails at step 55
+     - Proof
+
+The power map before the changes of runs r09 to r11 (r08) had 18 tiles over four times their channel's mean and
+its densest at 114.5 mW/mm2, 6.0 times, made of the sensor inputs' hold chains. In r11 that tile reads 104.7
+mW/mm2, and 22 tiles are over four times their mean, each under its channel's current-density limit.
+
+.. list-table:: Hold repair cells by what they serve, run r08 (``make hold-cells``)
+   :header-rows: 1
+   :widths: 40 15 20 25
+
+   * - Class
+     - Cells
+     - Area (um2)
+     - Power (uW)
+   * - SRAM inputs
+     - 1,427
+     - 19,601
+     - 948
+   * - Scan shift (``SCD``)
+     - 760
+     - 8,114
+     - 198
+   * - Sensor input ports
+     - 315
+     - 4,694
+     - 347
+   * - Between clock trees
+     - 420
+     - 4,030
+     - 156
+   * - Inside one tree
+     - 112
+     - 1,167
+     - 35
+   * - All
+     - 3,034
+     - 37,605
+     - 1,683
+
+Between the trees, only three pairs had skew behind them: the east link tree against the serializer gate's tree
+in functional mode (+0.314 ns, 41 cells), and in shift mode the SPI multiplexer's tree against the register
+file's gate (+0.140 ns, 15 cells) and the east link tree against the ungated core (+0.223 ns, 5 cells). The other
+clock pairs are balanced within 0.025 ns, and their path skew is the 5% derate on about 1.8 ns of latency. The cells
+did not come from avoidable skew, but from the repair margin: cells put in with 0.1 ns in hand on the placement's
+wire estimate kept 0.17 to 0.32 ns of slack after routing. With 0.05 ns after the clock trees, run r09 and the
+final layout hold 1,743 hold cells, 1,291 fewer.
 
 Before the storage clock gates (run r04), 964 flip-flops of the event queues and output FIFO on ``clk_core`` and
 565 of the input FIFO on ``clk_link`` kept their clocks while the sensor was paused, and the idle check read

@@ -2,7 +2,9 @@ Design review
 =============
 
 The plan was reviewed against the requirements before design work, by working concrete cases through it.
-A second reading of the plan later added the cases R1 to R4, and the first idle power measurement added R5. Each row gives the failing case, its severity,
+A second reading of the plan later added the cases R1 to R4, and the first idle power measurement added R5.
+The cases R6 to R15 came from the closure of the first full layout (runs r09 to r11): the surviving mutants, the
+clock slew limit, the timing of the metal fill, the hold repair cells, the power map and the timing exceptions. Each row gives the failing case, its severity,
 the fix and the bench run or flow run that covers it. Runs are those of the top-level testbench
 (``+test=NAME``) unless a flow stage is named.
 
@@ -124,3 +126,135 @@ the fix and the bench run or flow run that covers it. Runs are those of the top-
        stage feeds the storage gates and the east link tree by trunks of their own. The routed layout reads
        8.99%.
      - ``check-idle``, run r07
+   * - R6
+     - A storage clock gate that took the inverted clock wrote each queue entry half a cycle early. No port
+       shows it, because the reader never takes the entry being written.
+     - minor
+     - Each clock gate asserts that its output rises only while its source clock is high.
+     - every run, RTL only
+   * - R7
+     - A lane's sweep flag without its reset, or stuck at 0, changes only the lane's idle clock edges.
+     - minor
+     - The lane asserts, between clock edges, that the flag is clear in reset and set once the sweep is past
+       its first address.
+     - every run, RTL only
+   * - R8
+     - The memory wrappers' ``!bist_en`` term is redundant, so no test can show its loss.
+     - minor
+     - Each wrapper asserts that ``bist_en`` is high only inside its reset, and a proof shows the 512x32
+       wrapper's pins unchanged without the term.
+     - every run, ``make proof-interlock``
+   * - R9
+     - D5's fix names an assertion that an event is dropped only at a full queue, which the RTL did not hold.
+       A queue that dropped and counted events at three entries passed every run.
+     - serious
+     - The output unit asserts it for both lanes.
+     - fault ``early_drop``, ``hold_overflow``
+   * - R10
+     - The clock pads below the strips drove a wire round the macro: ``clk_core`` 0.34 ns and ``spi_sclk``
+       0.29 ns of slew at the slow corner, and the link multiplexer 0.33 ns into five loads, against the
+       specification's 225 ps.
+     - serious
+     - ``clk_core`` and ``spi_sclk`` take the first south pads, below the gap west of the strips, each with
+       its first buffer at the core's edge, and a buffer beside the link multiplexer takes its loads.
+     - ``check-slew``, runs r09 and r11
+   * - R11
+     - Metal fill at the rules' 0.42 um took up to 0.50 ns of setup slack at the slow corner, which neither
+       the flow's nor sign-off's extraction sees.
+     - serious
+     - Fill keeps 1.68 um from clock nets and nets under 1.0 ns of slack, and the routed repair takes the
+       wires of near-critical nets at 20% more capacitance.
+     - ``check-fill``, runs r10 and r11
+   * - R12
+     - The flow timed with the kit's cell Liberty (revision 0.1.4) and sign-off with the platform's (0.1.3):
+       on r08 the flow's own timing gave 0.096 ns of setup where sign-off gave 0.419 ns.
+     - serious
+     - The flow reads the platform's cell and 512x64 views, as sign-off does.
+     - run r09
+   * - R13
+     - Hold repair with 0.1 ns in hand on the placement's wire estimate put in 3,034 cells, and the repaired
+       paths kept 0.17 to 0.32 ns of hold slack after routing.
+     - minor
+     - 0.05 ns in hand after the clock trees, with the routed repair's own margin after routing.
+     - ``make hold-cells``, run r09
+   * - R14
+     - Six crossing bounds reached further than their reasons, for example ``rst_n`` with no ``-to`` and the
+       FIFO words bound to a whole clock.
+     - minor
+     - Each bound names the registers that its reason covers.
+     - ``exception-report``
+   * - R15
+     - The hold chains of the sensor inputs made the densest tile of the die, 6.0 times its region's mean.
+     - minor
+     - A site of padding beside every delay cell. The power map judges each tile against its channel's
+       current-density limit.
+     - ``power-map``, run r11
+
+Planted faults
+--------------
+
+Each serious case that a change to the RTL can show has a planted fault in ``tests/faults``. The sign-off
+faults check applies each patch to a copy of the project and requires the bench to fail, while the bench
+passes on the unchanged copy. The table gives the runs that fail with each patch and the first error they
+print. D7 and R1 have no planted fault, for the reasons given in their rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 24 22 48
+
+   * - Case
+     - Planted fault
+     - Runs that fail
+     - First error
+   * - D1
+     - ``spi_chip_select_reset``: chip select resets the held word and its toggles again.
+     - every run
+     - ``registers_spi``: register 03 (after write): expected a5c0, read 0100. ``resets``: STATUS 0008 in
+       the first access after soft reset, BUSY expected.
+   * - D2
+     - ``split_after_dip``: a rise after a dip below the low threshold splits the pulse.
+     - ``merge_split``, ``detect``, ``sustained``
+     - ``merge_split``: bus event 0 expected bc6c3800237fffa6 (well 1507, split), seen 028c38000a7fff42
+       (well 20).
+   * - D3
+     - ``fixed_priority_merge``: lane 0 always wins the merge.
+     - ``workload``, ``hold_overflow``
+     - ``hold_overflow``: lane 0 granted twice in a row after a hold while both queues are full.
+   * - D4
+     - ``bist_without_soft_reset``: the soft reset is released when the BIST starts.
+       ``bist_no_guard``: ``A_BIST_EN`` falls in the cycle after the last BIST access.
+     - ``bist``, ``sensor_stop``, ``bist_fault`` (both faults)
+     - ``bist``: the first fault trips the macro wrapper's assertion that ``bist_en`` comes only inside the
+       block reset, and the SRAM model reports an access within a cycle of ``A_BIST_EN`` changing to 1. The
+       second fault gives an access within a cycle of ``A_BIST_EN`` changing to 0.
+   * - D5
+     - ``uncounted_drop``: lane 1 loses events at a full queue without counting them.
+       ``early_drop``: lane 1 drops and counts events at three entries.
+     - ``hold_overflow``, ``workload`` (first fault); the output unit's drop assertion (second)
+     - ``hold_overflow``: lane 1 lost 325 events but EVENT_DROPS1 reads 0.
+   * - D6
+     - ``miso_always_driven``: ``spi_miso`` is driven while the chip is deselected.
+     - every run
+     - spi_miso drives 0 while spi_cs_n is high, 14.1 ns into each run.
+   * - D7
+     - none
+     - none
+     - The fix lies in the corner and the limit of the IR-drop check, which the specification's limits set
+       and the lock check guards, and going back to 1.2 V would only make the check easier to pass.
+   * - R1
+     - none
+     - none
+     - The fix lies in the workload stimulus, and a weaker stimulus only lowers the load that power and IR
+       drop are judged on, so no check fails.
+   * - R2
+     - ``unsigned_samples``: the correlator extends samples as unsigned numbers.
+     - ``detect``, ``merge_split``, ``frames``, ``hold_overflow``, ``resets``, ``workload``, ``sustained``
+     - ``detect``: bus event 0 expected 3da428020d00012e (well 493), seen 000429ffff800000 (well 0).
+   * - R3
+     - ``drain_without_timeout``: soft reset and BIST wait for the serializer with no time limit.
+     - ``sensor_stop``
+     - STATUS.BUSY still set 8300 ns after the CONTROL write or rst_n (bound 656 core cycles).
+   * - R4
+     - ``reset_event_data``: ``rst_n`` clears the event data registers as well.
+     - ``resets``
+     - event_data changed to 0000 between event_clk edges.

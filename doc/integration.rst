@@ -255,14 +255,15 @@ Memory BIST and Registers).
 Power, IR drop and current density
 ----------------------------------
 
-Figures come from the final run. Power is at the slow corner over each workload's window of the testbench, the
-IR drop is static with the current fed at the core supply pads, and current density is the worst supply segment
-or via at 1.25 times the simulated current against 70% of the technology's DC limit (*Project checks*, section
-Checks).
+The figures come from ``make workloads`` on the layout of run r11, the released layout. Power is at the slow
+corner over each workload's window of the testbench (*Pipit-PDET specification*, section Workloads), the IR drop is
+static with the current fed at the core supply pads, and current density is the worst supply segment or via at
+1.25 times the simulated current against 70% of the technology's DC limit (*Project checks*, section Checks). The
+idle figure is the standard-cell power with the sensor paused against that workload's standard-cell power.
 
-.. list-table:: Figures come from the final run
+.. list-table:: Both workloads at the slow corner, run r11
    :header-rows: 1
-   :widths: 12 10 9 8 8 13 13 17 10
+   :widths: 14 10 9 8 8 13 13 15 10
 
    * - Workload
      - Standard cells (mW)
@@ -271,26 +272,29 @@ Checks).
      - Pads (mW)
      - IR drop VDD / VSS at load (%)
      - IR drop VDD / VSS at 1.25 times (%)
-     - Worst current density at 1.25 times (% of DC limit, layer; limit 70%)
-     - Idle (% of full load)
+     - Worst current density at 1.25 times (% of DC limit, layer)
+     - Idle (% of the workload)
    * - Power virus (``workload``)
-     -
-     -
-     -
-     -
-     -
-     -
-     -
-     -
-   * - Sensor paused (``idle``)
-     -
-     -
-     -
-     -
-     -
-     -
-     -
-     -
+     - 43.06
+     - 8.60
+     - 47.04
+     - 30.22
+     - 0.458 / 0.463
+     - 0.572 / 0.579
+     - 31.56, Metal1 (VDD)
+     - 8.38
+   * - Sustained (``sustained``)
+     - 38.25
+     - 7.78
+     - 46.07
+     - 8.45
+     - 0.449 / 0.414
+     - 0.561 / 0.517
+     - 29.74, Metal1 (VDD)
+     - 9.42
+
+The power virus draws 120.3 mW in all and the sustained workload 92.8 mW. The IR limit (2% at 1.25 times the load)
+binds on the power virus, whose pads draw most of the difference, and both workloads keep it with a wide margin.
 
 Hand-off views
 --------------
@@ -346,6 +350,7 @@ Open items
   tighter than the chip, for example from ``spi_cs_n`` to ``spi_miso``. Their setup and hold checks include the
   constraints' 5% derates on cells and wires, so derating them again counts the variation twice.
 * The corners of the parasitics differ in capacitance only, because the kit's extraction rules hold one model.
-  Timing with the metal fill in place has not been run, since extraction reads the routed layout without it.
+  The SPEF holds no metal fill, since the extractor reads none. The fill check of the project times the layout
+  with the fill drawn as grounded wires (*Project checks*, section Metal fill): on run r11 fill took 0.215 ns of
+  setup and 0.010 ns of hold at most, and every slack stayed positive (+0.232 ns and +0.067 ns).
 * The order of VDD and IOVDD at power-up has not been analysed.
-* The table of power, IR drop and current density is filled from the final run.

@@ -97,3 +97,33 @@ every run that decided something. Slack is in ns at the slow corner (setup) and 
      - 0 router markers; deck: 0
      - 671,284
      - ``r08_fill_and_signoff.rst``
+   * - r09
+     - 7330f29
+     - clock slew limit, sign-off's Liberty in the flow, hold margin; GDS and whole sign-off
+     - +0.117 (sign-off), -0.193 with fill
+     - 0.000
+     - +0.077 (sign-off, fast)
+     - 0 (6 gcell edges over the adjusted capacity, none over the real one)
+     - 0 router markers; deck: 0
+     - 658,470
+     - ``r09_clock_slew_and_hold.rst``
+   * - r10
+     - dc2f742
+     - fill keep-out, repair for the slow corner and fill; GDS and whole sign-off
+     - +0.447 (sign-off), +0.232 with fill
+     - 0.000
+     - +0.077 (sign-off, fast), +0.067 with fill
+     - 0 (6 gcell edges over the adjusted capacity, none over the real one)
+     - 0 router markers; deck: 0
+     - 658,730
+     - ``r10_fill_timing.rst``
+   * - r11
+     - 309890d
+     - clean build, ``make signoff``: SIGNOFF PASS, own checks and power map
+     - +0.447 (sign-off), +0.232 with fill
+     - 0.000
+     - +0.077 (sign-off, fast), +0.067 with fill
+     - 0 (6 gcell edges over the adjusted capacity, none over the real one)
+     - 0 router markers; deck: 0
+     - 658,729
+     - ``r11_r13_release.rst``

@@ -1,0 +1,62 @@
+Runs r11 to r13: the final sign-off and release 1.0
+===================================================
+
+Run r11: make signoff from a clean build
+----------------------------------------
+
+Run r11 is ``make signoff`` on commit 309890d in a checkout of its own with an empty build folder: synthesis, every
+layout stage, the GDS, the hand-off views, the whole sign-off with ``--record``, the project's own checks and the
+power map. The layout equals r10's: the synthesized netlist and the final DEF are byte-identical, although the RTL
+gained assertions in between, and only the GDS merge changed (each SRAM subcell read once). The whole target took 45
+minutes: 13 for the flow and the views, 25 for sign-off and 7 for the own checks and the power map.
+
+.. code-block:: text
+
+   PASS  rebuilt      the pinout, the abstract and the timing models equal the ones just built
+   PASS  slack        57 of 57 items passed
+   PASS  drc          3 of 3 items passed, 1522 s
+         note: not counted: 910 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2 ...)
+   PASS  lvs          26 of 26 items passed, 1084 s
+   PASS  faults       11 of 11 items passed
+   N/A   record       21 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS pipit: 31 passed; not applicable: frozen, levels, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r08
+     - r11
+   * - Setup slack, slow corner
+     - +0.419 ns
+     - +0.447 ns
+   * - Setup slack with the metal fill (own check)
+     - -0.084 ns
+     - +0.232 ns
+   * - Hold slack, fast corner
+     - +0.095 ns
+     - +0.077 ns
+   * - Worst clock slew at the slow corner (own check)
+     - 0.344 ns
+     - 0.205 ns
+   * - Hold repair cells
+     - 3,034
+     - 1,743
+   * - Cell area
+     - 671,284 um2
+     - 658,729 um2
+   * - Power, power-virus window
+     - 121.4 mW
+     - 120.3 mW
+   * - Static drop, worst rail, simulated load
+     - 0.462%
+     - 0.463%
+   * - Current density at 1.25 times
+     - 30.8%
+     - 31.56%
+   * - Standard-cell power, sensor paused
+     - 8.99%
+     - 8.38%
+   * - Mutants caught (all, control)
+     - 27 of 30, 17 of 20
+     - 27 of 30, 19 of 20
