@@ -305,46 +305,70 @@ The power map before the changes of runs r09 to r11 (r08) had 18 tiles over four
 its densest at 114.5 mW/mm2, 6.0 times, made of the sensor inputs' hold chains. In r11 that tile reads 104.7
 mW/mm2, and 22 tiles are over four times their mean, each under its channel's current-density limit.
 
-.. list-table:: Hold repair cells by what they serve, run r08 (``make hold-cells``)
+.. list-table:: Hold repair cells by what they serve (``make hold-cells``), power over the power-virus window
    :header-rows: 1
-   :widths: 40 15 20 25
+   :widths: 28 12 12 12 12 12 12
 
    * - Class
-     - Cells
-     - Area (um2)
-     - Power (uW)
+     - r08 cells
+     - r08 area (um2)
+     - r08 power (uW)
+     - r11 cells
+     - r11 area (um2)
+     - r11 power (uW)
    * - SRAM inputs
      - 1,427
      - 19,601
      - 948
+     - 896
+     - 12,659
+     - 621
    * - Scan shift (``SCD``)
      - 760
      - 8,114
      - 198
+     - 455
+     - 4,162
+     - 53
    * - Sensor input ports
      - 315
      - 4,694
      - 347
+     - 237
+     - 3,534
+     - 279
    * - Between clock trees
      - 420
      - 4,030
      - 156
+     - 68
+     - 797
+     - 38
    * - Inside one tree
      - 112
      - 1,167
      - 35
+     - 87
+     - 1,061
+     - 42
    * - All
      - 3,034
      - 37,605
      - 1,683
+     - 1,743
+     - 22,214
+     - 1,033
 
-Between the trees, only three pairs had skew behind them: the east link tree against the serializer gate's tree
-in functional mode (+0.314 ns, 41 cells), and in shift mode the SPI multiplexer's tree against the register
+In r08, between the trees, only three pairs had skew behind them: the east link tree against the serializer gate's
+tree in functional mode (+0.314 ns, 41 cells), and in shift mode the SPI multiplexer's tree against the register
 file's gate (+0.140 ns, 15 cells) and the east link tree against the ungated core (+0.223 ns, 5 cells). The other
-clock pairs are balanced within 0.025 ns, and their path skew is the 5% derate on about 1.8 ns of latency. The cells
-did not come from avoidable skew, but from the repair margin: cells put in with 0.1 ns in hand on the placement's
-wire estimate kept 0.17 to 0.32 ns of slack after routing. With 0.05 ns after the clock trees, run r09 and the
-final layout hold 1,743 hold cells, 1,291 fewer.
+clock pairs were balanced within 0.025 ns, and their path skew was the 5% derate on about 1.8 ns of latency. Most
+cells came from the repair margin rather than from skew: cells put in with 0.1 ns in hand on the placement's wire
+estimate kept 0.17 to 0.32 ns of slack after routing. With 0.05 ns after the clock trees and the new clock roots,
+the final layout holds 1,291 fewer cells, 15,391 um2 and 0.65 mW less over the power-virus window. The paused
+chip's standard-cell power fell from 3.93 to 3.53 mW, the hold cells among other changes. In r11 one pair still
+holds cells behind real skew: the serializer gate's tree comes 0.31 ns after the east link tree's registers (21
+cells), because the tree builder balances the gate's tree on its own. The other pairs are within 0.11 ns.
 
 Before the storage clock gates (run r04), 964 flip-flops of the event queues and output FIFO on ``clk_core`` and
 565 of the input FIFO on ``clk_link`` kept their clocks while the sensor was paused, and the idle check read

@@ -60,3 +60,50 @@ minutes: 13 for the flow and the views, 25 for sign-off and 7 for the own checks
    * - Mutants caught (all, control)
      - 27 of 30, 17 of 20
      - 27 of 30, 19 of 20
+
+Timing with and without the fill
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fill check of run r11 (``r11_fill_timing.txt`` beside this file holds its whole report, with the three worst
+paths of each mode and corner, with and without fill):
+
+.. code-block:: text
+
+   mode   corner kind   no fill (ns)  fill (ns)  change (ns)  margin (ns)
+   func   slow   setup         0.447      0.232       -0.215        0.400
+   func   fast   hold          0.077      0.079        0.002        0.020
+   shift  slow   setup        12.175     11.983       -0.192        0.400
+   shift  fast   hold          0.077      0.067       -0.010        0.020
+   bist   slow   setup         0.447      0.232       -0.215        0.400
+
+   func slow setup fill:
+         0.232  u_core.u_lane0.u_correlator.current_score_q[0][2]$_DFF_P_/Q -> ...above_high$_DFF_P_/D
+         0.276  u_core.u_bist.expect_stage2$_DFF_PN0_/Q -> u_core.u_bist.bist_fail_map[11]$_DFF_PN0_/D
+         0.347  u_core.u_regs.gain[10]$_DFFE_PN0P_/Q -> ...u_lane1.u_correlator.previous_score_q[4][15]$_DFF_P_/D
+   shift fast hold fill:
+         0.067  sensor_data[4] -> u_core.u_input.u_fifo.memory[10][7]$_DFFE_PP_/SCD
+
+Power map
+~~~~~~~~~
+
+``r08_power_map.png`` and ``r11_power_map.png`` beside this file show the standard-cell power density on 50 um
+tiles before and after, with the trunks and gates marked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Power map
+     - r08
+     - r11
+   * - Densest tile
+     - 114.5 mW/mm2, 6.0 times its channel's mean (sensor inputs' hold chains)
+     - 113.0 mW/mm2, 6.4 times (registers of lane 1)
+   * - Tiles over four times their channel's mean
+     - 18
+     - 22
+   * - Tiles over their channel's current-density limit
+     - none (ceiling 109.4 mW/mm2)
+     - none (ceiling 138.0 mW/mm2)
+   * - Worst tile holding the clock root, a trunk or a gate
+     - 5.5 times (east end, output trunk)
+     - 4.2 times (east end, ``clock_link_east``)
