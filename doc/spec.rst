@@ -227,6 +227,8 @@ check-slew`` reads the slew at every pin of the clock nets in each mode and corn
 the limit, and also where a mode or one of its clocks has no limit at all. Note that in the OpenROAD build
 used here ``report_check_types -max_slew`` did not apply the clock-path limit to these pins, and sign-off's
 electrical check passed layout r08 while ``check-slew`` found pins over it, so only ``check-slew`` judges it.
+On the released layout (run r11) the worst clock pin reaches 0.205 ns at the slow corner, and sign-off's clock
+slew at the typical corner is 73 ps.
 
 Modes
 -----
@@ -585,7 +587,8 @@ at each accepted value (run r01). Buffers, ties, macros and pads are left out of
 
 Six widths come nearest the planned 31,000 cells, so ``NUM_WIDTHS`` is 6. The throughput does not depend
 on it. After the BIST compare moved to the macro pins, synthesis gives 28,364 logic cells at six widths
-(commit 9e4bd28), and 28,324 with the storage clock gates (commit e887a6e, run r07).
+(commit 9e4bd28), and 28,324 with the storage clock gates (commit e887a6e, run r07). The released layout holds
+28,486 logic cells and 5,366 registers in 658,729 um2 (run r11), with the platform's Liberty and fewer hold cells.
 
 Floorplan
 ---------
@@ -708,6 +711,21 @@ carries 0.28 mA at 70% of its DC limit, so each macro needs 36 cuts on each net.
 Metal5 straps along every 14th row tie the TopMetal1 straps together east to west and take 5% of the Metal5 tracks
 that the lanes' buses share.
 
-Measured on the routed layout over the power-virus window (run r08), the chip draws 121.4 mW at the slow corner,
-and the drop is 0.458% on VDD and 0.462% on VSS at the simulated load. The worst supply segment carries 30.8% of its
-DC limit at 1.25 times the current.
+Measured on the released layout over the power-virus window (run r11), the chip draws 120.3 mW at the slow corner,
+and the drop is 0.458% on VDD and 0.463% on VSS at the simulated load. The worst supply segment, a Metal1 rail of
+VDD, carries 31.56% of its DC limit at 1.25 times the current. The sustained workload draws 92.8 mW, with a drop of
+0.449% and 0.414%.
+
+Power density
+~~~~~~~~~~~~~
+
+Clock gates near the root and the buffers of the trunks can bunch into tiles that draw far more than the channel
+around them. A tile's power reaches the grid through the Metal1 rails of its rows, so current density sets the limit:
+a tile may draw at most what its rails carry at 70% of their DC limit at 1.25 times the load. That ceiling is read
+off the worst rail of the layout, as the power density of its two rows times 70% over its share of the limit (138
+mW/mm2 in run r11, 109 mW/mm2 in r08), and against each channel's mean it is that channel's limit for its worst
+tile: 5.1 times the mean in the middle channel, 7.1 and 7.8 in the lanes' channels, 8.4 and 14.4 in the gaps at
+the strips' ends (r11). IR drop allows far more, over 28 times the mean in every channel (16.6 uV per mW/mm2 of tile
+density against the 17.3 mV budget). The power map of ``make signoff`` fails on a tile over its channel's limit.
+In run r11 no tile is over it. The densest tile, 113 mW/mm2 and 6.4 times its channel's mean, holds registers of
+lane 1, and tiles that hold the clock root, a trunk buffer or a gate reach 4.2 times their mean.
