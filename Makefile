@@ -288,3 +288,23 @@ proof-interlock-fault:
 	then echo "proof-interlock-fault: FAIL the proof passed with the early release"; exit 1; \
 	else grep 'failed assertion' $(BUILD)/proofs/interlock_fault.log | head -1; \
 	    echo "proof-interlock-fault: the early release was caught"; fi
+
+# The kit's full main deck outside sign-off, and its markers sorted by rule, owner and cell
+# It takes about 55 minutes on four processes. Each deck part gets one thread, since a deck takes every core without.
+DRC_OUT ?= $(BUILD)/drc
+KIT_DRC := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
+.PHONY: drc-main drc-markers drc-markers-fault
+drc-main: $(RESULTS)/11_gds.gds
+	$(PYTHON_EXE) $(KIT_DRC) --path=$(RESULTS)/11_gds.gds --topcell=$(DESIGN_TOP) --run_dir=$(DRC_OUT)/main --mp=4 \
+	    --density_thr=1 --disable_extra_rules --no_density
+
+drc-markers:
+	$(PYTHON_EXE) scripts/drc_markers.py --flow-clean $(RESULTS)/11_gds.gds $(DRC_OUT)/main/*_full.lyrdb
+
+# A marker on no shape and a rule of unknown layers must both fail
+drc-markers-fault:
+	@mkdir -p $(DRC_OUT)
+	@if $(PYTHON_EXE) scripts/drc_markers.py $(RESULTS)/11_gds.gds tests/cases/drc/bad_markers.lyrdb \
+	    > $(DRC_OUT)/markers-fault.log 2>&1; \
+	then cat $(DRC_OUT)/markers-fault.log; echo "drc-markers-fault: FAIL the markers were attributed"; exit 1; \
+	else grep 'FAIL' $(DRC_OUT)/markers-fault.log | head -2; echo "drc-markers-fault: the bad markers were caught"; fi

@@ -249,6 +249,119 @@ Verilator refuses an instance that shares its name with a net, as the clock tree
 builds read a copy of the netlist in which ``scripts/rename_instances.py`` has renamed those instances.
 
 
+Full DRC decks
+--------------
+
+Sign-off runs the kit's KLayout main deck and its density rules, and on a design of over 10,000 cells it leaves
+out the extra rules. You can run the whole main deck, including the off-grid and angle tables and the recommended
+rules, and the extra rules by hand on the sealed GDS. Neither run is part of ``make signoff``.
+
+Run the main deck with four processes of one thread each (``make drc-main``, about 55 minutes on this die), and
+sort its markers with ``make drc-markers``, which fails on any marker on the flow's shapes.
+
+The kit's runner cannot run the extra rules alone, so give their deck to KLayout with the switches that the
+runner would pass. It runs on one core. On run r08's GDS it had not ended after 3 hours, and on the released GDS
+(run r11), started at the same time as the release runs, it had not ended when release 1.0 was recorded, so the
+extra rules stay unchecked:
+
+.. code-block:: sh
+
+   drc=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+   out=$PWD/build/drc/extra
+   mkdir -p $out
+   klayout -b -r $drc/sg13g2_maximal.drc -rd input=$PWD/build/flow/11_gds.gds -rd topcell=pipit_chip \
+       -rd report=$out/11_gds_pipit_chip_sg13g2_maximal.lyrdb -rd log=$out/11_gds_pipit_chip_sg13g2_maximal.log \
+       -rd threads=1 -rd run_mode=deep -rd no_recommended=false
+
+Sorting the markers
+~~~~~~~~~~~~~~~~~~~
+
+``scripts/drc_markers.py`` runs in KLayout's Python and reads the GDS and one or more marker databases:
+
+.. code-block:: sh
+
+   $PYTHON_EXE scripts/drc_markers.py build/flow/11_gds.gds build/drc/main/11_gds_pipit_chip_full.lyrdb \
+       build/drc/extra/11_gds_pipit_chip_sg13g2_maximal.lyrdb
+
+For each marker it looks up the layers that the rule reads, in the deck's own layer list, and collects the shapes
+on those layers that touch the marker. Each shape belongs to the cell that is placed in ``pipit_chip`` above it,
+or to ``pipit_chip`` itself, and each such cell to an owner:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Owner
+     - Cells
+   * - kit pad
+     - The kit's I/O cells (``sg13g2_IOPad*``, ``sg13g2_Corner``, ``sg13g2_Filler*``) and ``bondpad_70x70``
+   * - kit cell
+     - The kit's standard cells and SRAM macros (``sg13g2_*``, ``RM_IHPSG13_*``)
+   * - flow
+     - The shapes of ``pipit_chip`` itself (routing, supply rings and straps, pins), the DEF's vias (``VIA_*``),
+       the seal ring, the kit filler's tiles (``Met*_FILL_CELL``, ``TM*_FILL_CELL``) and ``flow/fill.py``'s
+       tiles (``PIPIT_FILL_*``)
+
+It prints the count of each rule, owner and cell. A marker that touches the shapes of more than one owner is
+listed under all of them. The script fails when a marker lies on no shape, when it lies in a cell of no known
+owner, when a rule's layers are unknown, or when a file cannot be read. With ``--flow-clean`` it also fails on
+any marker on the flow's shapes. ``make drc-markers-fault`` gives it a marker on no shape and a rule of unknown
+layers (``tests/cases/drc/bad_markers.lyrdb``), and it fails.
+
+Markers that remain
+~~~~~~~~~~~~~~~~~~~
+
+The main deck reports 9,614 markers on run r08's GDS, every one on the kit's own cells, and none on the
+flow's shapes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 40 30
+
+   * - Rule
+     - Markers
+     - Cells
+     - Owner
+   * - Pad.fR_M2
+     - 505
+     - ``sg13g2_IOPadVdd`` 144, ``sg13g2_IOPadOut16mA`` 114, ``sg13g2_IOPadIn`` 105, ``sg13g2_IOPadIOVdd`` 96,
+       ``sg13g2_IOPadVss`` 24, ``sg13g2_IOPadIOVss`` 16, ``sg13g2_IOPadTriOut16mA`` 6
+     - kit pad
+   * - Pad.fR_M3, Pad.fR_M4, Pad.fR_M5, Pad.fR_TM1
+     - 75 each
+     - One in each of the 75 pad cells
+     - kit pad
+   * - Pad.fR_TM2
+     - 105
+     - One in each signal and ground pad, four in each ``sg13g2_IOPadVdd`` and ``sg13g2_IOPadIOVdd``
+     - kit pad
+   * - metal1_pin_Offgrid
+     - 8,704
+     - ``RM_IHPSG13_1P_BLDRV`` in the eight ``RM_IHPSG13_1P_512x64_c2_bm_bist`` (8,192) and the four
+       ``RM_IHPSG13_1P_512x32_c2_bm_bist`` (512)
+     - kit cell
+
+Pad.fR is a recommended rule. It asks for 7 um of metal on each layer where the metal leaves the bond pad's
+opening. The bond pad abuts its I/O cell, and the I/O cell carries the pad's metal only 3 um past that edge on
+Metal3 to TopMetal2, then leaves a gap of 4 um (5.5 um on TopMetal2) before its own bus. Its Metal2 has openings
+within the same 7 um. Each marker lies in that gap, on the I/O cell's shapes. Sign-off notes the same markers and
+does not count them.
+
+The Metal1 pin of ``VDD!`` in the SRAM's bit-line driver cell ``RM_IHPSG13_1P_BLDRV`` is drawn from x = 0.001 um
+to 0.601 um in the kit's GDS of both macros, 1 nm off the 5 nm grid. The deck run with several processes reports
+the fault at each of the cell's 2,560 placements in chip coordinates. A run with a single process reports it as
+16 markers in the cell itself.
+
+The extra rules' markers are not sorted, since neither run ended. Sort them with the same script once a run ends.
+
+Merging the SRAM layouts
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two SRAM macros share 134 subcells by name. ``flow/gds.py`` keeps each of them from the first file that has
+it, because a plain read of the second file adds its copy on top of the first. Before this, 125 of those cells
+held every shape twice. The rebuilt GDS is the same as run r08's in every other cell, fill included, and the main
+deck gives the same 9,614 markers on it.
+
 Results
 -------
 
