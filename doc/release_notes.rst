@@ -1,7 +1,7 @@
 Pipit-PDET release 1.0
 ======================
 
-Release 1.0 is the commit tagged v1.0. It holds the design, its testbench and constraints, the flow that builds the
+Release 1.0 is commit a1d083c, tagged v1.0. It holds the design, its testbench and constraints, the flow that builds the
 layout from them, and the views that are handed to the board and package teams.
 
 Contents
@@ -58,6 +58,7 @@ Known limits
   project's fill check covers it, with the tiles drawn as grounded wires.
 * Sign-off simulates mutants without the RTL's assertions, so mutants 5, 26 and 97 stay survivors there, and
   mutant 14 stays listed with its proof of equivalence in functional mode.
-* The kit's full main deck reports markers on the kit's pads and inside the SRAM macros. The decks' extra rules,
-  which sign-off leaves out at this size, ran once on the released GDS (``doc/checks.rst``).
+* The kit's full main deck reports markers on the kit's pads and inside the SRAM macros, none on the flow's
+  shapes. The decks' extra rules, which sign-off leaves out at this size, had not ended on the released GDS when
+  the release was recorded, so they stay unchecked (``doc/checks.rst``).
 * The timing models cover functional mode only, and the order of VDD and IOVDD at power-up has not been analysed.

@@ -107,3 +107,17 @@ tiles before and after, with the trunks and gates marked.
    * - Worst tile holding the clock root, a trunk or a gate
      - 5.5 times (east end, output trunk)
      - 4.2 times (east end, ``clock_link_east``)
+
+Run r12: the release bars
+-------------------------
+
+``signoff run signoff/pipit.toml --release`` on the release commit a1d083c, which holds the figures of r11 in
+``runs/signoff.csv``, read r11's layout and passed with nothing open in 27 minutes:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed
+         note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  faults       11 of 11 items passed
+   PASS  record       23 of 23 items passed
+   SIGNOFF PASS pipit: 32 passed; not applicable: frozen, levels
