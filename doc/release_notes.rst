@@ -23,7 +23,8 @@ Sign-off
 Run r11 (``make signoff`` from a clean build on commit 309890d) ended in SIGNOFF PASS, with the project's own checks
 and the power map passing, and recorded its figures in ``runs/signoff.csv``. ``signoff run signoff/pipit.toml
 --release`` then passed on the release commit with nothing open (run r12), and ``make signoff`` from a fresh clone
-into an empty build folder gave the same figures (run r13, ``runs/r11_r13_release.rst``).
+into an empty build folder ended in SIGNOFF PASS with the same 21 recorded figures, equal to the last digit (run
+r13, 48 minutes, ``runs/r11_r13_release.rst``).
 
 .. list-table::
    :header-rows: 1

@@ -127,3 +127,23 @@ every run that decided something. Slack is in ns at the slow corner (setup) and 
      - 0 router markers; deck: 0
      - 658,729
      - ``r11_r13_release.rst``
+   * - r12
+     - a1d083c
+     - ``signoff run --release`` on r11's layout: SIGNOFF PASS, record 23 of 23
+     - +0.447 (sign-off)
+     - 0.000
+     - +0.077 (sign-off, fast)
+     - 
+     - deck: 0
+     - 658,729
+     - ``r11_r13_release.rst``
+   * - r13
+     - a1d083c
+     - fresh clone, empty build folder, ``make signoff``: SIGNOFF PASS, figures equal to r11's
+     - +0.447 (sign-off), +0.232 with fill
+     - 0.000
+     - +0.077 (sign-off, fast), +0.067 with fill
+     - 0 (6 gcell edges over the adjusted capacity, none over the real one)
+     - 0 router markers; deck: 0
+     - 658,729
+     - ``r11_r13_release.rst``
