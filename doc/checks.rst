@@ -311,8 +311,9 @@ layers (``tests/cases/drc/bad_markers.lyrdb``), and it fails.
 Markers that remain
 ~~~~~~~~~~~~~~~~~~~
 
-The main deck reports 9,614 markers on run r08's GDS, every one on the kit's own cells, and none on the
-flow's shapes:
+The main deck reports 9,614 markers on run r08's GDS and the same 9,614 on the released GDS of run r11 (53
+minutes), every one on the kit's own cells and none on the flow's shapes. The kit's runner ends with an error
+status when it finds any marker, so ``make drc-main`` fails here, and ``make drc-markers`` judges the markers:
 
 .. list-table::
    :header-rows: 1

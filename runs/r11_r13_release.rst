@@ -61,6 +61,19 @@ minutes: 13 for the flow and the views, 25 for sign-off and 7 for the own checks
      - 27 of 30, 17 of 20
      - 27 of 30, 19 of 20
 
+The kit's full main deck
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Outside sign-off, ``make drc-main`` and ``make drc-markers`` on r11's GDS (53 minutes on four processes):
+
+.. code-block:: text
+
+   Violated rules are : {'Pad.fR_M2', 'metal1_pin_Offgrid', 'Pad.fR_M4', 'Pad.fR_TM2', 'Pad.fR_TM1', 'Pad.fR_M3', 'Pad.fR_M5'}
+   metal1_pin_Offgrid  kit cell                 512  RM_IHPSG13_1P_512x32_c2_bm_bist
+   metal1_pin_Offgrid  kit cell                8192  RM_IHPSG13_1P_512x64_c2_bm_bist
+   drc_markers: kit cell 8704, kit pad 910, unattributed 0, total 9614
+   drc_markers: every marker attributed
+
 Timing with and without the fill
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
