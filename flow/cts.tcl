@@ -143,7 +143,8 @@ foreach iterm [$pad_net getITerms] {
 
 # Lead clk_core from its pad to the hub through a trunk of strong buffers
 # The tree builder drives such a run with small cells, which took 3 ns; buffers of the largest size every 280 um
-# or less bring it under 1 ns. The trunk runs north into the lane 1 channel, west to the gap and up it.
+# or less bring it under 1 ns. The trunk runs north into the lane 1 channel, west to the gap if the pad stands east of
+# it, and up the gap.
 # The first buffer stands at the core's edge above the pad, in the gap west of the strips, so that the pad drives a
 # short wire. Under a strip the pad's wire ran round the macro, 0.08 pF, and its slew was 0.34 ns at the slow corner.
 set pad_pin [[[find_inst $block u_pad_clk_core] findITerm p2c] getBBox]
@@ -255,36 +256,33 @@ foreach iterm [$link_net getITerms] {
 puts "cts: link clock split into [dict get $link_counts west] west and [dict get $link_counts east] east loads"
 lappend trunk {*}[lmap side {west east} { lindex [dict get $link_roots $side] 0 }]
 
+# Put a buffer between a clock net and all its loads, and return the buffer and its output net
+proc buffer_loads {net name x y} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $name]
+    set output [odb::dbNet_create $block ${name}_out]
+    $output setSigType CLOCK
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        $iterm disconnect
+        $iterm connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    move_to $buffer $x $y
+    return [list $buffer $output]
+}
+
 # Drive the multiplexer's loads through one buffer beside it
 # The two roots, the storage gate and the delays in front of them made the multiplexer's slew 0.33 ns.
-set link_root [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] clock_link_root]
-set link_root_net [odb::dbNet_create $block clock_link_root_out]
-$link_root_net setSigType CLOCK
-foreach iterm [$link_net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    $iterm disconnect
-    $iterm connect $link_root_net
-}
-[$link_root findITerm A] connect $link_net
-[$link_root findITerm X] connect $link_root_net
-move_to $link_root [expr {[$core xMin] / double($dbu) + 8.0}] [expr {([$sensor_pad yMin] + [$sensor_pad yMax]) / 2.0 / $dbu + 8.0}]
+lassign [buffer_loads $link_net clock_link_root [expr {[$core xMin] / double($dbu) + 8.0}] \
+             [expr {([$sensor_pad yMin] + [$sensor_pad yMax]) / 2.0 / $dbu + 8.0}]] link_root
 lappend trunk $link_root
 
 # Buffer spi_sclk at the core's edge above its pad, where its tree starts
-set spi_pad [find_inst $block u_pad_spi_sclk]
-set spi_pad_net [[$spi_pad findITerm p2c] getNet]
-set spi_pin [[$spi_pad findITerm p2c] getBBox]
-set spi_buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] clock_spi_pad]
-set spi_net [odb::dbNet_create $block clock_spi_pad_out]
-$spi_net setSigType CLOCK
-foreach iterm [$spi_pad_net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    $iterm disconnect
-    $iterm connect $spi_net
-}
-[$spi_buffer findITerm A] connect $spi_pad_net
-[$spi_buffer findITerm X] connect $spi_net
-move_to $spi_buffer [expr {min(([$spi_pin xMin] + [$spi_pin xMax]) / 2.0 / $dbu, $gap_east)}] $edge_y
+set spi_pin [[[find_inst $block u_pad_spi_sclk] findITerm p2c] getBBox]
+lassign [buffer_loads [[[find_inst $block u_pad_spi_sclk] findITerm p2c] getNet] clock_spi_pad \
+             [expr {min(([$spi_pin xMin] + [$spi_pin xMax]) / 2.0 / $dbu, $gap_east)}] $edge_y] spi_buffer spi_net
 lappend trunk $spi_buffer
 
 detailed_placement
