@@ -687,7 +687,8 @@ twice the largest loss above, so every path that fill at the rules' spacing coul
 The other nets keep the rules' 0.42 um. A clear band on the metals above and below as well left windows over the
 strips under the 25% minimum (Metal4 22%), so the fill over and under a listed wire stays, and the repair after
 routing covers it: it takes the wires of the nets near its target at 20% more capacitance (the slow corner's 12%
-and about 10% for fill), on top of the 0.05 ns it keeps for the extraction.
+and about 10% for fill), and keeps 2% of the period for fill on top of the 0.05 ns that it keeps for the
+extraction.
 
 The fill check extracts the routed layout with and without the GDS's metal fill, the tiles drawn as grounded
 wires, and times every mode at the slow and fast corners. Fill may take at most 0.40 ns of setup slack and 0.02 ns

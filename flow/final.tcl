@@ -34,8 +34,9 @@ puts "final: setup $setup_slack, hold $hold_slack, $markers router markers befor
 # Repair what fails or comes near, on the routed design
 # Sign-off's slow corner has 12% more capacitance than this nominal extraction, and metal fill adds up to about 10%
 # more on long nets, which the extraction cannot see. Repair therefore takes the wires of the nets near the target at
-# 20% more capacitance, keeps 0.05 ns of slack and 15% of the load and slew limits in hand. Fillers are taken out
-# first, so that repair cells find room, and put back after; the touched nets are routed anew.
+# 20% more capacitance, and keeps 2% of the period for fill on top of 0.05 ns of slack, with 15% of the load and slew
+# limits in hand. Fillers are taken out first, so that repair cells find room, and put back after; the touched nets
+# are routed anew.
 set margin 0.05
 set wire_share 0.02
 remove_fillers

@@ -54,8 +54,8 @@ Repair for the slow corner and the fill
 
 Run r09 showed the second cause: its final stage saw 0.393 ns of setup slack with the nominal extraction, where
 sign-off's slow corner, at 12% more capacitance, gave 0.117 ns. The routed repair now takes the wires of the nets
-near its target at 20% more capacitance (12% for the corner and about 10% for fill) and keeps 1% of the period in
-hand (commit 527c2af). Run r10 is the flow on commit dc2f742 with that repair and the keep-out on the listed nets.
+near its target at 20% more capacitance (12% for the corner and about 10% for fill) and keeps 2% of the period
+(0.17 ns) in hand on top of its 0.05 ns margin (commit 527c2af). Run r10 is the flow on commit dc2f742 with that repair and the keep-out on the listed nets.
 
 .. code-block:: text
 
