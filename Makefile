@@ -30,6 +30,7 @@ export CELL_LEF := $(PLATFORM)/lef/sg13g2_stdcell.lef
 export IO_LEF := $(PLATFORM)/lef/sg13g2_io.lef
 export BONDPAD_LEF := $(PLATFORM)/lef/bondpad_70x70.lef
 export SRAM_LEFS := $(foreach m,$(MACROS),$(firstword $(wildcard $(PLATFORM)/lef/$(m).lef) $(KIT)/sg13g2_sram/lef/$(m).lef))
+LAYOUT_LEFS = $(TECH_LEF) $(CELL_LEF) $(IO_LEF) $(BONDPAD_LEF) $(SRAM_LEFS)
 # Liberty views as sign-off reads them: the flow platform's cells and macros, and the kit's where the platform has none
 # The platform's cell Liberty is another revision than the kit's, and sign-off times with the platform's.
 platform_lib = $(firstword $(wildcard $(PLATFORM)/lib/$(notdir $(1))) $(1))
@@ -146,11 +147,11 @@ $(RESULTS)/11_gds.gds: $(STAMPS)/gds.sha256
 	    -rd output=$(RESULTS)/11_seal_ring.gds 2>&1 | tee $(RESULTS)/11_gds.log
 	klayout -zz -r flow/gds.py -rd design_name=$(DESIGN_TOP) -rd tech_file=$(PLATFORM)/sg13g2.lyt \
 	    -rd layer_map=$(PLATFORM)/sg13g2.map -rd def_file=$(RESULTS)/10_final.def \
-	    -rd lef_files="$(TECH_LEF) $(CELL_LEF) $(IO_LEF) $(BONDPAD_LEF) $(SRAM_LEFS)" \
+	    -rd lef_files="$(LAYOUT_LEFS)" \
 	    -rd cell_files="$(CELL_GDS)" -rd seal_file=$(RESULTS)/11_seal_ring.gds \
 	    -rd out_file=$(RESULTS)/11_merged.gds 2>&1 | tee -a $(RESULTS)/11_gds.log
 	klayout -zz -r flow/fill_keepout.py -rd distance=$(FILL_KEEPOUT_UM) -rd nets_file=$(RESULTS)/10_final_fill_keepout.txt \
-	    -rd def_file=$(RESULTS)/10_final.def -rd lef_files="$(TECH_LEF) $(CELL_LEF) $(IO_LEF) $(BONDPAD_LEF) $(SRAM_LEFS)" \
+	    -rd def_file=$(RESULTS)/10_final.def -rd lef_files="$(LAYOUT_LEFS)" \
 	    -rd in_file=$(RESULTS)/11_merged.gds -rd out_file=$(RESULTS)/11_keepout.gds 2>&1 | tee -a $(RESULTS)/11_gds.log
 	$(KLAYOUT_KIT_RUN) -r $(KLAYOUT_KIT)/tech/scripts/filler.py -rd output_file=$(RESULTS)/11_kit_fill.gds -rd no_activ \
 	    $(RESULTS)/11_keepout.gds 2>&1 | tee -a $(RESULTS)/11_gds.log
@@ -218,7 +219,7 @@ clean:
 
 # Picture of the final layout, for the README
 picture: $(RESULTS)/10_final.odb
-	$(PYTHON) scripts/layout_picture.py --def $(RESULTS)/10_final.def --lef $(ANALYSIS_LEFS) --out doc/layout.png \
+	$(PYTHON) scripts/layout_picture.py --def $(RESULTS)/10_final.def --lef $(LAYOUT_LEFS) --out doc/layout.png \
 	    > $(RESULTS)/picture.log 2>&1
 	ls -l doc/layout.png
 
@@ -228,12 +229,11 @@ ANALYSIS ?= $(BUILD)/analysis
 ANALYSIS_SIGNOFF ?= $(SIGNOFF_OUT)
 ANALYSIS_FLOW ?= $(RESULTS)
 ANALYSIS_CURRENT ?= $(BUILD)/checks/current/worst.txt
-ANALYSIS_LEFS = $(TECH_LEF) $(CELL_LEF) $(IO_LEF) $(BONDPAD_LEF) $(SRAM_LEFS)
 
 .PHONY: power-map
 power-map:
 	@mkdir -p $(ANALYSIS)
-	$(PYTHON) scripts/power_map.py --def $(ANALYSIS_SIGNOFF)/layout/final.def --lef $(ANALYSIS_LEFS) \
+	$(PYTHON) scripts/power_map.py --def $(ANALYSIS_SIGNOFF)/layout/final.def --lef $(LAYOUT_LEFS) \
 	    --power $(ANALYSIS_SIGNOFF)/power/instances.tsv --ir $(ANALYSIS_SIGNOFF)/ir \
 	    --settings flow/floorplan_settings.tcl --outline $(ANALYSIS_FLOW)/outline.txt --current $(ANALYSIS_CURRENT) \
 	    --tsv $(ANALYSIS)/power_tiles.tsv --png $(ANALYSIS)/power_map.png $(POWER_MAP_ARGS) | tee $(ANALYSIS)/power_map.log
@@ -254,12 +254,12 @@ HOLD_THREADS ?= 4
 hold-cells:
 	@mkdir -p $(ANALYSIS)
 	for mode in $(HOLD_MODES); do \
-	    HOLD_LEFS="$(ANALYSIS_LEFS)" HOLD_LIBS="$(LIBS_FAST)" HOLD_DEF=$(ANALYSIS_SIGNOFF)/layout/final.def \
+	    CHECK_LEFS="$(LAYOUT_LEFS)" CHECK_LIBS="$(LIBS_FAST)" CHECK_DEF=$(ANALYSIS_SIGNOFF)/layout/final.def \
 	    HOLD_SPEF=$(ANALYSIS_SIGNOFF)/parasitics/fast_1p32V_m40C.spef HOLD_SDC=constraints/$$mode.sdc HOLD_MODE=$$mode \
 	    HOLD_OUT=$(ANALYSIS)/hold_$$mode.tsv openroad -no_splash -threads $(HOLD_THREADS) -exit scripts/hold_cells.tcl \
 	        > $(ANALYSIS)/hold_$$mode.log 2>&1 || { echo "hold-cells: $$mode failed, see $(ANALYSIS)/hold_$$mode.log"; exit 1; }; \
 	done
-	$(PYTHON) scripts/hold_cells.py --def $(ANALYSIS_SIGNOFF)/layout/final.def --lef $(ANALYSIS_LEFS) \
+	$(PYTHON) scripts/hold_cells.py --def $(ANALYSIS_SIGNOFF)/layout/final.def --lef $(LAYOUT_LEFS) \
 	    --power $(ANALYSIS_SIGNOFF)/power/instances.tsv \
 	    --modes $(foreach mode,$(HOLD_MODES),$(mode)=$(ANALYSIS)/hold_$(mode).tsv) | tee $(ANALYSIS)/hold_cells.txt
 
@@ -267,26 +267,35 @@ hold-cells:
 .PHONY: layout-picture
 layout-picture:
 	@mkdir -p $(ANALYSIS)
-	$(PYTHON) scripts/layout_picture.py --def $(ANALYSIS_FLOW)/10_final.def --lef $(ANALYSIS_LEFS) \
+	$(PYTHON) scripts/layout_picture.py --def $(ANALYSIS_FLOW)/10_final.def --lef $(LAYOUT_LEFS) \
 	    --out $(ANALYSIS)/layout.png
-	$(PYTHON) scripts/layout_picture.py --routed --def $(ANALYSIS_FLOW)/10_final.def --lef $(ANALYSIS_LEFS) \
+	$(PYTHON) scripts/layout_picture.py --routed --def $(ANALYSIS_FLOW)/10_final.def --lef $(LAYOUT_LEFS) \
 	    --out $(ANALYSIS)/routed.png --pixels 1600
-	$(PYTHON) scripts/layout_picture.py --routed --def $(ANALYSIS_FLOW)/10_final.def --lef $(ANALYSIS_LEFS) \
+	$(PYTHON) scripts/layout_picture.py --routed --def $(ANALYSIS_FLOW)/10_final.def --lef $(LAYOUT_LEFS) \
 	    --out $(ANALYSIS)/routed_detail.png --pixels 1200 --window 340 1300 640 1600
 
 # Proof that sign-off's surviving mutant 14, the 512x32 wrapper without its !bist_en term, keeps the wrapper's pins
 # in functional mode, and the bad input where the register file releases the block reset as BIST starts
-.PHONY: proof-interlock proof-interlock-fault
-proof-interlock:
-	@mkdir -p $(BUILD)/proofs
-	cd tests/cases/interlock && sby -f interlock.sby -d $(CURDIR)/$(BUILD)/proofs/interlock pdr
+# The mutant and the bad register file are patched copies of the RTL, so that the proof follows it.
+PROOF := $(BUILD)/proofs
+PROOF_CASE := tests/cases/interlock
+proof_script = sed -e 's\#@RTL@\#$(CURDIR)/rtl\#g' -e 's\#@CASE@\#$(CURDIR)/$(PROOF_CASE)\#g' \
+    -e 's\#@GEN@\#$(CURDIR)/$(PROOF)/gen\#g' -e 's\#@REGS@\#$(1)\#g' $(PROOF_CASE)/interlock.sby > $(2)
+.PHONY: proof-interlock proof-interlock-fault proof-sources
+proof-sources:
+	@rm -rf $(PROOF)/gen && mkdir -p $(PROOF)/gen
+	patch -s -o - rtl/pipit_sram_512x32.sv $(PROOF_CASE)/mutant14.patch > $(PROOF)/gen/pipit_sram_512x32_mutant.sv
+	patch -s -o - rtl/pipit_regs.sv $(PROOF_CASE)/early_release.patch > $(PROOF)/gen/pipit_regs_early_release.sv
 
-proof-interlock-fault:
-	@mkdir -p $(BUILD)/proofs
-	@if (cd tests/cases/interlock && sby -f interlock_fault.sby -d $(CURDIR)/$(BUILD)/proofs/interlock_fault pdr) \
-	    > $(BUILD)/proofs/interlock_fault.log 2>&1; \
+proof-interlock: proof-sources
+	$(call proof_script,$(CURDIR)/rtl/pipit_regs.sv,$(PROOF)/interlock.sby)
+	sby -f $(PROOF)/interlock.sby -d $(CURDIR)/$(PROOF)/interlock pdr
+
+proof-interlock-fault: proof-sources
+	$(call proof_script,$(CURDIR)/$(PROOF)/gen/pipit_regs_early_release.sv,$(PROOF)/interlock_fault.sby)
+	@if sby -f $(PROOF)/interlock_fault.sby -d $(CURDIR)/$(PROOF)/interlock_fault pdr > $(PROOF)/interlock_fault.log 2>&1; \
 	then echo "proof-interlock-fault: FAIL the proof passed with the early release"; exit 1; \
-	else grep 'failed assertion' $(BUILD)/proofs/interlock_fault.log | head -1; \
+	else grep 'failed assertion' $(PROOF)/interlock_fault.log | head -1; \
 	    echo "proof-interlock-fault: the early release was caught"; fi
 
 # The kit's full main deck outside sign-off, and its markers sorted by rule, owner and cell

@@ -1,11 +1,5 @@
 # Hold repair cells: what each one serves
-foreach lef $::env(HOLD_LEFS) {
-    read_lef $lef
-}
-foreach lib $::env(HOLD_LIBS) {
-    read_liberty $lib
-}
-read_def $::env(HOLD_DEF)
+source [file join [file dirname [info script]] load_layout.tcl]
 set block [ord::get_db_block]
 
 # Read the extracted parasitics and the mode's constraints
