@@ -4,7 +4,9 @@ Design review
 The plan was reviewed against the requirements before design work, by working concrete cases through it.
 A second reading of the plan later added the cases R1 to R4, and the first idle power measurement added R5.
 The cases R6 to R15 came from the closure of the first full layout (runs r09 to r11): the surviving mutants, the
-clock slew limit, the timing of the metal fill, the hold repair cells, the power map and the timing exceptions. Each row gives the failing case, its severity,
+clock slew limit, the timing of the metal fill, the hold repair cells, the power map and the timing exceptions.
+R16 and R17 came from the power table of release 1.0 (run r14) and lead release 1.1's power recovery.
+Each row gives the failing case, its severity,
 the fix and the bench run or flow run that covers it. Runs are those of the top-level testbench
 (``+test=NAME``) unless a flow stage is named.
 
@@ -189,6 +191,25 @@ the fix and the bench run or flow run that covers it. Runs are those of the top-
      - A site of padding beside every delay cell. The power map judges each tile against its channel's
        current-density limit.
      - ``power-map``, run r11
+   * - R16
+     - Over the power-virus window the FIFO words and the event queue entries clock every cycle while each
+       is written once in 16, 4 or 4 writes (run r14's power table: 1.47 mW in the input FIFO's 512 storage
+       flip-flops, 0.96 mW in the output FIFO's 256 and 0.63 mW in the queues' 512, with their clock tree on
+       top).
+     - power
+     - A clock gate for each word and entry, behind the unit's storage gate, enabled by that word's own write.
+       The write enable stays in the register's data path, so the function is unchanged also with the gates
+       open in test mode.
+     - ``proof-power-rtl`` against release 1.0's modules, the bench on the RTL and both netlists,
+       ``latency``
+   * - R17
+     - The macros took their clock one buffer before the flip-flops at their pins, and their 0.3 to 1.0 ns of
+       input hold took 896 delay cells (run r14: 0.62 mW over the power-virus window).
+     - power
+     - Each macro takes its clock from its lane's tree about 0.9 ns at the slow corner ahead of the read data
+       flip-flops, still behind the lane's gate. The read path gains the same time, and the address and write
+       data, which had over 5 ns to spare, lose it.
+     - CTS stage log, ``hold-cells``, sign-off's timing
 
 Planted faults
 --------------
