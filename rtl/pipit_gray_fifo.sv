@@ -3,6 +3,7 @@ module pipit_gray_fifo #(
   parameter int WIDTH     = 32,
   parameter int ADDR_BITS = 4
 ) (
+  input  logic             test_enable,
   input  logic             wr_clk,
   input  logic             wr_memory_clk,
   input  logic             wr_rst_n,
@@ -55,10 +56,26 @@ module pipit_gray_fifo #(
     end
   end
 
-  // Store the word, on a clock that runs only while words arrive
-  always_ff @(posedge wr_memory_clk) begin
-    if (write_accept) begin
-      memory[wr_bin[ADDR_BITS-1:0]] <= wr_data;
+  // Store the word, each on a clock that runs only for its own writes
+  // The storage clock already stops while no word arrives. Under a full load it runs every cycle, so every word
+  // gets a gate of its own behind it.
+  for (genvar word = 0; word < DEPTH; word++) begin : g_word
+    logic word_write;
+    logic word_clk;
+
+    assign word_write = write_accept && (wr_bin[ADDR_BITS-1:0] == ADDR_BITS'(word));
+
+    pipit_clock_gate u_gate (
+      .clk         (wr_memory_clk),
+      .enable      (word_write),
+      .test_enable (test_enable),
+      .gated_clk   (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      if (word_write) begin
+        memory[word] <= wr_data;
+      end
     end
   end
 

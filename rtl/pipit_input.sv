@@ -106,6 +106,7 @@ module pipit_input (
     .WIDTH     (WORD_BITS),
     .ADDR_BITS (4)
   ) u_fifo (
+    .test_enable   (test_mode),
     .wr_clk        (clk_link_root),
     .wr_memory_clk (clk_fifo_memory),
     .wr_rst_n (rst_block_link_n),

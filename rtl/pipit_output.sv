@@ -136,16 +136,40 @@ module pipit_output (
     .gated_clk   (clk_fifo_memory)
   );
 
-  // Store queued events
-  always_ff @(posedge clk_queue0) begin
-    if (enqueue0) begin
-      queue0[tail0] <= lane0_event_data;
-    end
-  end
+  // Store queued events, each entry on a clock that runs only for its own writes
+  for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_entry
+    logic entry_write0;
+    logic entry_write1;
+    logic entry_clk0;
+    logic entry_clk1;
 
-  always_ff @(posedge clk_queue1) begin
-    if (enqueue1) begin
-      queue1[tail1] <= lane1_event_data;
+    assign entry_write0 = enqueue0 && (tail0 == 2'(entry));
+    assign entry_write1 = enqueue1 && (tail1 == 2'(entry));
+
+    pipit_clock_gate u_gate0 (
+      .clk         (clk_queue0),
+      .enable      (entry_write0),
+      .test_enable (test_mode),
+      .gated_clk   (entry_clk0)
+    );
+
+    pipit_clock_gate u_gate1 (
+      .clk         (clk_queue1),
+      .enable      (entry_write1),
+      .test_enable (test_mode),
+      .gated_clk   (entry_clk1)
+    );
+
+    always_ff @(posedge entry_clk0) begin
+      if (entry_write0) begin
+        queue0[entry] <= lane0_event_data;
+      end
+    end
+
+    always_ff @(posedge entry_clk1) begin
+      if (entry_write1) begin
+        queue1[entry] <= lane1_event_data;
+      end
     end
   end
 
@@ -175,6 +199,7 @@ module pipit_output (
     .WIDTH     (64),
     .ADDR_BITS (2)
   ) u_fifo (
+    .test_enable   (test_mode),
     .wr_clk        (clk_core),
     .wr_memory_clk (clk_fifo_memory),
     .wr_rst_n (rst_block_core_n),
