@@ -321,6 +321,14 @@ foreach name {u_pad_spi_sclk u_core.u_clocks.u_mux_spi.u_cell
     }
 }
 lappend tree_nets $event_net {*}[lmap side {west east} { lindex [dict get $link_roots $side] 1 }]
+
+# Add the word and entry gates behind the storage gates
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    set net [output_net $inst]
+    if {$net ni $tree_nets} { lappend tree_nets $net }
+}
+puts "cts: trees on [llength $tree_nets] nets"
 # Build to 0.2 ns, under the constraints' 0.225 ns, since the builder estimates wires that extraction later measures
 set max_clock_slew 0.2
 clock_tree_synthesis -clk_nets [lmap net $tree_nets { $net getName }] -sink_clustering_size 8 \
@@ -328,7 +336,7 @@ clock_tree_synthesis -clk_nets [lmap net $tree_nets { $net getName }] -sink_clus
     -apply_ndr none -no_tree_balance -no_gate_clones
 report_cts
 
-# Register clock pins below a net, through the tree's buffers and inverters
+# Register clock pins below a net, through the tree's buffers, inverters and the gates behind gates
 proc branch_sinks {net} {
     set sinks {}
     set nets [list $net]
@@ -339,6 +347,8 @@ proc branch_sinks {net} {
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
             if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+                lappend nets [output_net $inst]
+            } elseif {$master eq "sg13g2_slgcp_1" && [[$iterm getMTerm] getName] eq "CLK"} {
                 lappend nets [output_net $inst]
             } elseif {[[$iterm getMTerm] getName] eq "CLK" && [string match sg13g2_*df* $master]} {
                 lappend sinks "[$inst getName]/CLK"
@@ -490,11 +500,11 @@ if {$count > 0} {
     puts [format "cts: event bus setup slack %.3f, hold slack %.3f" $setup $hold]
 }
 
-# Hang each SRAM on the net ahead of the leaf buffer that clocks its read data flip-flops
-# The macro then sees its clock one buffer before those flops, which helps both the read path and the hold of its
-# inputs, and stays on the register tree.
-set clock_buffer [[ord::get_db] findMaster sg13g2_buf_4]
-set clock_inverter [[ord::get_db] findMaster sg13g2_inv_4]
+# Hang each SRAM on its lane's tree well ahead of its read data flip-flops
+# The macros need 0.3 to 1.0 ns of hold on their inputs, which the flip-flops at their pins met only behind delay cells
+# when the macro took its clock one buffer before them. Clocked 0.9 ns earlier at the slow corner, the inputs hold with
+# few or none, and the read path gains the same time. The macro stays behind its lane's gate.
+set macro_lead 0.9
 set macro_index 0
 foreach inst [lsort -unique [lmap entry $macro_clocks { lindex $entry 0 }]] {
     set flop ""
@@ -514,40 +524,49 @@ foreach inst [lsort -unique [lmap entry $macro_clocks { lindex $entry 0 }]] {
     if {$flop eq ""} {
         error "cts: no read data flip-flop on [$inst getName]/A_DOUT\[0\]"
     }
-    foreach iterm [[[$flop findITerm CLK] getNet] getITerms] {
-        if {[$iterm isOutputSignal]} { set leaf $iterm }
-    }
-    set parent [[[$leaf getInst] findITerm A] getNet]
-    set loads [expr {[llength [$parent getITerms]] - 1}]
 
-    # Take the leaf net itself where the net ahead of it is full
-    if {$loads + 1 > 8} {
-        set parent [$leaf getNet]
-        set loads [expr {[llength [$parent getITerms]] - 1}]
-        set leaf [lindex [lmap iterm [$parent getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }] 0]
+    # Climb the tree from the flip-flop's clock net until the lead is reached and the net has room
+    set flop_arrival [get_property [get_pins [$flop getName]/CLK] arrival_max_rise]
+    set net [[$flop findITerm CLK] getNet]
+    set inverted 0
+    while 1 {
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm } elseif {[$iterm isInputSignal]} { incr loads }
+        }
+        set driver_inst [$driver getInst]
+        set master [[$driver_inst getMaster] getName]
+        set edge [expr {$inverted ? "fall" : "rise"}]
+        set arrival [get_property [get_pins [$driver_inst getName]/[[$driver getMTerm] getName]] arrival_max_$edge]
+        set lead [expr {$flop_arrival - $arrival}]
+        if {$lead >= $macro_lead && $loads < 8} break
+        if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} break
+        if {[string match sg13g2_inv_* $master]} { set inverted [expr {!$inverted}] }
+        set net [[$driver_inst findITerm A] getNet]
     }
-    if {$loads + 1 > 8} {
-        error "cts: [$parent getName] has $loads loads, no room for [$inst getName]"
+    if {$loads >= 8} {
+        error "cts: [$net getName] has $loads loads, no room for [$inst getName]"
     }
 
-    # Take an inverter where the leaf inverts, so that the macro keeps the flops' edge
-    if {[string match sg13g2_inv_* [[[$leaf getInst] getMaster] getName]]} {
-        set buffer [odb::dbInst_create $block $clock_inverter macro_clock_buffer_$macro_index]
+    # Take an inverter where the way down inverts, so that the macro keeps the flops' edge
+    if {$inverted} {
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_inv_8] macro_clock_buffer_$macro_index]
         set output Y
     } else {
-        set buffer [odb::dbInst_create $block $clock_buffer macro_clock_buffer_$macro_index]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] macro_clock_buffer_$macro_index]
         set output X
     }
-    set net [odb::dbNet_create $block macro_clock_$macro_index]
-    [$buffer findITerm A] connect $parent
-    [$buffer findITerm $output] connect $net
-    [$inst findITerm A_CLK] connect $net
-    [$inst findITerm A_BIST_CLK] connect $net
-    $net setSigType CLOCK
-    lassign [[$leaf getInst] getLocation] leaf_x leaf_y
-    $buffer setLocation $leaf_x $leaf_y
+    set macro_net [odb::dbNet_create $block macro_clock_$macro_index]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm $output] connect $macro_net
+    [$inst findITerm A_CLK] connect $macro_net
+    [$inst findITerm A_BIST_CLK] connect $macro_net
+    $macro_net setSigType CLOCK
+    lassign [$driver_inst getLocation] driver_x driver_y
+    $buffer setLocation $driver_x $driver_y
     $buffer setPlacementStatus PLACED
-    puts "cts: [$inst getName] clocked from [$parent getName] ($loads loads before)"
+    puts [format "cts: %s clocked from %s, %.3f ns ahead of its read data flops (%d loads before)" \
+              [$inst getName] [$net getName] $lead $loads]
     incr macro_index
 }
 
