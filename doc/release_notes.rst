@@ -1,7 +1,7 @@
 Pipit-PDET release 1.0
 ======================
 
-Release 1.0 is commit a1d083c, tagged v1.0. It holds the design, its testbench and constraints, the flow that builds the
+Release 1.0 is commit a1d083c. It holds the design, its testbench and constraints, the flow that builds the
 layout from them, and the views that are handed to the board and package teams.
 
 Contents
