@@ -64,6 +64,8 @@ module pipit_input (
   logic                 frame_error_pulse;
   logic [16:0]          dropped_sum;
   logic [16:0]          frame_errors_sum;
+  logic                 counters_enable;
+  logic                 clk_counters;
 
   // Capture the sensor bus at the pads
   always_ff @(posedge clk_link_root or negedge rst_block_link_n) begin
@@ -219,8 +221,19 @@ module pipit_input (
     end
   end
 
+  // Gate the counters, which change only on a drop, a frame error or a clear
+  assign counters_enable = (count_lost && (word_lost != '0)) || drop_beat || frame_error || (drop_samples != '0)
+                           || frame_error_pulse || dropped_clear || frame_errors_clear;
+
+  pipit_clock_gate u_counters_gate (
+    .clk         (clk_core),
+    .enable      (counters_enable),
+    .test_enable (test_mode),
+    .gated_clk   (clk_counters)
+  );
+
   // Register the counter increments
-  always_ff @(posedge clk_core or negedge rst_block_core_n) begin
+  always_ff @(posedge clk_counters or negedge rst_block_core_n) begin
     if (!rst_block_core_n) begin
       drop_samples <= '0;
       frame_error_pulse <= 1'b0;
@@ -234,7 +247,7 @@ module pipit_input (
   assign dropped_sum = {1'b0, dropped} + {9'd0, drop_samples};
   assign frame_errors_sum = {1'b0, frame_errors} + {16'd0, frame_error_pulse};
 
-  always_ff @(posedge clk_core or negedge rst_block_core_n) begin
+  always_ff @(posedge clk_counters or negedge rst_block_core_n) begin
     if (!rst_block_core_n) begin
       dropped <= '0;
       frame_errors <= '0;

@@ -53,6 +53,8 @@ module pipit_output (
   logic [63:0] fifo_write_data;
   logic [16:0] drops0_sum;
   logic [16:0] drops1_sum;
+  logic        drops_enable;
+  logic        clk_drops;
 
   logic        fifo_empty;
   logic        fifo_read;
@@ -173,11 +175,19 @@ module pipit_output (
     end
   end
 
-  // Count dropped events, saturating
+  // Count dropped events, saturating, on a clock that runs only for a drop or a clear
   assign drops0_sum = {1'b0, event_drops0} + {16'd0, drop0};
   assign drops1_sum = {1'b0, event_drops1} + {16'd0, drop1};
+  assign drops_enable = drop0 || drop1 || drops0_clear || drops1_clear;
 
-  always_ff @(posedge clk_core or negedge rst_block_core_n) begin
+  pipit_clock_gate u_drops_gate (
+    .clk         (clk_core),
+    .enable      (drops_enable),
+    .test_enable (test_mode),
+    .gated_clk   (clk_drops)
+  );
+
+  always_ff @(posedge clk_drops or negedge rst_block_core_n) begin
     if (!rst_block_core_n) begin
       event_drops0 <= '0;
       event_drops1 <= '0;
