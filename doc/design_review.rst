@@ -195,7 +195,7 @@ the fix and the bench run or flow run that covers it. Runs are those of the top-
      - Over the power-virus window the FIFO words and the event queue entries clock every cycle while each
        is written once in 16, 4 or 4 writes (run r14's power table: 1.47 mW in the input FIFO's 512 storage
        flip-flops, 0.96 mW in the output FIFO's 256 and 0.63 mW in the queues' 512, with their clock tree on
-       top). The drop and frame error counters, 73 flip-flops, clock every cycle and change only on a drop,
+       top). The drop and frame error counters, 64 flip-flops, clock every cycle and change only on a drop,
        an error or a clear.
      - power
      - A clock gate for each word and entry, behind the unit's storage gate, enabled by that word's own write.

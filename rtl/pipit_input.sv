@@ -221,9 +221,9 @@ module pipit_input (
     end
   end
 
-  // Gate the counters, which change only on a drop, a frame error or a clear
-  assign counters_enable = (count_lost && (word_lost != '0)) || drop_beat || frame_error || (drop_samples != '0)
-                           || frame_error_pulse || dropped_clear || frame_errors_clear;
+  // Gate the counters, which change only on a registered increment or a clear
+  // The enable takes the registered increments alone, since the increments' own inputs come from the FIFO word.
+  assign counters_enable = (drop_samples != '0) || frame_error_pulse || dropped_clear || frame_errors_clear;
 
   pipit_clock_gate u_counters_gate (
     .clk         (clk_core),
@@ -233,7 +233,7 @@ module pipit_input (
   );
 
   // Register the counter increments
-  always_ff @(posedge clk_counters or negedge rst_block_core_n) begin
+  always_ff @(posedge clk_core or negedge rst_block_core_n) begin
     if (!rst_block_core_n) begin
       drop_samples <= '0;
       frame_error_pulse <= 1'b0;
