@@ -18,6 +18,9 @@ endif
 include tools/tools.mk
 include tools/checks.mk
 include tools/sim.mk
+include tools/latency.mk
+include tools/proof_points.mk
+include tools/proof_rtl.mk
 
 # Kit views
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
