@@ -48,3 +48,16 @@ $(addprefix workload-,$(WORKLOADS)): workload-%: workload-bench
 	    --max-pct $(IDLE_LIMIT_$*) --config $(WORKLOAD_CONFIG) --def $(WORKLOAD_LAYOUT)/10_final.def \
 	    $(addprefix --lef ,$(CHECK_LEFS)) --spef $(WORKLOAD_LAYOUT)/10_final.spef --sdc constraints/func.sdc \
 	    --seed $(CHECK_SEED) --out $(WORKLOAD_OUT)/$*/idle 2>&1 | tee $(WORKLOAD_OUT)/$*/idle.log
+
+# Standard-cell power of each workload by unit and class, from sign-off's per-instance table of the runs above
+.PHONY: power-table
+power-table:
+	@failed=""; \
+	for name in $(WORKLOADS); do \
+	    $(PYTHON) scripts/power_breakdown.py --power $(WORKLOAD_OUT)/$$name/signoff/power \
+	        --netlist $(WORKLOAD_LAYOUT)/10_final.v $(addprefix --lib ,$(LIBS_SLOW)) --label $$name \
+	        --tsv $(WORKLOAD_OUT)/$$name/power_table.tsv > $(WORKLOAD_OUT)/$$name/power_table.txt \
+	        || failed="$$failed $$name"; \
+	    cat $(WORKLOAD_OUT)/$$name/power_table.txt; \
+	done; \
+	if [ -n "$$failed" ]; then echo "power-table: FAIL$$failed"; exit 1; fi
