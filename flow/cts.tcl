@@ -51,9 +51,9 @@ proc trunk_points {corners} {
 }
 
 # Lay a chain of strong clock buffers on points, and return the last net with the buffers
-proc lay_trunk {net points prefix} {
+proc lay_trunk {net points prefix {cell sg13g2_buf_16}} {
     set block [ord::get_db_block]
-    set master [[ord::get_db] findMaster sg13g2_buf_16]
+    set master [[ord::get_db] findMaster $cell]
     set buffers {}
     set index 0
     foreach point $points {
@@ -170,14 +170,15 @@ puts "cts: clk_core trunk of [llength $trunk] buffers from the pad to the hub"
 foreach net [list $hub_net $core_net] { $net setSigType CLOCK }
 
 # Lead a second trunk from the first buffer to the storage gates
-# It follows the main trunk up the west gap, 20 um beside it, and the middle channel east.
+# It follows the main trunk up the west gap, 20 um beside it, and the middle channel east. Its buffers are half the
+# largest size, since it runs every cycle and drives only the three gates, and the branches are evened out below.
 set storage_x [expr {[tcl::mathop::+ {*}[lmap gate $storage_gates { lindex [$gate getLocation] 0 }]] \
                        / double([llength $storage_gates]) / $dbu}]
 set storage_y [expr {$middle_y - 20.0}]
 lassign [lay_trunk [output_net [lindex $trunk 0]] \
              [trunk_points [list [list $pad_x $edge_y] [list [expr {$west_gap + 20.0}] $edge_y] \
                                 [list [expr {$west_gap + 20.0}] $storage_y] [list $storage_x $storage_y]]] \
-             clock_output_trunk] storage_net storage_trunk
+             clock_output_trunk sg13g2_buf_8] storage_net storage_trunk
 foreach iterm $storage_pins { $iterm connect $storage_net }
 lappend trunk {*}$storage_trunk
 puts "cts: storage gates fed by a trunk of [llength $storage_trunk] buffers"
@@ -329,11 +330,14 @@ foreach inst [$block getInsts] {
     if {$net ni $tree_nets} { lappend tree_nets $net }
 }
 puts "cts: trees on [llength $tree_nets] nets"
-# Build to 0.2 ns, under the constraints' 0.225 ns, since the builder estimates wires that extraction later measures
+# Build to 0.2 ns, under the constraints' 0.225 ns, since the builder estimates wires that extraction later measures.
+# The largest cells are left out: the trunks already cross the die, and below them the size-16 cells drew 2.4 mW of
+# the tree's 7.8 mW over the power-virus window, for no slack that was needed.
 set max_clock_slew 0.2
 clock_tree_synthesis -clk_nets [lmap net $tree_nets { $net getName }] -sink_clustering_size 8 \
     -sink_clustering_max_diameter 60 -distance_between_buffers 300 -max_slew $max_clock_slew -max_skew 0.30 \
-    -apply_ndr none -no_tree_balance -no_gate_clones
+    -apply_ndr none -no_tree_balance -no_gate_clones \
+    -buf_list {sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 report_cts
 
 # Register clock pins below a net, through the tree's buffers, inverters and the gates behind gates
