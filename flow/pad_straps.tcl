@@ -188,51 +188,76 @@ foreach inst [$block getInsts] {
     }
     lassign $widest w0 w1
 
+    # Split a strap wider than the top metals' 30 um into pieces of at most 28 um, 4 um apart
+    # The kit's extra rules want a slit in any wider TopMetal1 or TopMetal2 (Slt.c). A piece stays on the strap's
+    # centre line, where the sign-off configuration feeds the rail.
+    set piece_width [expr {round(28.0 * $dbu)}]
+    set piece_gap [expr {round(4.0 * $dbu)}]
+    set centre [expr {($w0 + $w1) / 2}]
+    set pieces [list [list [expr {max($w0, $centre - $piece_width / 2)}] [expr {min($w1, $centre + $piece_width / 2)}]]]
+    set outer_high [lindex $pieces 0 1]
+    set outer_low [lindex $pieces 0 0]
+    while {$outer_high + $piece_gap + 5 * $dbu <= $w1} {
+        set piece_high [expr {min($w1, $outer_high + $piece_gap + $piece_width)}]
+        lappend pieces [list [expr {$outer_high + $piece_gap}] $piece_high]
+        set outer_high $piece_high
+    }
+    while {$outer_low - $piece_gap - 5 * $dbu >= $w0} {
+        set piece_low [expr {max($w0, $outer_low - $piece_gap - $piece_width)}]
+        lappend pieces [list $piece_low [expr {$outer_low - $piece_gap}]]
+        set outer_low $piece_low
+    }
+
     # Draw the strap, and join it to the ring with a via array
     set swire [odb::dbSWire_create $net ROUTED]
-    set band_low [expr {$vertical ? [$band yMin] : [$band xMin]}]
-    set band_high [expr {$vertical ? [$band yMax] : [$band xMax]}]
-    set ring_low [expr {$vertical ? [$ring yMin] : [$ring xMin]}]
-    set ring_high [expr {$vertical ? [$ring yMax] : [$ring xMax]}]
-    set pad_side_low [expr {$near == $low}]
-    if {$strap_layer ne $ring_layer} {
-        set strap [side_box $vertical [expr {min($band_low, $ring_low)}] [expr {max($band_high, $ring_high)}] $w0 $w1]
-        odb::dbSBox_create $swire $strap_layer {*}[lmap v {xMin yMin xMax yMax} { $strap $v }] STRIPE
-    } else {
-        # Land on the other top layer halfway between the pad and the ring
-        set outer [expr {$pad_side_low ? $ring_low : $ring_high}]
-        if {!$vertical} {
-            foreach shape [dict get $ring_edges $side] {
-                set outer [expr {$pad_side_low ? min($outer, [$shape xMin]) : max($outer, [$shape xMax])}]
-            }
+    foreach piece $pieces {
+        lassign $piece w0 w1
+        set piece_index [lsearch $pieces $piece]
+        set band_low [expr {$vertical ? [$band yMin] : [$band xMin]}]
+        set band_high [expr {$vertical ? [$band yMax] : [$band xMax]}]
+        set ring_low [expr {$vertical ? [$ring yMin] : [$ring xMin]}]
+        set ring_high [expr {$vertical ? [$ring yMax] : [$ring xMax]}]
+        set pad_side_low [expr {$near == $low}]
+        if {$strap_layer ne $ring_layer} {
+            set strap [side_box $vertical [expr {min($band_low, $ring_low)}] [expr {max($band_high, $ring_high)}] $w0 $w1]
+            odb::dbSBox_create $swire $strap_layer {*}[lmap v {xMin yMin xMax yMax} { $strap $v }] STRIPE
         } else {
-            foreach net_name {VDD VSS} {
-                foreach swire_ring [[$block findNet $net_name] getSWires] {
-                    foreach shape [$swire_ring getWires] {
-                        if {[$shape isVia] || [$shape getWireShapeType] ne "RING" || [$shape getTechLayer] ne $ring_layer} continue
-                        if {[$shape xMin] > [$band xMin] || [$shape xMax] < [$band xMax]} continue
-                        if {$pad_side_low && [$shape yMin] >= $near} { set outer [expr {min($outer, [$shape yMin])}] }
-                        if {!$pad_side_low && [$shape yMax] <= $near} { set outer [expr {max($outer, [$shape yMax])}] }
+            # Land on the other top layer halfway between the pad and the ring
+            set outer [expr {$pad_side_low ? $ring_low : $ring_high}]
+            if {!$vertical} {
+                foreach shape [dict get $ring_edges $side] {
+                    set outer [expr {$pad_side_low ? min($outer, [$shape xMin]) : max($outer, [$shape xMax])}]
+                }
+            } else {
+                foreach net_name {VDD VSS} {
+                    foreach swire_ring [[$block findNet $net_name] getSWires] {
+                        foreach shape [$swire_ring getWires] {
+                            if {[$shape isVia] || [$shape getWireShapeType] ne "RING" || [$shape getTechLayer] ne $ring_layer} continue
+                            if {[$shape xMin] > [$band xMin] || [$shape xMax] < [$band xMax]} continue
+                            if {$pad_side_low && [$shape yMin] >= $near} { set outer [expr {min($outer, [$shape yMin])}] }
+                            if {!$pad_side_low && [$shape yMax] <= $near} { set outer [expr {max($outer, [$shape yMax])}] }
+                        }
                     }
                 }
             }
+            set step [expr {$strap_margin / 2}]
+            set landing_low [expr {$pad_side_low ? $near + $step : $outer + $step}]
+            set landing_high [expr {$pad_side_low ? $outer - $step : $near - $step}]
+            set landing [side_box $vertical $landing_low $landing_high $w0 $w1]
+            set first [side_box $vertical [expr {min($band_low, $landing_low)}] [expr {max($band_high, $landing_high)}] $w0 $w1]
+            set second [side_box $vertical [expr {min($landing_low, $ring_low)}] [expr {max($landing_high, $ring_high)}] $w0 $w1]
+            odb::dbSBox_create $swire $strap_layer {*}[lmap v {xMin yMin xMax yMax} { $first $v }] STRIPE
+            odb::dbSBox_create $swire $cross_layer {*}[lmap v {xMin yMin xMax yMax} { $second $v }] STRIPE
+            set via [top_via $block $tech $landing pad_landing_via_${strap_count}_$piece_index]
+            odb::dbSBox_create $swire $via [expr {([$landing xMin] + [$landing xMax]) / 2}] \
+                [expr {([$landing yMin] + [$landing yMax]) / 2}] STRIPE
         }
-        set step [expr {$strap_margin / 2}]
-        set landing_low [expr {$pad_side_low ? $near + $step : $outer + $step}]
-        set landing_high [expr {$pad_side_low ? $outer - $step : $near - $step}]
-        set landing [side_box $vertical $landing_low $landing_high $w0 $w1]
-        set first [side_box $vertical [expr {min($band_low, $landing_low)}] [expr {max($band_high, $landing_high)}] $w0 $w1]
-        set second [side_box $vertical [expr {min($landing_low, $ring_low)}] [expr {max($landing_high, $ring_high)}] $w0 $w1]
-        odb::dbSBox_create $swire $strap_layer {*}[lmap v {xMin yMin xMax yMax} { $first $v }] STRIPE
-        odb::dbSBox_create $swire $cross_layer {*}[lmap v {xMin yMin xMax yMax} { $second $v }] STRIPE
-        set via [top_via $block $tech $landing pad_landing_via_$strap_count]
-        odb::dbSBox_create $swire $via [expr {([$landing xMin] + [$landing xMax]) / 2}] \
-            [expr {([$landing yMin] + [$landing yMax]) / 2}] STRIPE
+        set overlap [side_box $vertical $ring_low $ring_high $w0 $w1]
+        set via [top_via $block $tech $overlap pad_strap_via_${strap_count}_$piece_index]
+        odb::dbSBox_create $swire $via [expr {([$overlap xMin] + [$overlap xMax]) / 2}] \
+            [expr {([$overlap yMin] + [$overlap yMax]) / 2}] STRIPE
     }
-    set overlap [side_box $vertical $ring_low $ring_high $w0 $w1]
-    set via [top_via $block $tech $overlap pad_strap_via_$strap_count]
-    odb::dbSBox_create $swire $via [expr {([$overlap xMin] + [$overlap xMax]) / 2}] \
-        [expr {([$overlap yMin] + [$overlap yMax]) / 2}] STRIPE
+    puts "pad_straps: [$inst getName] strap in [llength $pieces] pieces"
     incr strap_count
 }
 puts "pad_straps: $strap_count core supply pads joined to the ring"
