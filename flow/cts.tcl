@@ -574,6 +574,32 @@ foreach inst [lsort -unique [lmap entry $macro_clocks { lindex $entry 0 }]] {
     incr macro_index
 }
 
+# Buffer each sensor input at the core's edge beside its pad
+# The pads drove wires of up to 800 um to the capture flip-flops' delay chains at every beat. A buffer beside the pad
+# drives that wire instead, and its delay stands in for part of the inputs' hold delay.
+set input_buffers 0
+foreach pad [$block getInsts] {
+    if {![string match u_pad_sensor_data_* [$pad getName]] && [$pad getName] ni {u_pad_sensor_frame u_pad_sensor_valid}} {
+        continue
+    }
+    set pin [$pad findITerm p2c]
+    set net [$pin getNet]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] input_buffer_[$pad getName]]
+    set output [odb::dbNet_create $block input_buffer_[$pad getName]_out]
+    foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        $load disconnect
+        $load connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    $buffer setDoNotTouch 1
+    set box [$pin getBBox]
+    move_to $buffer [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    incr input_buffers
+}
+puts "cts: $input_buffers sensor inputs buffered beside their pads"
+
 global_connect
 detailed_placement
 
@@ -582,11 +608,14 @@ read_mode_scenes
 estimate_parasitics -placement
 report_scenes cts_before_repair
 
-# Repair slews, then setup, then hold with margin
+# Repair slews, then setup, give back what paths with over 1.0 ns of setup slack do not need, then hold with margin
+# The 1.0 ns is the slack under which the final stage keeps fill away from a net, so the recovery does not spread
+# that keep-out.
 # Hold is repaired with 0.05 ns in hand on the placement's wire estimate. With 0.1 ns, the cells put in here kept
 # 0.17 to 0.32 ns of hold slack after routing, since routed wires slow the data more than the clocks.
 repair_design
 repair_timing -setup
+repair_timing -recover_power 100 -setup_margin 1.0
 pad_delay_cells
 repair_timing -hold -hold_margin 0.05
 detailed_placement

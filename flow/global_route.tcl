@@ -23,6 +23,7 @@ report_scenes grt_before_repair
 global_route -start_incremental
 repair_design
 repair_timing -setup
+repair_timing -recover_power 100 -setup_margin 1.0
 pad_delay_cells
 repair_timing -hold -hold_margin 0.1
 detailed_placement
