@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before design work, by working co
 A second reading of the plan later added the cases R1 to R4, and the first idle power measurement added R5.
 The cases R6 to R15 came from the closure of the first full layout (runs r09 to r11): the surviving mutants, the
 clock slew limit, the timing of the metal fill, the hold repair cells, the power map and the timing exceptions.
-R16 and R17 came from the power table of release 1.0 (run r14) and lead release 1.1's power recovery.
+R16 to R18 came from the power tables of release 1.0 (run r14) and of the first layouts of release 1.1, and lead
+release 1.1's power recovery.
 Each row gives the failing case, its severity,
 the fix and the bench run or flow run that covers it. Runs are those of the top-level testbench
 (``+test=NAME``) unless a flow stage is named.
@@ -212,6 +213,15 @@ the fix and the bench run or flow run that covers it. Runs are those of the top-
        flip-flops, still behind the lane's gate. The read path gains the same time, and the address and write
        data, which had over 5 ns to spare, lose it.
      - CTS stage log, ``hold-cells``, sign-off's timing
+   * - R18
+     - Each lane's 64-bit event register loads the closing record of every beat, while the queue takes it only
+       with ``event_valid``, about one cycle in three under full load (layout r14f's power table: 0.79 mW in the
+       two registers).
+     - power
+     - A clock gate enabled by the event offer itself. Between events the register holds the last event, which
+       nothing reads.
+     - ``proof-power-rtl`` through the output unit, the only reader, against release 1.0's decision unit;
+       the bench, ``latency``
 
 Planted faults
 --------------
