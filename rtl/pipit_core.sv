@@ -155,6 +155,7 @@ module pipit_core
   pipit_lane u_lane0 (
     .clk          (clk_lane0),
     .rst_n        (rst_block_core_n),
+    .test_mode    (test_mode),
     .phase        (phase),
     .issue_valid  (issue_valid),
     .issue_beat   (issue_beat),
@@ -182,6 +183,7 @@ module pipit_core
   pipit_lane u_lane1 (
     .clk          (clk_lane1),
     .rst_n        (rst_block_core_n),
+    .test_mode    (test_mode),
     .phase        (phase),
     .issue_valid  (issue_valid),
     .issue_beat   (issue_beat),

@@ -4,6 +4,7 @@ module pipit_decision
 (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          test_mode,
   input  logic          valid,
   input  logic [10:0]   well,
   input  logic [11:0]   sample,
@@ -37,6 +38,8 @@ module pipit_decision
   pulse_record_t opened;
   pulse_record_t continued;
   event_t        closed;
+  logic          event_load;
+  logic          clk_event;
 
   // Tabulate the width values
   for (genvar i = 0; i < 8; i++) begin : g_width_value
@@ -126,16 +129,30 @@ module pipit_decision
   assign closed.moment = split_pulse ? record.moment : moment_sum;
 
   // Offer the event to the lane queue
+  assign event_load = valid && (close_pulse || split_pulse);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       event_valid <= 1'b0;
     end else begin
-      event_valid <= valid && (close_pulse || split_pulse);
+      event_valid <= event_load;
     end
   end
 
-  always_ff @(posedge clk) begin
-    event_data <= closed;
+  // Load the event register only for an event
+  // The queue takes the register only with event_valid, so between events it holds the last event instead of the
+  // closing record of every beat.
+  pipit_clock_gate u_event_gate (
+    .clk         (clk),
+    .enable      (event_load),
+    .test_enable (test_mode),
+    .gated_clk   (clk_event)
+  );
+
+  always_ff @(posedge clk_event) begin
+    if (event_load) begin
+      event_data <= closed;
+    end
   end
 
 endmodule

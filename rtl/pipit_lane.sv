@@ -4,6 +4,7 @@ module pipit_lane
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        phase,
   input  logic        issue_valid,
   input  logic [9:0]  issue_beat,
@@ -210,6 +211,7 @@ module pipit_lane
   pipit_decision u_decision (
     .clk             (clk),
     .rst_n           (rst_n),
+    .test_mode       (test_mode),
     .valid           (valid_q[7]),
     .well            ({beat_q[7], 1'b0} | well_base),
     .sample          (decision_sample),
