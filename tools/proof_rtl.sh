@@ -3,7 +3,8 @@
 set -e
 
 # Arguments: module, release commit, work folder, then the candidate's RTL files
-# PROOF_CLOCKS names the clocks and PROOF_RESETS the active-low resets, which are held for the first cycles
+# PROOF_CLOCKS names the clocks and PROOF_RESETS the active-low resets, which are held for the first cycles. Files
+# named in PROOF_KEEP stand in the reference as they are, and the reference is read with PROOF_GOLDEN defined.
 module=$1
 release=$2
 work=$(realpath -m "$3")
@@ -13,21 +14,27 @@ shift 3
 rm -rf "$work"
 mkdir -p "$work/in/golden" "$work/in/candidate"
 cell_lib=$(for lib in $LIBS_SLOW; do case $lib in *sg13g2_stdcell_*) echo "$lib" ;; esac; done)
+macro_libs=$(for lib in $LIBS_SLOW; do case $lib in *RM_IHPSG13_*) echo "$lib" ;; esac; done)
+lib_args="--lib $cell_lib"
+for lib in $macro_libs; do lib_args="$lib_args --lib $lib"; done
 
 echo "proof-rtl: $module, taking its sources at $release"
 golden_files=""
 for file in "$@"; do
     name=$(basename "$file")
-    git show "$release:rtl/$name" > "$work/in/golden/$name"
+    case " $PROOF_KEEP " in
+        *" $name "*) cp "$file" "$work/in/golden/$name" ;;
+        *) git show "$release:rtl/$name" > "$work/in/golden/$name" ;;
+    esac
     golden_files="$golden_files $work/in/golden/$name"
 done
 
 echo "proof-rtl: writing the reference of release $release"
-gatesyn ref --threads 4 --top "$module" --lib "$cell_lib" -o "$work/in/ref.v" --findings "$work/in/findings.txt" \
+gatesyn ref --threads 4 --top "$module" $lib_args -D PROOF_GOLDEN -o "$work/in/ref.v" --findings "$work/in/findings.txt" \
     $golden_files > "$work/ref.log" 2>&1 || { tail -20 "$work/ref.log"; exit 1; }
 
 echo "proof-rtl: synthesizing the candidate"
-gatesyn --top "$module" --lib "$cell_lib" --threads 4 --same-polarity -o "$work/in/net.v" "$@" \
+gatesyn --top "$module" $lib_args --threads 4 --same-polarity -o "$work/in/net.v" "$@" \
     > "$work/synth.log" 2>&1 || { tail -20 "$work/synth.log"; exit 1; }
 
 echo "proof-rtl: comparing, clock gates taken as load enables"
@@ -39,7 +46,9 @@ boxes=""
     echo "  - ['in/net.v'$boxes]"
     echo "verilog_design1_top: '$module'"
     echo "verilog_design2_top: '$module'"
-    echo "liberty_files: ['$cell_lib']"
+    printf "liberty_files: ['%s'" "$cell_lib"
+    for lib in $macro_libs; do printf ", '%s'" "$lib"; done
+    echo "]"
     echo "mode: reset"
     printf "reset: {"
     sep=""
