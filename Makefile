@@ -320,3 +320,15 @@ drc-markers-fault:
 	    > $(DRC_OUT)/markers-fault.log 2>&1; \
 	then cat $(DRC_OUT)/markers-fault.log; echo "drc-markers-fault: FAIL the markers were attributed"; exit 1; \
 	else grep 'FAIL' $(DRC_OUT)/markers-fault.log | head -2; echo "drc-markers-fault: the bad markers were caught"; fi
+
+# The kit's extra rules through sign-off's own drc, with the main rules and density, in a folder of their own
+# Sign-off decides, and the markers are then sorted by rule and owner. On release 1.0's layout the run took 34 minutes
+# on six cores, most of it in one deck part that runs on a single core.
+DRC_EXTRA_OUT ?= $(BUILD)/drc-extra
+.PHONY: drc-extra
+drc-extra:
+	status=0; \
+	signoff run signoff/pipit.toml --only drc -D layout=$(RESULTS) -D decks=extra -j 6 --out $(DRC_EXTRA_OUT) || status=1; \
+	$(PYTHON_EXE) scripts/drc_markers.py $(RESULTS)/11_gds.gds $(DRC_EXTRA_OUT)/drc/*.lyrdb \
+	    | tee $(DRC_EXTRA_OUT)/markers.txt || status=1; \
+	exit $$status

@@ -70,7 +70,10 @@ def rule_layers(rule, names):
     return [names[name] for name in wanted]
 
 
-def owner_of(name):
+def owner_of(name, top_name):
+    # Shapes drawn in the top cell itself are the flow's wires, straps and fill
+    if name == top_name:
+        return "flow"
     for pattern, owner in OWNERS:
         if re.match(pattern, name):
             return owner
@@ -184,7 +187,7 @@ def main():
                 faults.append(f"{where}: no such cell or no marker shape")
                 continue
             cells = attribute(layout, top, cell, region, layers, memo)
-            owners = {owner_of(name) for name in cells}
+            owners = {owner_of(name, top.name) for name in cells}
             if not cells or None in owners:
                 faults.append(f"{where}: lies on {sorted(cells) or 'no shape'}")
                 continue

@@ -12,16 +12,24 @@ def expand(path):
     return os.path.expandvars(path)
 
 
-def read_config(path):
+def with_vars(text, variables):
+    """A path with the configuration's [vars] entries put in, as $name or ${name}"""
+    for name, value in sorted(variables.items(), key=lambda item: -len(item[0])):
+        text = text.replace("${" + name + "}", str(value)).replace("$" + name, str(value))
+    return text
+
+
+def read_config(path, variables=None):
     """The configuration with its included files, tables and lists joined."""
     try:
         with open(path, "rb") as stream:
             config = tomllib.load(stream)
     except (OSError, tomllib.TOMLDecodeError) as error:
         raise ViewError(f"cannot read {path}: {error}")
+    variables = dict(config.get("vars", {}), **(variables or {}))
     includes = config.pop("include", [])
     for included in [includes] if isinstance(includes, str) else includes:
-        other = read_config(included)
+        other = read_config(with_vars(included, variables), variables)
         for key, value in other.items():
             if isinstance(value, list) and isinstance(config.get(key), list):
                 config[key] = value + config[key]

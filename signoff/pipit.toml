@@ -1,5 +1,5 @@
 # Pipit-PDET sign-off
-include = "signoff/pipit.limits.toml"
+include = ["signoff/pipit.limits.toml", "signoff/decks_$decks.toml"]
 design = "design.json"
 
 # Layout folder, which a run may point at an older layout (-D layout=FOLDER), and the bench run whose window
@@ -7,16 +7,14 @@ design = "design.json"
 [vars]
 layout = "build/flow"
 workload = "workload"
+# Decks, the main rules and density, or the extra rules too (-D decks=extra)
+decks = "main"
 
 # The layout as the flow leaves it: sign-off reads the router's DEF, since its database is in the router's own format
 [files]
 synth = "build/synth/pipit.v"
 def = "$layout/10_final.def"
 gds = "$layout/11_gds.gds"
-
-# The decks' extra rules take over an hour on a die of this size; the main rules and density run
-[decks]
-extra_rules = false
 
 # Modes, each with its own constraints
 [[mode]]
