@@ -61,3 +61,16 @@ power-table:
 	    cat $(WORKLOAD_OUT)/$$name/power_table.txt; \
 	done; \
 	if [ -n "$$failed" ]; then echo "power-table: FAIL$$failed"; exit 1; fi
+
+# A power table with its last thousand instances cut off must not add up to sign-off's figures
+.PHONY: power-table-fault
+power-table-fault:
+	@rm -rf $(WORKLOAD_OUT)/table-fault/power && mkdir -p $(WORKLOAD_OUT)/table-fault/power
+	cp $(WORKLOAD_OUT)/workload/signoff/report.json $(WORKLOAD_OUT)/table-fault/
+	cp $(WORKLOAD_OUT)/workload/signoff/power/clocks.log $(WORKLOAD_OUT)/table-fault/power/
+	head -n -1000 $(WORKLOAD_OUT)/workload/signoff/power/instances.tsv > $(WORKLOAD_OUT)/table-fault/power/instances.tsv
+	@if $(PYTHON) scripts/power_breakdown.py --power $(WORKLOAD_OUT)/table-fault/power \
+	    --netlist $(WORKLOAD_LAYOUT)/10_final.v $(addprefix --lib ,$(LIBS_SLOW)) --label cut \
+	    > $(WORKLOAD_OUT)/table-fault/table.txt 2>&1; \
+	then echo "power-table-fault: FAIL the cut table passed"; exit 1; \
+	else grep FAIL $(WORKLOAD_OUT)/table-fault/table.txt; echo "power-table-fault: the cut table was caught"; fi
