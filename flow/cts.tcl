@@ -286,6 +286,37 @@ lassign [buffer_loads [[[find_inst $block u_pad_spi_sclk] findITerm p2c] getNet]
              [expr {min(([$spi_pin xMin] + [$spi_pin xMax]) / 2.0 / $dbu, $gap_east)}] $edge_y] spi_buffer spi_net
 lappend trunk $spi_buffer
 
+# Put each SRAM's read data flip-flops at its output pins
+# The read path allows no logic and little wire. Left to the placer, the flip-flops sat up to tens of microns off
+# their pins, and the output wires' charge, which counts as macro power, moved from layout to layout.
+set pin_flops 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || ![string match A_DOUT* [[$iterm getMTerm] getName]]} continue
+        set box [$iterm getBBox]
+        set nets [list [$iterm getNet]]
+        while {[llength $nets]} {
+            set nets [lassign $nets net]
+            if {$net eq "NULL"} continue
+            foreach load [$net getITerms] {
+                if {![$load isInputSignal]} continue
+                set cell [$load getInst]
+                if {[string match sg13g2_buf_* [[$cell getMaster] getName]]} {
+                    lappend nets [[$cell findITerm X] getNet]
+                } elseif {[[$load getMTerm] getName] ne "D"} {
+                    continue
+                } else {
+                    incr pin_flops
+                }
+                move_to $cell [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+                    [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+            }
+        }
+    }
+}
+puts "cts: $pin_flops read data flip-flops moved to their macro pins"
+
 detailed_placement
 check_placement
 foreach inst [concat $gates $test_muxes $trunk [list $hub $core_root $link_mux $event_buffer]] {
