@@ -1,5 +1,5 @@
 # Extra decks
-# The extra rules take over an hour on a die of this size, past a plain run's time-out
+# A longer time-out, since one part of the extra rules runs for half an hour on one core on this die
 patience = 3
 
 [decks]
