@@ -289,18 +289,25 @@ for name, number in metal_numbers.items():
     report(f"{name}: {len(low)} windows under {100 * target:.1f}%, took out {removed} of the kit's tiles, "
            f"fill area {free.area() * dbu * dbu / 1e6:.3f} mm2")
 
-    # Place tiles, largest first
+    # Place tiles, largest first, and the smallest on a second grid half a pitch from the first
+    # The second grid takes the gaps that the first leaves beside kept-out wires. Both stay on the 5 nm grid.
     placed = 0
     for width, height in shapes:
         cell = layout.create_cell(f"PIPIT_FILL_{name.upper()}_{width:.1f}X{height:.1f}".replace(".", "P"))
         box = pya.Box(0, 0, um(width), um(height))
         cell.shapes(layer(number, 22)).insert(box)
-        remaining = pya.Region()
-        top.fill_region(free, cell.cell_index(), box, pya.Vector(box.width() + spacing, 0),
-                        pya.Vector(0, box.height() + spacing), pya.Point(0, 0), remaining,
-                        pya.Vector(spacing, spacing), None, pya.Box())
+        pitch_x = box.width() + spacing
+        pitch_y = box.height() + spacing
+        grid = um(0.005)
+        origins = [pya.Point(0, 0)]
+        if max(width, height) < 2.0:
+            origins.append(pya.Point(pitch_x // 2 // grid * grid, pitch_y // 2 // grid * grid))
+        for origin in origins:
+            remaining = pya.Region()
+            top.fill_region(free, cell.cell_index(), box, pya.Vector(pitch_x, 0), pya.Vector(0, pitch_y), origin,
+                            remaining, pya.Vector(spacing, spacing), None, pya.Box())
+            free = remaining
         placed += sum(instance.size() for instance in top.each_inst() if instance.cell_index == cell.cell_index())
-        free = remaining
     report(f"{name}: placed {placed} tiles")
 
 # Measure after filling
