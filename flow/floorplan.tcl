@@ -24,13 +24,11 @@ foreach inst [$block getInsts] {
 }
 puts [format "floorplan: cells %.0f um2, macros %.0f um2" $cell_area $macro_area]
 
-# Size a square core for the starting utilization
+# Take the frozen core, square within a site
 set row_height 3.78
 set site_width 0.48
-set side [expr {sqrt(($cell_area + $macro_area) / $start_utilization)}]
-set core_rows [expr {int(ceil($side / $row_height))}]
 set core_height [expr {$core_rows * $row_height}]
-set core_width [expr {ceil($core_height / $site_width) * $site_width}]
+set core_width [expr {$core_sites * $site_width}]
 
 # Size the die around it, or around the longest pad row if that is longer
 set pad_margin [expr {$seal_ring_space + $bond_pad_size + $pad_height}]

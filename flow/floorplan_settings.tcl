@@ -1,6 +1,12 @@
 # Floorplan settings
 set start_utilization 0.53
 
+# Outline, frozen with the RTL at commit e887a6e
+# The core was sized there for the starting utilization and keeps that size, so that the die, the pad ring and
+# the pinout stay as released while the cells change.
+set core_rows 515
+set core_sites 4056
+
 # Pad ring, from the die edge inwards: seal ring, bond pads, pads, then space for the core ring
 set seal_ring_space 70.0
 set bond_pad_size 70.0
