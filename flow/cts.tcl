@@ -304,6 +304,8 @@ foreach inst [$block getInsts] {
                 set cell [$load getInst]
                 if {[string match sg13g2_buf_* [[$cell getMaster] getName]]} {
                     lappend nets [[$cell findITerm X] getNet]
+                } elseif {[string match sg13g2_inv_* [[$cell getMaster] getName]]} {
+                    lappend nets [[$cell findITerm Y] getNet]
                 } elseif {[[$load getMTerm] getName] ne "D"} {
                     continue
                 } else {
@@ -553,6 +555,8 @@ foreach inst [lsort -unique [lmap entry $macro_clocks { lindex $entry 0 }]] {
                 set flop [$iterm getInst]
             } elseif {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
                 lappend nets [[[$iterm getInst] findITerm X] getNet]
+            } elseif {[string match sg13g2_inv_* [[[$iterm getInst] getMaster] getName]]} {
+                lappend nets [[[$iterm getInst] findITerm Y] getNet]
             }
         }
     }

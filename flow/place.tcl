@@ -7,6 +7,15 @@ source $::env(WIRE_RC)
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set block [ord::get_db_block]
 
+# Keep the repairs off the SRAMs' output nets
+# The read path allows no logic, and its flip-flops are moved to the pins before the trees are built.
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { [$iterm getNet] setDoNotTouch 1 }
+    }
+}
+
 # Place again with the chains and the scan enable tree
 global_placement -density 0.60 -pad_left 1 -pad_right 1 -incremental
 estimate_parasitics -placement
