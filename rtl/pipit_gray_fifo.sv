@@ -20,7 +20,7 @@ module pipit_gray_fifo #(
 
   localparam int DEPTH = 1 << ADDR_BITS;
 
-  logic [WIDTH-1:0]   memory [DEPTH];
+  logic [DEPTH-1:0][WIDTH-1:0] memory;
   logic [ADDR_BITS:0] wr_bin;
   logic [ADDR_BITS:0] wr_gray;
   logic [ADDR_BITS:0] wr_bin_next;

@@ -27,8 +27,8 @@ module pipit_output (
 
   localparam int QUEUE_DEPTH = 4;
 
-  logic [63:0] queue0 [QUEUE_DEPTH];
-  logic [63:0] queue1 [QUEUE_DEPTH];
+  logic [QUEUE_DEPTH-1:0][63:0] queue0;
+  logic [QUEUE_DEPTH-1:0][63:0] queue1;
   logic [1:0]  head0;
   logic [1:0]  tail0;
   logic [2:0]  count0;
