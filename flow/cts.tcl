@@ -611,7 +611,8 @@ foreach inst [lsort -unique [lmap entry $macro_clocks { lindex $entry 0 }]] {
 
 # Buffer each sensor input at the core's edge beside its pad
 # The pads drove wires of up to 800 um to the capture flip-flops' delay chains at every beat. A buffer beside the pad
-# drives that wire instead, and its delay stands in for part of the inputs' hold delay.
+# drives that wire instead, and its delay stands in for part of the inputs' hold delay. At size 4 its slow edge on
+# the long wire left the sensor inputs 0.095 ns of setup (layout r20).
 set input_buffers 0
 foreach pad [$block getInsts] {
     if {![string match u_pad_sensor_data_* [$pad getName]] && [$pad getName] ni {u_pad_sensor_frame u_pad_sensor_valid}} {
@@ -619,7 +620,7 @@ foreach pad [$block getInsts] {
     }
     set pin [$pad findITerm p2c]
     set net [$pin getNet]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] input_buffer_[$pad getName]]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] input_buffer_[$pad getName]]
     set output [odb::dbNet_create $block input_buffer_[$pad getName]_out]
     foreach load [$net getITerms] {
         if {![$load isInputSignal]} continue
