@@ -3,7 +3,7 @@
 # Repair setup, hold, slew and load on extracted wires, and route the touched nets again
 # The share of the period kept for fill goes, ten times over, on the wire capacitance of the nets near the target.
 proc repair_routed {margin rules wire_share} {
-    repair_routed_timing -rounds 2 -setup_margin $margin -hold_margin $margin -fill_share $wire_share \
+    repair_routed_timing -rounds 4 -setup_margin $margin -hold_margin $margin -fill_share $wire_share \
         -design_args {-cap_margin 15 -slew_margin 15} -extract_args [list -ext_model_file $rules]
 }
 
