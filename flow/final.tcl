@@ -88,10 +88,7 @@ foreach net [[ord::get_db_block] getNets] {
     if {$type ni {SIGNAL CLOCK}} continue
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} continue
-    # Keep the scan enable tree too, whose long wires lost 0.5 ns to fill in shift mode (layout r20)
-    set scan_enable [expr {[string match scan_enable_buffer_* [[$driver getInst] getName]] \
-                               || [string match test_scan_en* [$net getName]]}]
-    if {$type eq "SIGNAL" && !$scan_enable} {
+    if {$type eq "SIGNAL"} {
         set pin [get_pins -quiet "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
         if {$pin eq ""} {
             error "final: no timing pin for the driver of [$net getName]"
