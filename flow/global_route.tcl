@@ -26,6 +26,30 @@ repair_timing -setup
 repair_timing -recover_power 100 -setup_margin 1.0
 pad_delay_cells
 repair_timing -hold -hold_margin 0.1
+
+# Put a diode beside each SRAM BIST input
+# Sign-off prices the SRAM pins' antenna ratio from its own view of their gates and found a BIST address net at 264
+# against 200 (layout r22), where this router's check saw 42. The BIST nets run from the middle channel to every
+# macro, and they stand still outside BIST, so the diodes cost no power.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        set pin [[$iterm getMTerm] getName]
+        if {![string match A_BIST_* $pin] || [string match A_BIST_BM* $pin] || $pin eq "A_BIST_CLK"} continue
+        set diode [odb::dbInst_create [ord::get_db_block] $diode_master bist_diode_$diodes]
+        [$diode findITerm A] connect [$iterm getNet]
+        lassign [$iterm getAvgXY] found x y
+        $diode setLocation $x $y
+        $diode setPlacementStatus PLACED
+        incr diodes
+    }
+}
+puts "grt: $diodes diodes beside the SRAMs' BIST inputs"
+global_connect
+
 detailed_placement
 check_placement
 global_route -end_incremental
