@@ -94,7 +94,7 @@ latency-fault:
 $(addprefix latency-fault-,$(LATENCY_FAULTS)): latency-fault-%:
 	@rm -rf $(LATENCY_OUT)/fault/$* && mkdir -p $(LATENCY_OUT)/fault/$*
 	@source=$$(awk '/^--- / { print $$2; exit }' tests/cases/latency/$*.patch); \
-	patched=$(LATENCY_OUT)/fault/$*/$$(basename $$source); \
+	patched=$$(realpath -m $(LATENCY_OUT))/fault/$*/$$(basename $$source); \
 	patch -s -o $$patched $$source tests/cases/latency/$*.patch || exit 1; \
 	echo "latency-fault: building the RTL with $* ($$source)"; \
 	$(LATENCY_VERILATOR) $(addprefix -D,$(KIT_DEFINES)) --top-module pipit_tb -Mdir $(LATENCY_OUT)/fault/$*/obj \

@@ -41,7 +41,7 @@ unit_verdict = status=0; tools/proof_points.sh $(1) > $(PROOF_POINTS_OUT)/$(2).l
 
 define accumulator_faults
 	@mkdir -p $(PROOF_POINTS_OUT)
-	patch -s -o $(PROOF_POINTS_OUT)/pipit_accumulator_signed_count.sv rtl/pipit_accumulator.sv \
+	patch -s -o $$(realpath -m $(PROOF_POINTS_OUT))/pipit_accumulator_signed_count.sv rtl/pipit_accumulator.sv \
 	    tests/cases/accumulator/signed_count.patch
 	@$(call unit_verdict,accumulator $(RESULTS)/10_final.v $(PROOF_POINTS_OUT)/signed_count rtl/pipit_pkg.sv \
 	    $(PROOF_POINTS_OUT)/pipit_accumulator_signed_count.sv tests/cases/accumulator/accumulator_lanes.sv,signed_count)
@@ -52,7 +52,7 @@ endef
 
 define correlator_faults
 	@mkdir -p $(PROOF_POINTS_OUT)
-	patch -s -o $(PROOF_POINTS_OUT)/correlator_lanes_gain_order.sv tests/cases/correlator/correlator_lanes.sv \
+	patch -s -o $$(realpath -m $(PROOF_POINTS_OUT))/correlator_lanes_gain_order.sv tests/cases/correlator/correlator_lanes.sv \
 	    tests/cases/correlator/gain_order.patch
 	@$(call unit_verdict,correlator $(RESULTS)/10_final.v $(PROOF_POINTS_OUT)/gain_order rtl/pipit_pkg.sv \
 	    rtl/pipit_correlator.sv $(PROOF_POINTS_OUT)/correlator_lanes_gain_order.sv,gain_order)
