@@ -147,3 +147,63 @@ every run that decided something. Slack is in ns at the slow corner (setup) and 
      - 0 router markers; deck: 0
      - 658,729
      - ``r11_r13_release.rst``
+   * - r14
+     - 4e8aea0
+     - release 1.0's layout (r13), ``make workloads`` and ``make power-table``: 43.059 mW of standard cells
+     - +0.447 (r11)
+     - 0.000
+     - +0.077 (r11)
+     - 
+     - 
+     - 658,729
+     - ``r14_power_table.rst``
+   * - r14a to r15c
+     - ed9b842 to 58cb8f3
+     - power recovery trials on a die grown to 2,671 um: standard cells 38.17 to 39.31 mW
+     - final stage +0.019 to +0.185
+     - 0.000
+     - 
+     - 
+     - 
+     - 
+     - ``r14_r15_power_recovery.rst``
+   * - r16 to r22
+     - 2f00eb5 to 470029a
+     - the frozen outline; r16 fails sign-off's rtl check (inferred memories), r20 to r22 fix the fill and repair
+     - final stage -0.107 to +0.348
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r14_r15_power_recovery.rst``
+   * - r23
+     - 470029a
+     - ``make signoff`` on r22: SIGNOFF FAIL on one antenna net, every other check passed
+     - sign-off
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r14_r15_power_recovery.rst``
+   * - r24
+     - 17b89aa
+     - diodes beside the SRAM BIST inputs: release 1.1's layout
+     - final stage +0.046
+     - 0.000
+     - 
+     - 
+     - 
+     - 
+     - ``r14_r15_power_recovery.rst``
+   * - r25
+     - e8caa24
+     - ``make signoff`` on r24: SIGNOFF PASS; own checks fail on fill timing, clock slew and the power map
+     - +0.105 (sign-off), -0.055 with fill
+     - 0.000
+     - +0.091 (sign-off, fast), +0.098 with fill
+     - 
+     - 0 router markers; deck: 0
+     - 670,548
+     - ``r25_release_1_1.rst``
