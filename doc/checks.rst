@@ -109,6 +109,27 @@ Checks
      - Utilization, outline, macro strips, pin sides and chains of the placed design (the flow's own check)
      - The floorplan settings
      - ``check-floorplan-fault``
+   * - ``proof-points``
+     - Each lane's accumulator and correlator, cut out of the final layout netlist with the logic that feeds them,
+       against their RTL modules, register by register, with scan held off; then sign-off's list of open compare
+       points against the proved registers
+     - Equal, and every open point inside a proved register, from a list newer than the netlist
+     - A signed count, a wrong gain order, one gate swapped in each cut, an unproved point, an old list
+   * - ``proof-power-rtl``
+     - The input and output units, with both FIFOs and their word and entry gates, against release 1.0's
+       (commit a1d083c), clock gates taken as load enables, after reset
+     - Equal
+     - Lane 1's queue entries written at lane 0's tail
+   * - ``latency``
+     - Core cycles from each FIFO read to the entry of the event built from that beat into its lane's queue, on
+       the RTL and the final netlist, in both workloads and both simulators
+     - At most 14, every event matched to a read, at least one event
+     - An entry six stages late, each event offered twice, a run without events
+   * - ``power-table``
+     - Standard-cell power of each workload by unit and class, from sign-off's per-instance table of
+       ``make workloads``
+     - The lines add up to sign-off's three standard-cell figures
+     - The table with its last 1,000 instances cut off
 
 How each check works
 --------------------
@@ -249,29 +270,70 @@ Verilator refuses an instance that shares its name with a net, as the clock tree
 builds read a copy of the netlist in which ``scripts/rename_instances.py`` has renamed those instances.
 
 
+Open compare points
+~~~~~~~~~~~~~~~~~~~
+
+Sign-off's equivalence check of the layout netlist leaves some compare points undecided and tries them on random
+cycles. Release 1.0 left 457, all bits of the accumulators' weighted sample and of the correlators' sum and score
+registers. ``make proof-points`` cuts each lane's accumulator and correlator out of the final layout netlist, with
+the logic that feeds them back to other registers, and proves each cut equal to its RTL module with the
+equivalence tool, registers paired by name and scan held off. The netlist stores bit 1 of the merge window as its
+complement, and the cut inverts it. The proof takes the registers at the cut and the lane clock gates as given,
+since sign-off's own check proves those. It then reads sign-off's list of open points (``SIGNOFF_POINTS``) and
+fails unless every listed point lies in a proved register and the list is newer than the netlist. ``make
+proof-points-fault`` runs six bad inputs: a signed count and a wrong gain order in the reference, one gate swapped
+in each cut, a list with an unproved point and a list older than the netlist.
+
+Changed modules
+~~~~~~~~~~~~~~~
+
+Release 1.1 changed the RTL for power only, so each changed module must equal its release 1.0 version.
+``make proof-power-rtl`` takes the old sources from commit a1d083c, synthesizes the new ones, and proves them equal
+from reset with clock gates taken as the load enables of their flip-flops. The input and output units are proved
+whole, which covers both FIFOs, the word and entry gates and the counter gates. The decision unit's event register
+now holds between events, so the decision unit differs at its own port. It is proved with the output unit behind
+it, its only reader (``tests/cases/power_rtl/decision_queue.sv``), against release 1.0's decision unit with the
+same output unit. The lane and the core only pass ``test_mode`` to the new gate. ``make proof-power-rtl-fault``
+gives it queue entries written at the other lane's tail and an event gate that misses split events, and each must
+be found unequal, not left undecided.
+
+Latency
+~~~~~~~
+
+``tests/latency_monitor.sv`` is bound into ``pipit_chip`` beside the testbench. At each FIFO read that loads the
+issue register it notes the beat and the cycle, and at each entry into a lane's queue it takes the beat from the
+entry's well field and counts the core cycles since that beat's read. A latency over 14, an entry with no read
+left to match, or an unknown value stops the run. At the end it prints the count, the least and the most, and it
+fails if no event was measured. ``make latency`` runs it in both workloads on the RTL and on the final netlist, in
+both simulators. ``make latency-fault`` adds six stages in front of the queue, offers each event twice, and runs a
+case without events.
+
+Power table
+~~~~~~~~~~~
+
+``make power-table`` reads sign-off's per-instance power table and its clock and register groups from each
+workload's run of ``make workloads``, and the final netlist. Each cell goes to the unit of its registers by name,
+and a cell that the flow added goes to the unit of the registers and macros that it feeds. The classes are the
+clock group, the registers' internal power and their output nets, the combinational cells, the hold repair cells
+and the nets that drive SRAM pins. The table fails unless its lines add up to sign-off's clock, sequential and
+combinational figures of the same run. ``make power-table-fault`` cuts the last 1,000 instances off the table.
+
 Full DRC decks
 --------------
 
 Sign-off runs the kit's KLayout main deck and its density rules, and on a design of over 10,000 cells it leaves
-out the extra rules. You can run the whole main deck, including the off-grid and angle tables and the recommended
-rules, and the extra rules by hand on the sealed GDS. Neither run is part of ``make signoff``.
+out the extra rules, also in a ``--release`` run. You can run the extra rules through sign-off's own drc, with
+the main rules and density, and the whole main deck by hand on the sealed GDS. Neither run is part of ``make
+signoff``.
+
+``make drc-extra`` runs sign-off's drc with ``-D decks=extra``, which selects ``signoff/decks_extra.toml`` (the
+extra rules on, three times the patience) in place of ``signoff/decks_main.toml``, into ``build/drc-extra``, and
+then sorts every marker by rule and owner. Sign-off decides the verdict. The extra rules run in six parts, one of
+which takes about half an hour on one core, so the run takes about 34 minutes on six cores. ``RESULTS`` names the
+layout folder.
 
 Run the main deck with four processes of one thread each (``make drc-main``, about 55 minutes on this die), and
 sort its markers with ``make drc-markers``, which fails on any marker on the flow's shapes.
-
-The kit's runner cannot run the extra rules alone, so give their deck to KLayout with the switches that the
-runner would pass. It runs on one core. On run r08's GDS it had not ended after 3 hours, and on the released GDS
-(run r11), started at the same time as the release runs, it had not ended when release 1.0 was recorded, so the
-extra rules stay unchecked:
-
-.. code-block:: sh
-
-   drc=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
-   out=$PWD/build/drc/extra
-   mkdir -p $out
-   klayout -b -r $drc/sg13g2_maximal.drc -rd input=$PWD/build/flow/11_gds.gds -rd topcell=pipit_chip \
-       -rd report=$out/11_gds_pipit_chip_sg13g2_maximal.lyrdb -rd log=$out/11_gds_pipit_chip_sg13g2_maximal.log \
-       -rd threads=1 -rd run_mode=deep -rd no_recommended=false
 
 Sorting the markers
 ~~~~~~~~~~~~~~~~~~~
@@ -353,7 +415,10 @@ to 0.601 um in the kit's GDS of both macros, 1 nm off the 5 nm grid. The deck ru
 the fault at each of the cell's 2,560 placements in chip coordinates. A run with a single process reports it as
 16 markers in the cell itself.
 
-The extra rules' markers are not sorted, since neither run ended. Sort them with the same script once a run ends.
+The extra rules ran to the end through ``make drc-extra``. On release 1.0's GDS (34 minutes) they flagged the
+flow's pad straps under the top metals' slit rule (Slt.c.TM1 on four VSS straps, Slt.c.TM2 on one VDD landing),
+which the flow now keeps to 28 um. On release 1.1's GDS (run r25's layout, 36 minutes) sign-off's drc with the
+extra rules passed: the extra rules gave no marker, and the main deck's 910 Pad.fR markers lie in the kit's pads.
 
 Merging the SRAM layouts
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -366,7 +431,9 @@ deck gives the same 9,614 markers on it.
 Results
 -------
 
-The table gives the figures of run r11 (``make signoff`` from a clean build on commit 309890d): the final layout,
+Release 1.1's figures, from run r25 on layout r24, are in ``runs/r25_release_1_1.rst``, with release 1.0's beside
+them. On that layout the fill check, the clock slew check and the power map fail (see that record and the README's
+Status). The table gives the figures of run r11 (``make signoff`` from a clean build on commit 309890d): the final layout,
 sign-off's parasitics for the clock slew, and its IR and power output for current density and the power map.
 
 .. list-table::

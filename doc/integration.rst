@@ -255,13 +255,13 @@ Memory BIST and Registers).
 Power, IR drop and current density
 ----------------------------------
 
-The figures come from ``make workloads`` on the layout of run r11, the released layout. Power is at the slow
+The figures come from ``make workloads`` on the layout of run r25, release 1.1's layout. Power is at the slow
 corner over each workload's window of the testbench (*Pipit-PDET specification*, section Workloads), the IR drop is
 static with the current fed at the core supply pads, and current density is the worst supply segment or via at
 1.25 times the simulated current against 70% of the technology's DC limit (*Project checks*, section Checks). The
 idle figure is the standard-cell power with the sensor paused against that workload's standard-cell power.
 
-.. list-table:: Both workloads at the slow corner, run r11
+.. list-table:: Both workloads at the slow corner, run r25
    :header-rows: 1
    :widths: 14 10 9 8 8 13 13 15 10
 
@@ -275,26 +275,26 @@ idle figure is the standard-cell power with the sensor paused against that workl
      - Worst current density at 1.25 times (% of DC limit, layer)
      - Idle (% of the workload)
    * - Power virus (``workload``)
-     - 43.06
-     - 8.60
+     - 38.50
+     - 7.49
      - 47.04
-     - 30.22
-     - 0.458 / 0.463
-     - 0.572 / 0.579
-     - 31.56, Metal1 (VDD)
-     - 8.38
+     - 30.17
+     - 0.484 / 0.445
+     - 0.605 / 0.556
+     - 30.74, Metal1 (VSS)
+     - 7.93
    * - Sustained (``sustained``)
-     - 38.25
-     - 7.78
+     - 36.53
+     - 7.13
      - 46.07
-     - 8.45
-     - 0.449 / 0.414
-     - 0.561 / 0.517
-     - 29.74, Metal1 (VDD)
-     - 9.42
+     - 8.42
+     - 0.480 / 0.434
+     - 0.600 / 0.542
+     - 28.89, Metal1 (VDD)
+     - 8.35
 
-The power virus draws 120.3 mW in all and the sustained workload 92.8 mW. The IR limit (2% at 1.25 times the load)
-binds on the power virus, whose pads draw most of the difference, and both workloads keep it with a wide margin.
+The power virus draws 115.7 mW in all (release 1.0: 120.3 mW) and the sustained workload 91.0 mW (92.8 mW). The
+IR limit (2% at 1.25 times the load) binds on the power virus, and both workloads keep it with a wide margin.
 
 Hand-off views
 --------------
@@ -351,6 +351,7 @@ Open items
   constraints' 5% derates on cells and wires, so derating them again counts the variation twice.
 * The corners of the parasitics differ in capacitance only, because the kit's extraction rules hold one model.
   The SPEF holds no metal fill, since the extractor reads none. The fill check of the project times the layout
-  with the fill drawn as grounded wires (*Project checks*, section Metal fill): on run r11 fill took 0.215 ns of
-  setup and 0.010 ns of hold at most, and every slack stayed positive (+0.232 ns and +0.067 ns).
+  with the fill drawn as grounded wires (*Project checks*, section Metal fill): on run r25 fill took 0.160 ns of
+  functional setup and left the worst path at -0.055 ns, which release 1.1 lists as open; hold stayed positive
+  (+0.098 ns).
 * The order of VDD and IOVDD at power-up has not been analysed.

@@ -1,11 +1,101 @@
-Pipit-PDET release 1.0
-======================
+Pipit-PDET release notes
+========================
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 0119739. It keeps release 1.0's function, outline, pad ring, pinout and abstract, and
+lowers the standard-cell power over the power-virus window from 43.06 to 38.50 mW at the slow corner, 10.6% less.
+Only the timing models in ``views/`` are rebuilt. Sign-off passes (run r25), while the project's checks of fill
+timing, clock slew at the slow corner and power density fail on its layout, as listed under Open.
+
+What changed
+~~~~~~~~~~~~
+
+* Clock gates for storage that loads rarely (design review R16 and R18): each input FIFO word, output FIFO word and
+  event queue entry behind its unit's storage gate, the input and output counters, and each lane's event register.
+  Each changed module is proved equal to its release 1.0 version with the gates taken as load enables, and the
+  decision unit through the output unit, its only reader (``make proof-power-rtl``).
+* The SRAMs take their clock from the lane tree about 0.9 ns (slow corner) ahead of their read data flip-flops
+  (R17), which cut the delay cells at their inputs and gave the read path the same time.
+* The clock trees are built without size-16 cells, and the output storage trunk uses size-8 buffers.
+* The tree and global-route stages give back setup slack over 1.0 ns for power, so the fill keep-out's line does
+  not move.
+* Each sensor input has a buffer beside its pad, and the SRAMs' read data flip-flops stand at their output pins,
+  with no repair cells on the SRAM outputs.
+* The pad straps stay within the top metals' 30 um slit rule, which the decks' extra rules flagged on release 1.0.
+* The floorplan takes release 1.0's core from its settings instead of sizing it from the cells.
+* The metal fill lays its smallest tiles on a second grid, which keeps Metal2's density windows over 25%.
+* New checks: ``make power-table`` (power by unit and class), ``make proof-power-rtl``, ``make proof-points`` (the
+  compare points that sign-off's equivalence check leaves to random cycles), ``make latency`` and ``make
+  drc-extra`` (the decks' extra rules through sign-off's drc).
+
+Figures
+~~~~~~~
+
+Run r25 (``make signoff`` on commit e8caa24) ended in SIGNOFF PASS and recorded its figures in
+``runs/signoff.csv``, and ``signoff run signoff/pipit.toml --release`` on commit 0119739 passed with nothing open
+(run r26: 32 passed, record 23 of 23). ``runs/r25_release_1_1.rst`` gives every figure against release 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 27 28
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - Standard cells, power virus; sustained
+     - 43.06 mW; 38.25 mW
+     - 38.50 mW; 36.53 mW
+   * - Total, power virus; sustained
+     - 120.32 mW; 92.77 mW
+     - 115.71 mW; 91.02 mW
+   * - Macros, power virus; sustained
+     - 47.0449 mW; 46.0669 mW
+     - 47.0428 mW; 46.0728 mW
+   * - Pads, power virus; sustained
+     - 30.218 mW; 8.453 mW
+     - 30.166 mW; 8.418 mW
+   * - Setup, sign-off; with the fill
+     - +0.447 ns; +0.232 ns
+     - +0.105 ns; -0.055 ns
+   * - Hold, sign-off; with the fill
+     - +0.077 ns; +0.067 ns
+     - +0.091 ns; +0.098 ns
+   * - Static IR drop at the load (worst rail)
+     - 0.463%
+     - 0.484%
+   * - Current density at 1.25 times
+     - 31.56%
+     - 30.74%
+   * - Standard cells with the sensor paused
+     - 8.38%
+     - 7.93%
+   * - FIFO read to event entry
+     - 9 cycles
+     - 9 cycles
+
+Open
+~~~~
+
+* Setup with the fill is -0.055 ns on the worst correlator path, and the fill takes 0.425 ns of shift-mode setup
+  on the scan enable tree, over the fill check's 0.40 ns.
+* Clock slew reaches 391 ps at the slow corner on 20 tree pins, over the 225 ps limit.
+* The power map's derived ceiling fell to 40 mW/mm2 and 154 tiles are over it.
+* The sustained workload's macro power is 5.9 uW over release 1.0's.
+* Control mutants: 16 of 20 caught, against 19 of 20.
+* The decks' extra rules: ran to the end on release 1.1's GDS through sign-off's own drc (``make drc-extra``, 36 minutes on six cores) and passed, with no marker from the extra rules; the main deck's 910 Pad.fR markers lie in the kit's pads, as on release 1.0.
+* As in release 1.0: sign-off's timing reads no fill, sign-off's mutant runs leave out the RTL's assertions, the
+  timing models cover functional mode only, and the power-up order of VDD and IOVDD has not been analysed.
+
+Release 1.0
+-----------
 
 Release 1.0 is commit a1d083c. It holds the design, its testbench and constraints, the flow that builds the
 layout from them, and the views that are handed to the board and package teams.
 
 Contents
---------
+~~~~~~~~
 
 * The RTL of ``pipit_chip`` at six template widths, frozen at commit e887a6e. After the freeze it gained
   assertions only, for the review cases R6 to R9 (``doc/design_review.rst``).
@@ -18,7 +108,7 @@ Contents
 * The integration notes for the board and package teams (``doc/integration.rst``).
 
 Sign-off
---------
+~~~~~~~~
 
 Run r11 (``make signoff`` from a clean build on commit 309890d) ended in SIGNOFF PASS, with the project's own checks
 and the power map passing, and recorded its figures in ``runs/signoff.csv``. ``signoff run signoff/pipit.toml
@@ -53,7 +143,7 @@ r13, 48 minutes, ``runs/r11_r13_release.rst``).
      - 15%
 
 Known limits
-------------
+~~~~~~~~~~~~
 
 * Sign-off's own timing and the hand-off parasitics hold no metal fill, since the extractor reads none. The
   project's fill check covers it, with the tiles drawn as grounded wires.

@@ -110,9 +110,12 @@ merger relies on. An assertion in the lane holds that bound.
 The SRAM access takes 6.4 to 6.7 ns at the slow corner. Of the 8.696 ns period, 0.261 ns of uncertainty and
 the 5% derates leave about 1.2 ns for the capture flip-flop's setup and the clock skew, so no logic stands
 between a macro's outputs and its capture flip-flops, and those flip-flops are placed at the pins. The
-macro inputs need 0.3 to 1.0 ns of hold. Each input is driven straight from a flip-flop at the pins and
-gets its delay cells from hold repair. ``A_BM`` and ``A_BIST_BM`` are tied high because every write is a
-whole word, which nearly halves the driven pins.
+macro inputs need 0.3 to 1.0 ns of hold. Each input is driven straight from a flip-flop at the pins. The
+macro takes its clock from its lane's tree 0.9 ns (slow corner) ahead of those flip-flops, still behind the
+lane's gate, so that most inputs hold without delay cells and the read path gains the same time. The address
+and write data, which have over 2 ns to spare, lose it. Hold repair adds delay cells where the lead falls short.
+``A_BM`` and ``A_BIST_BM`` are tied high because every write is a whole word, which nearly halves the driven
+pins.
 
 Memory BIST
 -----------
@@ -191,9 +194,11 @@ is qualified by a synchronized flag. Setup uncertainty is 3% of each period and 
 Clock gates sit at the root of each lane's tree and in front of the register file, the BIST and the output
 serializer. Storage that is written seldom has its own gate: each lane's event queue (enabled by the lane's
 event offer), the output FIFO's words (enabled while either queue holds an event) and the input FIFO's words
-(enabled by an arriving beat). Every enable comes from registers or from logic of registers. While the sensor is
-paused all of these gates close, which brings the standard-cell power of the paused chip under 15% of the full
-load.
+(enabled by an arriving beat). Behind these, each FIFO word and each queue entry has a gate of its own, enabled by
+its own write, so that under full load a word clocks once in 16 (input FIFO) or 4 (output FIFO, queues) writes.
+The drop and frame error counters also have a gate, enabled by a registered increment or a clear. Every enable
+comes from registers or from logic of registers in the gate's own clock. While the sensor is paused all of these
+gates close, which brings the standard-cell power of the paused chip under 15% of the full load.
 
 Clock slew
 ~~~~~~~~~~
@@ -599,7 +604,8 @@ square at 52.96%. Around it lie 40 um for the core ring, the 180 um pads, the 70
 the seal ring, which gives a die of 2,667 um square.
 
 The RTL is frozen at commit e887a6e, and with it this outline: a die of 2,667 x 2,667 um and a core of
-1,946.88 x 1,946.7 um whose lower left corner stands at (360.0, 359.1) um. An RTL change after the freeze needs a
+1,946.88 x 1,946.7 um whose lower left corner stands at (360.0, 359.1) um. The floorplan settings hold the core
+as 515 rows of 4,056 sites since release 1.1, whose clock gates would otherwise have grown it by 4 um. An RTL change after the freeze needs a
 reason taken from a report, a review or a failing test, and that reason goes in its commit message and in the
 design review.
 

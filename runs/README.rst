@@ -207,3 +207,13 @@ every run that decided something. Slack is in ns at the slow corner (setup) and 
      - 0 router markers; deck: 0
      - 670,548
      - ``r25_release_1_1.rst``
+   * - r26
+     - 0119739
+     - ``signoff run --release`` on r24's layout: SIGNOFF PASS, 32 passed, record 23 of 23
+     - +0.105 (sign-off)
+     - 0.000
+     - +0.091 (sign-off, fast)
+     - 
+     - deck: 0
+     - 670,548
+     - ``r25_release_1_1.rst``

@@ -3,7 +3,9 @@ Run r25: sign-off of release 1.1
 
 Run r25 is ``make signoff`` on commit e8caa24 with layout r24 (``r14_r15_power_recovery.rst``): the flow from
 synthesis to the GDS and the hand-off views, the whole sign-off with ``--record``, the project's own checks and the
-power map. Sign-off ended in SIGNOFF PASS. Three of the project's own checks failed: the fill check, the clock slew
+power map. Sign-off ended in SIGNOFF PASS, and ``signoff run signoff/pipit.toml --release`` on the release commit 0119739, which
+holds r25's record, passed with nothing open (run r26: 32 passed, record 23 of 23). Three of the project's own
+checks failed: the fill check, the clock slew
 check and the power map. ``make workloads``, ``make power-table``, ``make latency``, ``make proof-points`` and
 ``make proof-power-rtl`` ran on the same layout afterwards.
 
@@ -151,3 +153,20 @@ segment lies beside rows of 17.6 mW/mm2, so the ceiling is 40 mW/mm2 (r11: 138),
 current-density check itself reads 30.74% of the DC limit, under release 1.0's 31.56%.
 
 No further layout was made for this release.
+
+The decks' extra rules
+----------------------
+
+``make drc-extra`` on r24's GDS (sign-off's drc with ``-D decks=extra``, six cores) ended in 2,137 s with the drc
+check passing. The extra rules ran in six parts and gave no marker; the slit rule that release 1.0's GDS broke on
+the pad straps is met. The marker script attributes every marker:
+
+.. code-block:: text
+
+   drc_markers: build/drc-extra/drc/back.lyrdb: 910 markers
+   drc_markers: build/drc-extra/drc/extra0.lyrdb: 0 markers
+   drc_markers: build/drc-extra/drc/extra5.lyrdb: 0 markers
+   drc_markers: kit pad 910, unattributed 0, total 910
+   drc_markers: every marker attributed
+
+The 910 are Pad.fR markers where each bond pad meets its I/O cell, which sign-off notes and does not count.
