@@ -33,7 +33,7 @@ What changed
 Figures
 ~~~~~~~
 
-Run r25 (``make signoff`` on commit e8caa24) ended in SIGNOFF PASS and recorded its figures in
+Run r25 (``make signoff`` on commit e8caa24, in the build folder of the release layout) ended in SIGNOFF PASS and recorded its figures in
 ``runs/signoff.csv``, and ``signoff run signoff/pipit.toml --release`` on commit 0119739 passed with nothing open
 (run r26: 32 passed, record 23 of 23). ``runs/r25_release_1_1.rst`` gives every figure against release 1.0.
 
