@@ -286,6 +286,16 @@ lassign [buffer_loads [[[find_inst $block u_pad_spi_sclk] findITerm p2c] getNet]
              [expr {min(([$spi_pin xMin] + [$spi_pin xMax]) / 2.0 / $dbu, $gap_east)}] $edge_y] spi_buffer spi_net
 lappend trunk $spi_buffer
 
+# Find the read data flip-flop on an SRAM output pin
+# The placement stage keeps its repairs off these nets, so each output drives one flip-flop's D pin and nothing else.
+proc read_flop {iterm} {
+    set loads [lmap load [[$iterm getNet] getITerms] { if {[$load isInputSignal]} { set load } else continue }]
+    if {[llength $loads] != 1 || [[[lindex $loads 0] getMTerm] getName] ne "D"} {
+        error "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] drives no single flip-flop"
+    }
+    return [[lindex $loads 0] getInst]
+}
+
 # Put each SRAM's read data flip-flops at its output pins
 # The read path allows no logic and little wire. Left to the placer, the flip-flops sat up to tens of microns off
 # their pins, and the output wires' charge, which counts as macro power, moved from layout to layout.
@@ -294,27 +304,11 @@ foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach iterm [$inst getITerms] {
         if {![$iterm isOutputSignal] || ![string match A_DOUT* [[$iterm getMTerm] getName]]} continue
+        if {[$iterm getNet] eq "NULL"} continue
         set box [$iterm getBBox]
-        set nets [list [$iterm getNet]]
-        while {[llength $nets]} {
-            set nets [lassign $nets net]
-            if {$net eq "NULL"} continue
-            foreach load [$net getITerms] {
-                if {![$load isInputSignal]} continue
-                set cell [$load getInst]
-                if {[string match sg13g2_buf_* [[$cell getMaster] getName]]} {
-                    lappend nets [[$cell findITerm X] getNet]
-                } elseif {[string match sg13g2_inv_* [[$cell getMaster] getName]]} {
-                    lappend nets [[$cell findITerm Y] getNet]
-                } elseif {[[$load getMTerm] getName] ne "D"} {
-                    continue
-                } else {
-                    incr pin_flops
-                }
-                move_to $cell [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
-                    [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-            }
-        }
+        move_to [read_flop $iterm] [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+            [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        incr pin_flops
     }
 }
 puts "cts: $pin_flops read data flip-flops moved to their macro pins"
@@ -544,25 +538,7 @@ if {$count > 0} {
 set macro_lead 0.9
 set macro_index 0
 foreach inst [lsort -unique [lmap entry $macro_clocks { lindex $entry 0 }]] {
-    set flop ""
-    set nets [list [[$inst findITerm A_DOUT[0]] getNet]]
-    while {$flop eq "" && [llength $nets]} {
-        set nets [lassign $nets net]
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set name [[$iterm getMTerm] getName]
-            if {$name eq "D"} {
-                set flop [$iterm getInst]
-            } elseif {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
-                lappend nets [[[$iterm getInst] findITerm X] getNet]
-            } elseif {[string match sg13g2_inv_* [[[$iterm getInst] getMaster] getName]]} {
-                lappend nets [[[$iterm getInst] findITerm Y] getNet]
-            }
-        }
-    }
-    if {$flop eq ""} {
-        error "cts: no read data flip-flop on [$inst getName]/A_DOUT\[0\]"
-    }
+    set flop [read_flop [$inst findITerm A_DOUT[0]]]
 
     # Climb the tree from the flip-flop's clock net until the lead is reached and the net has room
     set flop_arrival [get_property [get_pins [$flop getName]/CLK] arrival_max_rise]
