@@ -16,6 +16,14 @@ synth = "build/synth/pipit.v"
 def = "$layout/10_final.def"
 gds = "$layout/11_gds.gds"
 
+# A second bench of the chip beside the locked one, for mutants and coverage; a release counts only the locked bench
+# It fills the input FIFO by stopping clk_core while the sensor sends, and checks the lost-beat count.
+[[extra_bench]]
+top = "pipit_extra_tb"
+files = ["tb/pipit_tb_pkg.sv", "tests/pipit_extra_tb.sv"]
+plusargs = ["+test=fifo_overflow"]
+timescale = "1ns/1ps"
+
 # Modes, each with its own constraints
 [[mode]]
 name = "func"
