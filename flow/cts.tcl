@@ -313,6 +313,30 @@ foreach inst [$block getInsts] {
 }
 puts "cts: $pin_flops read data flip-flops moved to their macro pins"
 
+# Put each word, entry and counter gate among the registers that it clocks
+# The placer left word gates up to 180 um from their registers, where the tree builder puts the first buffer, and a
+# gate of size 1 then drove that wire at 0.28 ns of slew (layout r24).
+set named_gates [concat $gates $storage_gates [list [find_inst $block u_core.u_clocks.u_gate_serial.u_cell] \
+                                                   [find_inst $block u_core.u_input.u_fifo_gate.u_cell]]]
+set moved_gates 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" || $inst in $named_gates} continue
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach iterm [[output_net $inst] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr count
+    }
+    if {$count == 0} continue
+    move_to $inst [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]
+    incr moved_gates
+}
+puts "cts: $moved_gates word, entry and counter gates moved among their registers"
+
 detailed_placement
 check_placement
 foreach inst [concat $gates $test_muxes $trunk [list $hub $core_root $link_mux $event_buffer]] {
@@ -366,6 +390,23 @@ clock_tree_synthesis -clk_nets [lmap net $tree_nets { $net getName }] -sink_clus
     -apply_ndr none -no_tree_balance -no_gate_clones \
     -buf_list {sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 report_cts
+
+# Put the first buffer of each small gate's tree beside the gate
+# The builder puts it among the registers' clusters, and a gate of size 1 drove the 155 um to it at 0.2 ns of slew
+# (layout r27). Beside the gate, the size-8 buffer drives that wire.
+set roots_moved 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" || $inst in $named_gates} continue
+    set loads [lmap iterm [[output_net $inst] getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+    if {[llength $loads] != 1} continue
+    set root [[lindex $loads 0] getInst]
+    set master [[$root getMaster] getName]
+    if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} continue
+    lassign [$inst getLocation] x y
+    move_to $root [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]
+    incr roots_moved
+}
+puts "cts: $roots_moved first tree buffers moved beside their gates"
 
 # Register clock pins below a net, through the tree's buffers, inverters and the gates behind gates
 proc branch_sinks {net} {
@@ -531,14 +572,70 @@ if {$count > 0} {
     puts [format "cts: event bus setup slack %.3f, hold slack %.3f" $setup $hold]
 }
 
+# Clock the correlators' threshold and previous-window compare registers late
+# Their inputs come through the widest path of the die, from the score registers across an SRAM strip, while their
+# outputs had 0.79 ns of setup slack or more and their inputs 0.50 ns of hold slack at sign-off, with two buffers in
+# front of each clock pin (layout r31). The metal fill then still took the inputs 4 ps under zero. Up to three buffers
+# go in front of each, as many as leave its outputs 0.6 ns on the placement's estimate.
+estimate_parasitics -placement
+set compare_pins 0
+set compare_buffers 0
+foreach inst [$block getInsts] {
+    if {![regexp {^u_core\.u_lane[01]\.u_correlator\.(above_high|below_low|above_previous|below_previous)\$} \
+              [$inst getName]]} continue
+    set slack [get_property [get_pins [$inst getName]/Q] slack_max]
+    set count [expr {min(3, max(0, int(($slack - 0.6) / $buffer_delay)))}]
+    if {$count > 0} {
+        delay_in_front [$inst findITerm CLK] $count clock_delay_compare_$compare_pins
+    }
+    puts [format "cts: %s clocked %d buffers late, %.3f ns of setup slack after it" [$inst getName] $count $slack]
+    incr compare_pins
+    incr compare_buffers $count
+}
+if {$compare_pins != 8} {
+    error "cts: found $compare_pins of the correlators' 8 compare registers"
+}
+puts "cts: $compare_buffers buffers ahead of the compare registers"
+
 # Hang each SRAM on its lane's tree well ahead of its read data flip-flops
 # The macros need 0.3 to 1.0 ns of hold on their inputs, which the flip-flops at their pins met only behind delay cells
 # when the macro took its clock one buffer before them. Clocked 0.9 ns earlier at the slow corner, the inputs hold with
 # few or none, and the read path gains the same time. The macro stays behind its lane's gate.
+# Where the tree node is far from the macro, size-16 cells drive the way along the channel, with a repeater every
+# 700 um at most: a single size-16 inverter drove 1.6 mm to one macro at 0.2 ns of slew on the nominal extraction
+# (layout r27), and size-8 repeaters every 250 um took 56 cells that switch every cycle (layout r28). Each repeater's
+# delay is added to the lead that the climb looks for.
 set macro_lead 0.9
+set repeater_delay 0.1
+set repeater_reach 700.0
+proc repeater_points {driver_inst pin_x pin_y} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    lassign [$driver_inst getLocation] x y
+    set x [expr {$x / double($dbu)}]
+    set y [expr {$y / double($dbu)}]
+    set length [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$length <= $::repeater_reach} { return {} }
+    # Walk up or down to the pin's height, then along the channel, and stop at each even share of the way
+    set steps [expr {int(ceil($length / $::repeater_reach))}]
+    set rise [expr {abs($y - $pin_y)}]
+    set points {}
+    for {set step 1} {$step < $steps} {incr step} {
+        set way [expr {$length * $step / $steps}]
+        if {$way <= $rise} {
+            lappend points [list $x [expr {$y + ($pin_y > $y ? $way : -$way)}]]
+        } else {
+            set along [expr {$way - $rise}]
+            lappend points [list [expr {$x + ($pin_x > $x ? $along : -$along)}] $pin_y]
+        }
+    }
+    return $points
+}
 set macro_index 0
 foreach inst [lsort -unique [lmap entry $macro_clocks { lindex $entry 0 }]] {
     set flop [read_flop [$inst findITerm A_DOUT[0]]]
+    set pin_box [[$inst findITerm A_CLK] getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+    set pin_y [expr {[$pin_box yMin] / double($dbu) - 10.0}]
 
     # Climb the tree from the flip-flop's clock net until the lead is reached and the net has room
     set flop_arrival [get_property [get_pins [$flop getName]/CLK] arrival_max_rise]
@@ -554,7 +651,8 @@ foreach inst [lsort -unique [lmap entry $macro_clocks { lindex $entry 0 }]] {
         set edge [expr {$inverted ? "fall" : "rise"}]
         set arrival [get_property [get_pins [$driver_inst getName]/[[$driver getMTerm] getName]] arrival_max_$edge]
         set lead [expr {$flop_arrival - $arrival}]
-        if {$lead >= $macro_lead && $loads < 8} break
+        set repeaters [llength [repeater_points $driver_inst $pin_x $pin_y]]
+        if {$lead >= $macro_lead + $repeaters * $repeater_delay && $loads < 8} break
         if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} break
         if {[string match sg13g2_inv_* $master]} { set inverted [expr {!$inverted}] }
         set net [[$driver_inst findITerm A] getNet]
@@ -564,24 +662,31 @@ foreach inst [lsort -unique [lmap entry $macro_clocks { lindex $entry 0 }]] {
     }
 
     # Take an inverter where the way down inverts, so that the macro keeps the flops' edge
+    set points [repeater_points $driver_inst $pin_x $pin_y]
+    set size [expr {[llength $points] ? 16 : 8}]
     if {$inverted} {
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_inv_8] macro_clock_buffer_$macro_index]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_inv_$size] macro_clock_buffer_$macro_index]
         set output Y
     } else {
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] macro_clock_buffer_$macro_index]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_$size] macro_clock_buffer_$macro_index]
         set output X
     }
     set macro_net [odb::dbNet_create $block macro_clock_$macro_index]
+    $macro_net setSigType CLOCK
     [$buffer findITerm A] connect $net
     [$buffer findITerm $output] connect $macro_net
-    [$inst findITerm A_CLK] connect $macro_net
-    [$inst findITerm A_BIST_CLK] connect $macro_net
-    $macro_net setSigType CLOCK
     lassign [$driver_inst getLocation] driver_x driver_y
     $buffer setLocation $driver_x $driver_y
     $buffer setPlacementStatus PLACED
-    puts [format "cts: %s clocked from %s, %.3f ns ahead of its read data flops (%d loads before)" \
-              [$inst getName] [$net getName] $lead $loads]
+
+    # Lay the repeaters from the tree node along the channel towards the macro's clock pins
+    if {[llength $points]} {
+        set macro_net [lindex [lay_trunk $macro_net $points macro_clock_repeater_$macro_index sg13g2_buf_16] 0]
+    }
+    [$inst findITerm A_CLK] connect $macro_net
+    [$inst findITerm A_BIST_CLK] connect $macro_net
+    puts [format "cts: %s clocked from %s, %.3f ns ahead of its read data flops (%d loads before, %d repeaters)" \
+              [$inst getName] [$net getName] $lead $loads [llength $points]]
     incr macro_index
 }
 
@@ -627,7 +732,7 @@ report_scenes cts_before_repair
 # 0.17 to 0.32 ns of hold slack after routing, since routed wires slow the data more than the clocks.
 repair_design
 repair_timing -setup
-repair_timing -recover_power 100 -setup_margin 1.0
+recover_power 1.0
 pad_delay_cells
 repair_timing -hold -hold_margin 0.05
 detailed_placement

@@ -21,9 +21,167 @@ report_scenes grt_before_repair
 
 # Repair what the routed wires cost, then route the changed nets again
 global_route -start_incremental
+
+# Size up the clock drivers whose loads see a slow edge on the routed wires
+# The tree builder prices wires from the placement, which knows nothing of the detours round the SRAM strips, and
+# repair_design leaves clocks alone. A size-8 buffer drove three tree inverters 411 um apart along a 0.38 ns edge
+# (layout r24). Sign-off's extraction read up to 1.3 times this estimate on tree nets, hence 0.16 ns against its 0.225.
+set clock_slew_target 0.16
+set larger {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16
+            sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_8 sg13g2_inv_16}
+
+# Clock nets with a load over the target, each with its driver and those loads
+proc slow_clock_nets {target} {
+    estimate_parasitics -global_routing
+    set found {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set slow {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            if {$pin ne "" && [get_property $pin slew_max] > $target} { lappend slow $iterm }
+        }
+        if {[llength $slow]} { lappend found [list [$driver getInst] $slow] }
+    }
+    return $found
+}
+
+# Size up the drivers of slow clock nets, and give those of the largest size
+proc size_clock_drivers {target larger} {
+    for {set round 0} {$round < 3} {incr round} {
+        set resized 0
+        set stuck {}
+        foreach entry [slow_clock_nets $target] {
+            set inst [lindex $entry 0]
+            set master [[$inst getMaster] getName]
+            if {![dict exists $larger $master]} {
+                lappend stuck $entry
+                continue
+            }
+            replace_cell [$inst getName] [dict get $larger $master]
+            incr resized
+        }
+        puts "grt: clock slew round $round, $resized drivers sized up"
+        if {$resized == 0} break
+    }
+    return $stuck
+}
+set stuck [size_clock_drivers $clock_slew_target $larger]
+
+# Hand each slow load of a largest-size driver to the nearest sibling of the same kind
+# A tree net whose loads lay on both sides of an SRAM strip went round it, 1.9 mm behind a size-16 inverter (layouts
+# r27 and r29). The driver's siblings, fed by the same net with the same kind of cell, give the same edge at about
+# the same time, and one stands on the far side.
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set handed 0
+set far {}
+foreach entry $stuck {
+    lassign $entry inst loads
+    set kind [expr {[string match sg13g2_inv_* [[$inst getMaster] getName]] ? "sg13g2_inv_*" : "sg13g2_buf_*"}]
+    set siblings {}
+    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+        set other [$iterm getInst]
+        if {[$iterm isInputSignal] && $other ne $inst && [string match $kind [[$other getMaster] getName]]} {
+            lappend siblings $other
+        }
+    }
+    foreach load $loads {
+        lassign [[$load getInst] getLocation] x y
+        lassign [$inst getLocation] best_x best_y
+        set best $inst
+        set best_length [expr {abs($best_x - $x) + abs($best_y - $y)}]
+        foreach sibling $siblings {
+            lassign [$sibling getLocation] sibling_x sibling_y
+            set length [expr {abs($sibling_x - $x) + abs($sibling_y - $y)}]
+            if {$length < $best_length} {
+                set best $sibling
+                set best_length $length
+            }
+        }
+        if {$best eq $inst} {
+            lappend far $load
+            continue
+        }
+        set output [expr {[string match sg13g2_inv_* [[$best getMaster] getName]] ? "Y" : "X"}]
+        $load disconnect
+        $load connect [[$best findITerm $output] getNet]
+        puts [format "grt: %s/%s handed from %s to %s, %.0f um away" [[$load getInst] getName] \
+                  [[$load getMTerm] getName] [$inst getName] [$best getName] [expr {$best_length / double($dbu)}]]
+        incr handed
+    }
+}
+
+# Put a repeater at the end of the strip round which a slow load's wire turns, where no sibling is nearer
+# A tree node with one child runs on into its neighbour channel, and the way round the strip between them is the
+# whole wire. The repeater halves it, at about a tenth of a nanosecond on that branch alone.
+set strips [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set key [list [$box yMin] [$box yMax]]
+    if {[dict exists $strips $key]} {
+        lassign [dict get $strips $key] low high
+        dict set strips $key [list [expr {min($low, [$box xMin])}] [expr {max($high, [$box xMax])}]]
+    } else {
+        dict set strips $key [list [$box xMin] [$box xMax]]
+    }
+}
+set repeaters 0
+foreach load $far {
+    set driver [[$load getNet] getFirstOutput]
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    lassign [[$load getInst] getLocation] load_x load_y
+    set low_y [expr {min($driver_y, $load_y)}]
+    set high_y [expr {max($driver_y, $load_y)}]
+    set place {}
+    dict for {rows span} $strips {
+        lassign $rows strip_low strip_high
+        if {$strip_low < $low_y || $strip_high > $high_y} continue
+        lassign $span west east
+        set west_way [expr {abs($driver_x - $west) + abs($load_x - $west)}]
+        set east_way [expr {abs($driver_x - $east) + abs($load_x - $east)}]
+        set x [expr {$west_way <= $east_way ? $west - 10 * $dbu : $east + 10 * $dbu}]
+        set place [list $x [expr {($strip_low + $strip_high) / 2}]]
+    }
+    if {$place eq ""} continue
+    set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster sg13g2_buf_16] clock_strip_repeater_$repeaters]
+    set output [odb::dbNet_create [ord::get_db_block] clock_strip_repeater_${repeaters}_out]
+    $output setSigType CLOCK
+    set net [$load getNet]
+    $load disconnect
+    $load connect $output
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    $buffer setLocation {*}$place
+    $buffer setPlacementStatus PLACED
+    puts [format "grt: %s/%s fed by a repeater at (%.0f, %.0f), at the end of the strip between it and %s" \
+              [[$load getInst] getName] [[$load getMTerm] getName] [expr {[lindex $place 0] / double($dbu)}] \
+              [expr {[lindex $place 1] / double($dbu)}] [[$driver getInst] getName]]
+    incr repeaters
+}
+if {$handed || $repeaters} {
+    set stuck [size_clock_drivers $clock_slew_target $larger]
+}
+foreach entry $stuck {
+    lassign $entry inst loads
+    puts "grt: [llength $loads] loads of [$inst getName] ([[$inst getMaster] getName]) stay over\
+          [format %.2f $clock_slew_target] ns"
+}
+
+# Size up the scan enable's tree until each driver's edge is under 0.3 ns
+for {set round 0} {$round < 4} {incr round} {
+    estimate_parasitics -global_routing
+    set resized [size_scan_enable 0.3 $larger]
+    puts "grt: scan enable round $round, $resized drivers sized up"
+    if {$resized == 0} break
+}
+
 repair_design
 repair_timing -setup
-repair_timing -recover_power 100 -setup_margin 1.0
+recover_power 1.0
 pad_delay_cells
 repair_timing -hold -hold_margin 0.1
 

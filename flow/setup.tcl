@@ -80,3 +80,58 @@ proc report_scenes {stage} {
 proc pad_delay_cells {} {
     set_placement_padding -masters [get_lib_cells sg13g2_dlygate*] -left 1 -right 1
 }
+
+# Buffers and inverters of the scan enable's tree, from its pad
+proc scan_enable_cells {} {
+    set block [ord::get_db_block]
+    set pad [$block findInst u_pad_test_scan_en]
+    if {$pad eq "NULL"} {
+        error "flow: no scan enable pad"
+    }
+    set cells {}
+    set nets [list [[$pad findITerm p2c] getNet]]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]
+                && ![string match sg13g2_dlygate* $master]} continue
+            lappend cells [$inst getName]
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+            }
+        }
+    }
+    return $cells
+}
+
+# Give back area on paths with more than a margin of setup slack, but not on the scan enable's tree
+# The scan enable stands still outside shift, so its cells draw no switching power, and shift's 10 ns of slack had
+# the recovery take them down to size 1 on wires of 0.3 pF. The metal fill then took 0.425 ns of shift's setup
+# (layout r24), over its 0.40 ns.
+proc recover_power {margin} {
+    set cells [get_cells [scan_enable_cells]]
+    set_dont_touch $cells
+    repair_timing -recover_power 100 -setup_margin $margin
+    unset_dont_touch $cells
+    puts "flow: power recovered with the scan enable's [llength $cells] cells kept"
+}
+
+# Size up the scan enable's drivers whose edge is slow
+# The tree stands still outside shift, so larger cells cost only leakage, and they keep the metal fill's share of
+# shift's setup small: drivers of size 1 and 2 on wires of 0.3 pF lost 0.56 ns to the fill (layout r33).
+proc size_scan_enable {target larger} {
+    set resized 0
+    foreach name [scan_enable_cells] {
+        set inst [[ord::get_db_block] findInst $name]
+        set master [[$inst getMaster] getName]
+        if {![dict exists $larger $master]} continue
+        set output [expr {[string match sg13g2_inv_* $master] ? "Y" : "X"}]
+        if {[get_property [get_pins $name/$output] slew_max] <= $target} continue
+        replace_cell $name [dict get $larger $master]
+        incr resized
+    }
+    return $resized
+}
