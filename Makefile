@@ -231,14 +231,14 @@ picture: $(RESULTS)/10_final.odb
 ANALYSIS ?= $(BUILD)/analysis
 ANALYSIS_SIGNOFF ?= $(SIGNOFF_OUT)
 ANALYSIS_FLOW ?= $(RESULTS)
-ANALYSIS_CURRENT ?= $(BUILD)/checks/current/worst.txt
+ANALYSIS_RAILS ?= $(BUILD)/checks/current/rails.tsv
 
 .PHONY: power-map
 power-map:
 	@mkdir -p $(ANALYSIS)
 	$(PYTHON) scripts/power_map.py --def $(ANALYSIS_SIGNOFF)/layout/final.def --lef $(LAYOUT_LEFS) \
 	    --power $(ANALYSIS_SIGNOFF)/power/instances.tsv --ir $(ANALYSIS_SIGNOFF)/ir \
-	    --settings flow/floorplan_settings.tcl --outline $(ANALYSIS_FLOW)/outline.txt --current $(ANALYSIS_CURRENT) \
+	    --settings flow/floorplan_settings.tcl --outline $(ANALYSIS_FLOW)/outline.txt --rails $(ANALYSIS_RAILS) \
 	    --tsv $(ANALYSIS)/power_tiles.tsv --png $(ANALYSIS)/power_map.png $(POWER_MAP_ARGS) | tee $(ANALYSIS)/power_map.log
 
 # A current-density budget of 20%, under what the worst rail already carries, must put tiles over their limit

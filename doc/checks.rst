@@ -98,7 +98,8 @@ Checks
    * - ``power-map``
      - Standard-cell power on 50 um tiles from sign-off's per-instance power, with the static drop, against
        each channel's mean (run by ``make signoff`` after the checks)
-     - No tile over its channel's limit, the current-density ceiling divided by the channel's mean
+     - No tile whose Metal1 rails carry over 70% of their DC limit at 1.25 times the load, and none over its
+       channel's IR limit
      - A current-density budget of 20% (``power-map-fault``)
    * - ``proof-interlock``
      - The 512x32 wrapper without its ``!bist_en`` term (sign-off's surviving mutant 14) against the wrapper, with
@@ -209,10 +210,18 @@ Timing exceptions
 Power map
    ``scripts/power_map.py`` places each instance of sign-off's ``power/instances.tsv`` on 50 um tiles of the
    channels between the strips and of the gaps at their ends, and reads the static drop of each tile from
-   sign-off's ``ir/`` output. A tile may draw at most what its Metal1 rails carry at 70% of their DC limit at 1.25
-   times the load. The ceiling comes from the worst rail that ``check-current`` finds: the power density of its
-   two rows times 70% over its share of the limit. Against each channel's mean that ceiling is the channel's
-   limit. IR drop allows far more (over 28 times the mean in every channel), so current density binds.
+   sign-off's ``ir/`` output. Each tile's Metal1 rails may carry at most 70% of their DC limit at 1.25 times the
+   load: ``check-current`` writes every Metal1 segment at 1% of its limit or more, and the map takes the worst
+   segment inside each tile. Each tile may also draw at most what keeps the channel's static drop within its
+   budget, from a fit of the drop against the density of every tile. The worst rails lie where the grid carries
+   current past few cells: on layout r34 the worst tile's rail reads 33.47% at 8.9 mW/mm2, and the worst segment
+   outside the rows, where the rails join the ring, 30.71%.
+
+   Up to release 1.1's first layout the map derived one ceiling in mW/mm2 from the worst Metal1 segment, as the
+   power density of the two rows beside it times 70% over its share. That assumed the segment carries its rows'
+   current. On layout r24 the worst segment lay in the gap where a rail joins the ring and carried the grid's
+   current from a Metal2 joint, while its rows drew 17.6 mW/mm2 along 1,947 um; the ceiling fell to 40 mW/mm2 and
+   154 tiles were flagged, though no rail was over 31% of its limit. The map now reads each tile's rails instead.
 
 Hold repair cells
    ``make hold-cells`` (``scripts/hold_cells.tcl`` and ``scripts/hold_cells.py``) times every hold delay cell

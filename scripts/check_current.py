@@ -115,6 +115,7 @@ def main():
     parser.add_argument("--scale", type=float, default=1.25, help="current multiple to judge")
     parser.add_argument("--limit-pct", type=float, default=70.0, help="share of the DC limit allowed")
     parser.add_argument("--report", help="file for the worst segment of each layer")
+    parser.add_argument("--rails", help="file for every Metal1 segment at 1%% of its limit or more, for the power map")
     arguments = parser.parse_args()
 
     # Read the limits and the supply nets' currents
@@ -138,6 +139,7 @@ def main():
 
     # Judge each wire segment, and gather each via's current
     worst = {}
+    rails = []
     unmatched = []
     via_current = defaultdict(float)
     inside_cells = 0.0
@@ -200,6 +202,9 @@ def main():
                                    * (vias.boxes[n][1][3] - vias.boxes[n][1][1]))
                     via_current[(net, smallest)] += amps
                     continue
+                if layer0 == "Metal1" and ratio >= 0.01:
+                    rails.append(f"{net}\t{(x0 + x1) / 2:.3f}\t{(y0 + y1) / 2:.3f}\t{width:.3f}\t{amps * 1e3:.4f}\t"
+                                 f"{100 * ratio:.2f}\n")
                 if ratio > worst.get(layer0, (-1.0, ""))[0]:
                     worst[layer0] = (ratio, where)
         if rows == 0:
@@ -238,6 +243,11 @@ def main():
     if arguments.report:
         with open(arguments.report, "w") as stream:
             stream.writelines(line + "\n" for line in lines)
+    if arguments.rails:
+        with open(arguments.rails, "w") as stream:
+            stream.write("net\tx_um\ty_um\twidth_um\tmA\tpct_of_limit\n")
+            stream.writelines(rails)
+        print(f"check_current: {len(rails)} Metal1 segments at 1% of the limit or more written to {arguments.rails}")
     layer, (ratio, where) = max(worst.items(), key=lambda item: item[1][0])
     print(f"FIGURE current_density_pct {100 * ratio:.2f}")
     print(f"check_current: worst {100 * ratio:.2f}% on {layer} at {arguments.scale:g} times the current, "

@@ -120,21 +120,49 @@ def slope(xs, ys):
     return gain, mean_y - gain * mean_x
 
 
-def worst_segment(path, layer):
-    """Share of the DC limit and place of the worst segment on one layer, from the current check."""
+def read_rails(path):
+    """Metal1 segments of the current check, with their share of the DC limit."""
+    segments = []
     try:
-        text = open(path).read()
+        stream = open(path)
     except OSError as error:
         raise LayoutError(f"cannot read {path}: {error.strerror}")
-    match = re.search(rf"^{layer}\s+(\S+)% of the DC limit .*? at (\w+) \((\S+), (\S+)\)", text, re.M)
-    if not match:
-        raise LayoutError(f"{path} has no {layer} line")
-    return float(match.group(1)), match.group(2), float(match.group(3)), float(match.group(4))
+    with stream:
+        header = stream.readline().rstrip("\n").split("\t")
+        if header != ["net", "x_um", "y_um", "width_um", "mA", "pct_of_limit"]:
+            raise LayoutError(f"{path} does not start with the current check's rail header")
+        for number, line in enumerate(stream, 2):
+            fields = line.rstrip("\n").split("\t")
+            try:
+                segments.append((fields[0], float(fields[1]), float(fields[2]), float(fields[5])))
+            except (ValueError, IndexError):
+                raise LayoutError(f"{path} line {number} is unreadable")
+    if not segments:
+        raise LayoutError(f"{path} holds no Metal1 segment")
+    return segments
 
 
-def derive_limit(tiles, channels, regions, cells, arguments):
-    """Worst tile against its channel's mean that keeps both budgets, for each channel and for the densest."""
-    print("\nLimit from the budgets")
+def rail_shares(tiles, index, segments):
+    """Worst Metal1 share in each tile, and the worst segment outside every tile."""
+    for tile in tiles:
+        tile["rail"] = 0.0
+        tile["rail_at"] = None
+    outside = (0.0, None)
+    for net, x, y, share in segments:
+        tile = find_tile(tiles, index, x, y)
+        if tile is None:
+            if share > outside[0]:
+                outside = (share, (net, x, y))
+            continue
+        if share > tile["rail"]:
+            tile["rail"] = share
+            tile["rail_at"] = (net, x, y)
+    return outside
+
+
+def derive_limit(tiles, channels, arguments):
+    """Worst tile against its channel's mean that keeps the IR budget, for each channel and for the densest."""
+    print("\nLimit from the IR budget")
 
     # Fit the drop against the density over every tile, each rail
     densities = [tile["density"] for tile in tiles]
@@ -144,48 +172,19 @@ def derive_limit(tiles, channels, regions, cells, arguments):
         fits[rail] = gain
         print(f"  {rail.upper()} drop = {offset:.2f} mV + {gain * 1e3:.2f} uV per mW/mm2 (fit over {len(tiles)} tiles)")
     gain = max(fits.values())
-
-    # Find the density of the two rows on the rail of the worst Metal1 segment, across the region that holds it
-    # The segment can lie in the gap between the core edge and the ring, so its place is taken to the nearest region.
-    share, net, x, y = worst_segment(arguments.current, "Metal1")
-    holding = [region for region in regions if region["box"][1] <= y < region["box"][3]]
-    if not holding:
-        raise LayoutError(f"no region spans the worst Metal1 segment at ({x}, {y})")
-    region = min(holding, key=lambda region: max(region["box"][0] - x, x - region["box"][2], 0))
-    x0, _, x1, _ = region["box"]
-    watts = 0.0
-    height = 0.0
-    for box, power in cells:
-        if x0 <= (box[0] + box[2]) / 2 < x1 and (abs(box[1] - y) < 0.005 or abs(box[3] - y) < 0.005):
-            watts += power
-            height = box[3] - box[1]
-    if watts == 0:
-        raise LayoutError(f"no cell sits on the rail at y {y} in the {region['channel']} region")
-    reference = density(watts, (x1 - x0) * 2 * height)
-    ceiling = reference * arguments.current_budget / share
-    print(f"  Metal1 worst {share:.1f}% of the DC limit at 1.25 times the load, {net} rail at ({x}, {y})")
-    print(f"  its two rows draw {watts * 1e6:.1f} uW over {x1 - x0:.1f} um of the {region['channel']} region, "
-          f"{reference:.1f} mW/mm2")
-    print(f"  current-density ceiling {reference:.1f} x {arguments.current_budget:.0f} / {share:.1f} = "
-          f"{ceiling:.1f} mW/mm2")
     print(f"  IR ceiling: channel mean + ({arguments.ir_budget:.1f} mV - channel's worst drop) / "
           f"{gain * 1e3:.2f} uV per mW/mm2")
-
-    print(f"  {'channel':<9} {'mean':>6} {'worst drop mV':>13} {'IR ceiling':>10} {'ratio IR':>8} {'ratio J':>7} "
-          f"{'limit':>6}")
+    print(f"  {'channel':<9} {'mean':>6} {'worst drop mV':>13} {'IR ceiling':>10} {'limit':>6}")
     limits = {}
     for name, entry in channels.items():
         worst = max(entry["vdd"], entry["vss"]) * 1e3
         ir_ceiling = entry["mean"] + (arguments.ir_budget - worst) / gain
-        ratio_ir = ir_ceiling / entry["mean"]
-        ratio_current = ceiling / entry["mean"]
-        limits[name] = min(ratio_ir, ratio_current)
-        print(f"  {name:<9} {entry['mean']:6.1f} {worst:13.2f} {ir_ceiling:10.0f} {ratio_ir:8.1f} {ratio_current:7.1f} "
-              f"{limits[name]:6.2f}")
+        limits[name] = ir_ceiling / entry["mean"]
+        print(f"  {name:<9} {entry['mean']:6.1f} {worst:13.2f} {ir_ceiling:10.0f} {limits[name]:6.2f}")
     densest = max(channels, key=lambda name: channels[name]["mean"])
     print(f"  one limit for every channel: {limits[densest]:.2f} times the channel mean, from the densest channel "
           f"({densest}, {channels[densest]['mean']:.1f} mW/mm2)")
-    return limits[densest], limits, ceiling
+    return limits[densest], limits
 
 
 def draw(path, tiles, instances, masters, strips, core, drivers, limit):
@@ -274,7 +273,7 @@ def main():
     parser.add_argument("--supply", type=float, default=1.08)
     parser.add_argument("--tile", type=float, default=50.0)
     parser.add_argument("--limit", type=float, default=None, help="worst tile against its channel mean")
-    parser.add_argument("--current", required=True, help="worst.txt of the current-density check")
+    parser.add_argument("--rails", required=True, help="Metal1 segments that the current-density check wrote")
     parser.add_argument("--current-budget", type=float, default=70.0, help="percent of the DC limit")
     parser.add_argument("--ir-budget", type=float, default=17.3, help="mV of static drop at the simulated load")
     parser.add_argument("--top", type=int, default=15)
@@ -285,7 +284,7 @@ def main():
     vdd_file = os.path.join(arguments.ir, "VDD.voltage.csv")
     vss_file = os.path.join(arguments.ir, "VSS.voltage.csv")
     layout_data.require([arguments.def_file, *arguments.lef, arguments.power, vdd_file, vss_file, arguments.settings,
-                         arguments.outline, arguments.current])
+                         arguments.outline, arguments.rails])
 
     # Read the layout, the power and the IR drop
     print(f"power_map: reading {arguments.def_file}", flush=True)
@@ -312,7 +311,7 @@ def main():
     # Put each standard cell's power into the tile that holds its centre
     tiles = make_tiles(regions, arguments.tile)
     index = tile_index(tiles)
-    cells = []
+    placed = 0
     for name, inst in instances.items():
         master = masters[inst["master"]]
         if master["class"][0] != "CORE":
@@ -335,8 +334,8 @@ def main():
             tile["vss"] = max(tile["vss"], vss_high[name])
         elif watts > 0:
             raise LayoutError(f"{name} draws power but has no IR drop")
-        cells.append((inst["box"], watts))
-    print(f"power_map: {len(cells)} standard cells in {len(tiles)} tiles", flush=True)
+        placed += 1
+    print(f"power_map: {placed} standard cells in {len(tiles)} tiles", flush=True)
 
     # Compare each tile with the mean density of its channel
     channels = {}
@@ -376,8 +375,8 @@ def main():
     for tile in sorted((tile for tile in tiles if tile["names"]), key=lambda tile: -tile["ratio"]):
         print(row_text(tile))
 
-    # Derive the limit from the IR and current-density budgets
-    limit, limits, ceiling = derive_limit(tiles, channels, regions, cells, arguments)
+    # Derive the limit from the IR budget
+    limit, limits = derive_limit(tiles, channels, arguments)
     if arguments.limit is not None:
         limit = arguments.limit
         print(f"power_map: limit {limit:.2f} as given")
@@ -387,30 +386,45 @@ def main():
         print(HEADER)
     for tile in flagged:
         print(row_text(tile))
-    flagged = [tile for tile in ranked if tile["ratio"] > limits[tile["channel"]]]
-    over_ceiling = len(flagged)
-    print(f"\n{len(flagged)} tiles over their own channel's limit, that is over {ceiling:.1f} mW/mm2")
-    if flagged:
+    over_ir = [tile for tile in ranked if tile["ratio"] > limits[tile["channel"]]]
+    print(f"\n{len(over_ir)} tiles over their own channel's IR limit")
+    if over_ir:
         print(HEADER)
-    for tile in flagged:
+    for tile in over_ir:
         print(row_text(tile))
+
+    # Read each tile's worst Metal1 rail from the current check, at 1.25 times the load
+    outside = rail_shares(tiles, index, read_rails(arguments.rails))
+    by_rail = sorted(tiles, key=lambda tile: -tile["rail"])
+    print(f"\nWorst {arguments.top} tiles by their Metal1 rails, share of the DC limit at 1.25 times the load")
+    print(f"{'channel':<9} {'x_um':>7} {'y_um':>7} {'mW/mm2':>7} {'rail %':>7}  segment")
+    for tile in by_rail[:arguments.top]:
+        net, x, y = tile["rail_at"] or ("-", 0.0, 0.0)
+        print(f"{tile['channel']:<9} {tile['box'][0]:7.1f} {tile['box'][1]:7.1f} {tile['density']:7.1f} "
+              f"{tile['rail']:7.2f}  {net} ({x:.2f}, {y:.2f})")
+    if outside[1]:
+        net, x, y = outside[1]
+        print(f"  outside the rows, where the rails join the ring: worst {outside[0]:.2f}% on {net} at ({x:.2f}, {y:.2f})")
+    over_rail = [tile for tile in by_rail if tile["rail"] > arguments.current_budget]
+    print(f"{len(over_rail)} tiles whose Metal1 rails carry over {arguments.current_budget:g}% of their DC limit")
 
     with open(arguments.tsv, "w") as stream:
         stream.write("channel\tx0_um\ty0_um\tx1_um\ty1_um\tpower_uw\tdensity_mw_mm2\tratio\tvdd_drop_mv\tvss_drop_mv\t"
-                     + "\t".join(f"{kind}_uw" for kind in CLASSES) + "\tclock_cells\n")
+                     + "\t".join(f"{kind}_uw" for kind in CLASSES) + "\trail_pct\tclock_cells\n")
         for tile in tiles:
             stream.write(f"{tile['channel']}\t" + "\t".join(f"{value:.2f}" for value in tile["box"])
                          + f"\t{tile['total'] * 1e6:.3f}\t{tile['density']:.3f}\t{tile['ratio']:.4f}"
                          + f"\t{tile['vdd'] * 1e3:.3f}\t{tile['vss'] * 1e3:.3f}\t"
                          + "\t".join(f"{tile['power'][kind] * 1e6:.3f}" for kind in CLASSES)
-                         + f"\t{' '.join(tile['names'])}\n")
+                         + f"\t{tile['rail']:.2f}\t{' '.join(tile['names'])}\n")
     print(f"\npower_map: wrote {arguments.tsv}")
 
     if arguments.png:
         draw(arguments.png, tiles, instances, masters, strips, core, drivers, limit)
         print(f"power_map: wrote {arguments.png}")
-    if over_ceiling:
-        print(f"power_map: FAIL {over_ceiling} tiles over their channel's limit")
+    if over_ir or over_rail:
+        print(f"power_map: FAIL {len(over_ir)} tiles over their channel's IR limit, {len(over_rail)} with rails over "
+              f"{arguments.current_budget:g}% of their DC limit")
         return 1
     print("power_map: pass")
     return 0
