@@ -198,7 +198,8 @@ check-current:
 	    openroad -no_splash -exit scripts/supply_geometry.tcl > $(CHECKS)/current/geometry.log 2>&1 \
 	    || { tail -5 $(CHECKS)/current/geometry.log; exit 1; }
 	$(PYTHON) scripts/check_current.py --currents $(CURRENT_DIR) --geometry $(CHECKS)/current/supply.tsv \
-	    --tech-lef $(CHECK_TECH_LEF) --report $(CHECKS)/current/worst.txt
+	    --tech-lef $(CHECK_TECH_LEF) --report $(CHECKS)/current/worst.txt \
+	    --rails $(CHECKS)/current/rails.tsv
 
 # A 10 um TopMetal2 strap carrying 100 mA is 78% of its limit at 1.25 times and must fail
 check-current-fault:
