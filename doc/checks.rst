@@ -242,6 +242,20 @@ Mutants and random starts
    functional mode (``make proof-interlock``), and stays listed too. A proof of mutant 5 had not ended after 15
    minutes and is not claimed.
 
+   Release 1.1's RTL changed the draw. A second bench of the chip, ``tests/pipit_extra_tb.sv``, stands beside the
+   locked one and drives only the ports: it stops ``clk_core`` sixteen times while the sensor sends 40 beats, so
+   that the 16-word input FIFO overflows with every word at its head once, and checks DROPPED against the 24
+   beats lost each time, FRAME_ERRORS reads 1 after the short frame, and a write clears DROPPED. Sign-off counts it for
+   mutants and coverage but not at a release (``[[extra_bench]]``). It catches mutant 92 (a FIFO word written
+   without an accepted write); the same change planted by hand on word 5 failed it too. The survivors of run r35
+   were read in the RTL, not proved. Mutant 99 (lane 1's ``sweep_q`` stuck at 0) keeps the lane's gate open one
+   edge less after a sweep, for pipeline registers that are reloaded before any valid beat, and its other reader
+   is only consulted in the input's drain state, which cannot follow a sweep within a cycle. Mutant 100
+   (``bist_request`` held at 0 in the sequencer's idle and drain states) forces a value the register already has
+   there. Mutant 107 (the drop counters' gate held open) lets the counters reload their own value. Mutant 27
+   (lane 0's ``sweep_q`` never reset) is ORed with ``sweep_active``, which is 1 through any reset. Sign-off's
+   proof decides none of them within its time, also with ``patience = 4``.
+
    Two-state simulation starts every net at 0 or 1, and a flip-flop's asynchronous reset acts there only on its
    falling edge, whereas the cell clears on the level. A derived reset that starts low clears nothing until it has
    risen and fallen. The SPI shift reset is low whenever ``spi_cs_n`` is high, so from such a start ``spi_miso``
@@ -440,9 +454,9 @@ deck gives the same 9,614 markers on it.
 Results
 -------
 
-Release 1.1's figures, from run r25 on layout r24, are in ``runs/r25_release_1_1.rst``, with release 1.0's beside
-them. On that layout the fill check, the clock slew check and the power map fail (see that record and the README's
-Status). The table gives the figures of run r11 (``make signoff`` from a clean build on commit 309890d): the final layout,
+Release 1.1's figures, from run r35 on layout r34, are in ``runs/r35_release_1_1.rst``, with release 1.0's beside
+them; every check of the project passes there. On release 1.1's first layout (r24, run r25) the fill check, the
+clock slew check and the power map failed (``runs/r25_release_1_1.rst``). The table gives the figures of run r11 (``make signoff`` from a clean build on commit 309890d): the final layout,
 sign-off's parasitics for the clock slew, and its IR and power output for current density and the power map.
 
 .. list-table::

@@ -4,10 +4,11 @@ Pipit-PDET release notes
 Release 1.1
 -----------
 
-Release 1.1 is commit 0119739. It keeps release 1.0's function, outline, pad ring, pinout and abstract, and
-lowers the standard-cell power over the power-virus window from 43.06 to 38.50 mW at the slow corner, 10.6% less.
-Only the timing models in ``views/`` are rebuilt. Sign-off passes (run r25), while the project's checks of fill
-timing, clock slew at the slow corner and power density fail on its layout, as listed under Open.
+Release 1.1 keeps release 1.0's function, outline, pad ring, pinout and abstract, and lowers the standard-cell
+power over the power-virus window from 43.06 to 38.61 mW at the slow corner, 10.3% less. Only the timing models in
+``views/`` are rebuilt. Sign-off passes and every check of the project passes on its layout (run r35). An earlier
+cut, commit 0119739 (run r25), met the power target at 38.50 mW but missed the fill timing, clock slew and power
+map checks; it is superseded.
 
 What changed
 ~~~~~~~~~~~~
@@ -17,25 +18,34 @@ What changed
   Each changed module is proved equal to its release 1.0 version with the gates taken as load enables, and the
   decision unit through the output unit, its only reader (``make proof-power-rtl``).
 * The SRAMs take their clock from the lane tree about 0.9 ns (slow corner) ahead of their read data flip-flops
-  (R17), which cut the delay cells at their inputs and gave the read path the same time.
-* The clock trees are built without size-16 cells, and the output storage trunk uses size-8 buffers.
+  (R17), which cut the delay cells at their inputs and gave the read path the same time. A far SRAM gets a size-16
+  buffer and a size-16 repeater every 700 um.
+* The clock trees are built without size-16 cells; global routing sizes up each clock driver whose loads see a
+  slow edge on the routed estimate, and puts a repeater at a strip's end where a tree net turns round an SRAM
+  strip. Each small gate stands among its registers, with its tree's first buffer beside it.
 * The tree and global-route stages give back setup slack over 1.0 ns for power, so the fill keep-out's line does
-  not move.
+  not move. The scan enable's tree is left out of that and out of the routed repair, and sized to a 0.3 ns edge.
+* The correlators' eight compare registers take their clock three buffers late, since their outputs have over
+  0.8 ns of slack and their inputs cross an SRAM strip.
+* The routed repair keeps every round that gains.
 * Each sensor input has a buffer beside its pad, and the SRAMs' read data flip-flops stand at their output pins,
   with no repair cells on the SRAM outputs.
 * The pad straps stay within the top metals' 30 um slit rule, which the decks' extra rules flagged on release 1.0.
 * The floorplan takes release 1.0's core from its settings instead of sizing it from the cells.
-* The metal fill lays its smallest tiles on a second grid, which keeps Metal2's density windows over 25%.
+* The metal fill lays its smallest tiles on further grids, which keeps Metal2's density windows over 25%.
 * New checks: ``make power-table`` (power by unit and class), ``make proof-power-rtl``, ``make proof-points`` (the
-  compare points that sign-off's equivalence check leaves to random cycles), ``make latency`` and ``make
-  drc-extra`` (the decks' extra rules through sign-off's drc).
+  compare points that sign-off's equivalence check leaves to random cycles), ``make latency``, ``make drc-extra``
+  (the decks' extra rules through sign-off's drc), and a second bench beside the locked one that overflows the
+  input FIFO. The power map now reads each tile's Metal1 rails from the current check instead of a ceiling derived
+  from one segment.
 
 Figures
 ~~~~~~~
 
-Run r25 (``make signoff`` on commit e8caa24, in the build folder of the release layout) ended in SIGNOFF PASS and recorded its figures in
-``runs/signoff.csv``, and ``signoff run signoff/pipit.toml --release`` on commit 0119739 passed with nothing open
-(run r26: 32 passed, record 23 of 23). ``runs/r25_release_1_1.rst`` gives every figure against release 1.0.
+Run r35 (``make signoff`` on layout r34) ended in SIGNOFF PASS and recorded its figures in ``runs/signoff.csv``.
+``runs/r35_release_1_1.rst`` gives every figure against release 1.0. The decks' extra rules ran to the end on
+release 1.1's GDS through sign-off's own drc (``make drc-extra``, 35 minutes on six cores) and passed, with no
+marker from the extra rules; the main deck's 910 Pad.fR markers lie in the kit's pads, as on release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -46,31 +56,34 @@ Run r25 (``make signoff`` on commit e8caa24, in the build folder of the release 
      - Release 1.1
    * - Standard cells, power virus; sustained
      - 43.06 mW; 38.25 mW
-     - 38.50 mW; 36.53 mW
+     - 38.61 mW; 36.62 mW
    * - Total, power virus; sustained
      - 120.32 mW; 92.77 mW
-     - 115.71 mW; 91.02 mW
+     - 115.82 mW; 91.11 mW
    * - Macros, power virus; sustained
      - 47.0449 mW; 46.0669 mW
      - 47.0428 mW; 46.0728 mW
    * - Pads, power virus; sustained
      - 30.218 mW; 8.453 mW
-     - 30.166 mW; 8.418 mW
+     - 30.166 mW; 8.419 mW
    * - Setup, sign-off; with the fill
      - +0.447 ns; +0.232 ns
-     - +0.105 ns; -0.055 ns
+     - +0.261 ns; +0.138 ns
    * - Hold, sign-off; with the fill
      - +0.077 ns; +0.067 ns
-     - +0.091 ns; +0.098 ns
+     - +0.080 ns; +0.089 ns
+   * - Clock slew at the slow corner, every clock pin
+     - 205 ps
+     - 208 ps
    * - Static IR drop at the load (worst rail)
      - 0.463%
-     - 0.484%
+     - 0.473%
    * - Current density at 1.25 times
      - 31.56%
-     - 30.74%
+     - 33.47%
    * - Standard cells with the sensor paused
      - 8.38%
-     - 7.93%
+     - 8.08%
    * - FIFO read to event entry
      - 9 cycles
      - 9 cycles
@@ -78,13 +91,8 @@ Run r25 (``make signoff`` on commit e8caa24, in the build folder of the release 
 Open
 ~~~~
 
-* Setup with the fill is -0.055 ns on the worst correlator path, and the fill takes 0.425 ns of shift-mode setup
-  on the scan enable tree, over the fill check's 0.40 ns.
-* Clock slew reaches 391 ps at the slow corner on 20 tree pins, over the 225 ps limit.
-* The power map's derived ceiling fell to 40 mW/mm2 and 154 tiles are over it.
-* The sustained workload's macro power is 5.9 uW over release 1.0's.
-* Control mutants: 16 of 20 caught, against 19 of 20.
-* The decks' extra rules: ran to the end on release 1.1's GDS through sign-off's own drc (``make drc-extra``, 36 minutes on six cores) and passed, with no marker from the extra rules; the main deck's 910 Pad.fR markers lie in the kit's pads, as on release 1.0.
+* The sustained workload's macro power is 5.9 uW over release 1.0's, on the SRAM read data nets.
+* Control mutants: 17 of 20 caught, against 19 of 20; the three survivors change no output by the RTL's reading.
 * As in release 1.0: sign-off's timing reads no fill, sign-off's mutant runs leave out the RTL's assertions, the
   timing models cover functional mode only, and the power-up order of VDD and IOVDD has not been analysed.
 

@@ -217,3 +217,33 @@ every run that decided something. Slack is in ns at the slow corner (setup) and 
      - deck: 0
      - 670,548
      - ``r25_release_1_1.rst``
+   * - r27 to r33
+     - working tree on be3d179
+     - layouts that recover the margins of r24: clock slew, setup with fill, the fill's shift share
+     - final stage +0.031 to +0.534
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r27_r34_margins.rst``
+   * - r34
+     - 7b33c33
+     - release 1.1's layout: scan enable tree kept at size, compare registers three buffers late
+     - +0.261 (sign-off alone), +0.138 with fill
+     - 0.000
+     - +0.080 (sign-off alone)
+     - 
+     - 
+     - 
+     - ``r27_r34_margins.rst``
+   * - r35
+     - 6834020
+     - ``make signoff`` on r34: SIGNOFF PASS, every project check and the power map pass
+     - +0.261 (sign-off), +0.138 with fill
+     - 0.000
+     - +0.080 (sign-off, fast), +0.089 with fill
+     - 
+     - deck: 0 (extra rules: 0)
+     - 670,205
+     - ``r35_release_1_1.rst``
