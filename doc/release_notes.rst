@@ -4,7 +4,7 @@ Pipit-PDET release notes
 Release 1.1
 -----------
 
-Release 1.1 keeps release 1.0's function, outline, pad ring, pinout and abstract, and lowers the standard-cell
+Release 1.1 is commit c66f47c. It keeps release 1.0's function, outline, pad ring, pinout and abstract, and lowers the standard-cell
 power over the power-virus window from 43.06 to 38.61 mW at the slow corner, 10.3% less. Only the timing models in
 ``views/`` are rebuilt. Sign-off passes and every check of the project passes on its layout (run r35). An earlier
 cut, commit 0119739 (run r25), met the power target at 38.50 mW but missed the fill timing, clock slew and power
@@ -42,7 +42,8 @@ What changed
 Figures
 ~~~~~~~
 
-Run r35 (``make signoff`` on layout r34) ended in SIGNOFF PASS and recorded its figures in ``runs/signoff.csv``.
+Run r35 (``make signoff`` on layout r34) ended in SIGNOFF PASS and recorded its figures in ``runs/signoff.csv``,
+and ``signoff run signoff/pipit.toml --release`` on commit c66f47c passed (run r36: 32 passed, record 23 of 23).
 ``runs/r35_release_1_1.rst`` gives every figure against release 1.0. The decks' extra rules ran to the end on
 release 1.1's GDS through sign-off's own drc (``make drc-extra``, 35 minutes on six cores) and passed, with no
 marker from the extra rules; the main deck's 910 Pad.fR markers lie in the kit's pads, as on release 1.0.

@@ -247,3 +247,13 @@ every run that decided something. Slack is in ns at the slow corner (setup) and 
      - deck: 0 (extra rules: 0)
      - 670,205
      - ``r35_release_1_1.rst``
+   * - r36
+     - c66f47c
+     - ``signoff run --release`` on r34's layout: SIGNOFF PASS, 32 passed, record 23 of 23
+     - +0.261 (sign-off)
+     - 0.000
+     - +0.080 (sign-off, fast)
+     - 
+     - deck: 0
+     - 670,205
+     - ``r35_release_1_1.rst``

@@ -6,7 +6,9 @@ the GDS and the hand-off views, the whole sign-off with ``--record``, the projec
 32 minutes. Sign-off ended in SIGNOFF PASS, every project check passed, and the power map passed (read with the
 per-tile rails of commit cadbf31, ``doc/checks.rst``). ``make workloads``, ``make power-table``, ``make latency``,
 ``make proof-points`` and ``make drc-extra`` ran on the same layout afterwards. ``make proof-power-rtl`` was not run
-again: the RTL is unchanged since run r25, where it passed.
+again: the RTL is unchanged since run r25, where it passed. ``signoff run signoff/pipit.toml --release`` on the
+release commit c66f47c, which holds r35's record, passed in 25 minutes (run r36: SIGNOFF PASS, 32 passed, record 23
+of 23; its mutant bars count the locked bench alone, 28 of 30 and 16 of 20).
 
 .. code-block:: text
 
