@@ -440,8 +440,9 @@ the fault at each of the cell's 2,560 placements in chip coordinates. A run with
 
 The extra rules ran to the end through ``make drc-extra``. On release 1.0's GDS (34 minutes) they flagged the
 flow's pad straps under the top metals' slit rule (Slt.c.TM1 on four VSS straps, Slt.c.TM2 on one VDD landing),
-which the flow now keeps to 28 um. On release 1.1's GDS (run r25's layout, 36 minutes) sign-off's drc with the
-extra rules passed: the extra rules gave no marker, and the main deck's 910 Pad.fR markers lie in the kit's pads.
+which the flow now keeps to 28 um. On release 1.1's GDS (layout r34, 35 minutes; also on its first layout r24, 36
+minutes) sign-off's drc with the extra rules passed: the extra rules gave no marker, and the main deck's 910 Pad.fR
+markers lie in the kit's pads.
 
 Merging the SRAM layouts
 ~~~~~~~~~~~~~~~~~~~~~~~~
