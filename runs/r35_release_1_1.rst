@@ -193,3 +193,11 @@ power on the SRAM read data nets (internal power is equal to the last digit); th
 and each net runs 25.7 um on average, 16.2 um down to the first free row and 9.1 um along it. Control mutants: 17 of
 20 against 19 of 20; the survivors 99, 100 and 107 change no output by the RTL's reading (``doc/checks.rst``), and
 sign-off's proof does not decide them within its time. Both stay in ``signoff/pending``.
+
+One more layout was tried for the read data nets after the release run (trial x37, from the working tree on commit
+c34f33f, not committed): each SRAM's read flip-flops in two rows beside its edge, every other one in the second
+row, each with its D pin under its own pin. The nets fell from 25.7 to 22.7 um on average (16.8 um away from the
+edge, 5.5 um along it), and the sustained workload's macro power to 46.0709 mW, still 4.0 uW over release 1.0's;
+the standard cells rose to 38.758 mW over the power-virus window (clock group 7.70 mW), over the target, while
+sign-off's setup (+0.312 ns), hold (+0.076 ns) and clocks passed. The 10 um halo round each macro, where the rows
+are cut, sets most of the distance. The trial was not taken.
