@@ -43,10 +43,7 @@ set wire_share 0.02
 # shift has 10 ns of setup slack, and the fill then took 0.56 ns of it (layout r33).
 remove_fillers
 pad_delay_cells
-set scan_enable [get_cells [scan_enable_cells]]
-set_dont_touch $scan_enable
-repair_routed $margin $::env(RCX_RULES) $wire_share
-unset_dont_touch $scan_enable
+keep_scan_enable { repair_routed $margin $::env(RCX_RULES) $wire_share }
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 detailed_route -output_drc $::env(RESULTS)/10_final_drc_eco.rpt

@@ -71,52 +71,10 @@ proc size_clock_drivers {target larger} {
 }
 set stuck [size_clock_drivers $clock_slew_target $larger]
 
-# Hand each slow load of a largest-size driver to the nearest sibling of the same kind
+# Put a repeater at the end of the strip round which a slow load of a largest-size driver turns
 # A tree net whose loads lay on both sides of an SRAM strip went round it, 1.9 mm behind a size-16 inverter (layouts
-# r27 and r29). The driver's siblings, fed by the same net with the same kind of cell, give the same edge at about
-# the same time, and one stands on the far side.
+# r27 and r29). The repeater halves that wire, at about a tenth of a nanosecond on that branch alone.
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-set handed 0
-set far {}
-foreach entry $stuck {
-    lassign $entry inst loads
-    set kind [expr {[string match sg13g2_inv_* [[$inst getMaster] getName]] ? "sg13g2_inv_*" : "sg13g2_buf_*"}]
-    set siblings {}
-    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
-        set other [$iterm getInst]
-        if {[$iterm isInputSignal] && $other ne $inst && [string match $kind [[$other getMaster] getName]]} {
-            lappend siblings $other
-        }
-    }
-    foreach load $loads {
-        lassign [[$load getInst] getLocation] x y
-        lassign [$inst getLocation] best_x best_y
-        set best $inst
-        set best_length [expr {abs($best_x - $x) + abs($best_y - $y)}]
-        foreach sibling $siblings {
-            lassign [$sibling getLocation] sibling_x sibling_y
-            set length [expr {abs($sibling_x - $x) + abs($sibling_y - $y)}]
-            if {$length < $best_length} {
-                set best $sibling
-                set best_length $length
-            }
-        }
-        if {$best eq $inst} {
-            lappend far $load
-            continue
-        }
-        set output [expr {[string match sg13g2_inv_* [[$best getMaster] getName]] ? "Y" : "X"}]
-        $load disconnect
-        $load connect [[$best findITerm $output] getNet]
-        puts [format "grt: %s/%s handed from %s to %s, %.0f um away" [[$load getInst] getName] \
-                  [[$load getMTerm] getName] [$inst getName] [$best getName] [expr {$best_length / double($dbu)}]]
-        incr handed
-    }
-}
-
-# Put a repeater at the end of the strip round which a slow load's wire turns, where no sibling is nearer
-# A tree node with one child runs on into its neighbour channel, and the way round the strip between them is the
-# whole wire. The repeater halves it, at about a tenth of a nanosecond on that branch alone.
 set strips [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -130,7 +88,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 set repeaters 0
-foreach load $far {
+foreach load [concat {*}[lmap entry $stuck { lindex $entry 1 }]] {
     set driver [[$load getNet] getFirstOutput]
     lassign [[$driver getInst] getLocation] driver_x driver_y
     lassign [[$load getInst] getLocation] load_x load_y
@@ -162,7 +120,7 @@ foreach load $far {
               [expr {[lindex $place 1] / double($dbu)}] [[$driver getInst] getName]]
     incr repeaters
 }
-if {$handed || $repeaters} {
+if {$repeaters} {
     set stuck [size_clock_drivers $clock_slew_target $larger]
 }
 foreach entry $stuck {

@@ -112,11 +112,16 @@ proc scan_enable_cells {} {
 # the recovery take them down to size 1 on wires of 0.3 pF. The metal fill then took 0.425 ns of shift's setup
 # (layout r24), over its 0.40 ns.
 proc recover_power {margin} {
+    keep_scan_enable { repair_timing -recover_power 100 -setup_margin $margin }
+}
+
+# Run a step with the scan enable's cells kept at their sizes
+proc keep_scan_enable {body} {
     set cells [get_cells [scan_enable_cells]]
     set_dont_touch $cells
-    repair_timing -recover_power 100 -setup_margin $margin
+    uplevel 1 $body
     unset_dont_touch $cells
-    puts "flow: power recovered with the scan enable's [llength $cells] cells kept"
+    puts "flow: the scan enable's [llength $cells] cells kept"
 }
 
 # Size up the scan enable's drivers whose edge is slow
