@@ -257,3 +257,25 @@ every run that decided something. Slack is in ns at the slow corner (setup) and 
      - deck: 0
      - 670,205
      - ``r35_release_1_1.rst``
+   * - x37
+     - working tree on c34f33f
+     - trial: read flip-flops in two rows at the SRAM edge; sustained macros still 4.0 uW over 1.0, standard cells
+       38.758 mW over the target; not taken
+     - +0.312 (sign-off alone)
+     - 
+     - +0.076 (sign-off alone)
+     - 
+     - 
+     - 
+     - ``r35_release_1_1.rst``
+   * - x38
+     - e7d4d98
+     - rebuild through the final stage after a review of the flow code: the same DEF as r34 at every stage from
+       the tree on
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r35_release_1_1.rst``

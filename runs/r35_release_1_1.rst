@@ -201,3 +201,8 @@ edge, 5.5 um along it), and the sustained workload's macro power to 46.0709 mW, 
 the standard cells rose to 38.758 mW over the power-virus window (clock group 7.70 mW), over the target, while
 sign-off's setup (+0.312 ns), hold (+0.076 ns) and clocks passed. The 10 um halo round each macro, where the rows
 are cut, sets most of the distance. The trial was not taken.
+
+A review of the flow code after the release run took out global routing's hand-off of a slow clock load to a
+sibling driver, which had found no sibling on r31 to r34, and joined two copies of the scan enable's dont_touch
+pair into one procedure (commit e7d4d98). Trial x38 rebuilt that commit from synthesis through the final stage in a
+folder of its own: the tree, global route, route and final DEFs equal r34's byte for byte.
