@@ -581,7 +581,9 @@ estimate_parasitics -placement
 set compare_pins 0
 set compare_buffers 0
 foreach inst [$block getInsts] {
-    if {![regexp {^u_core\.u_lane[01]\.u_correlator\.(above_high|below_low|above_previous|below_previous)\$} \
+    # Tie cells take their register's name with a suffix: only the registers count
+    if {![[$inst getMaster] isSequential] || \
+        ![regexp {^u_core\.u_lane[01]\.u_correlator\.(above_high|below_low|above_previous|below_previous)\$} \
               [$inst getName]]} continue
     set slack [get_property [get_pins [$inst getName]/Q] slack_max]
     set count [expr {min(3, max(0, int(($slack - 0.6) / $buffer_delay)))}]
