@@ -106,6 +106,14 @@ Checks
        the register file, BIST controller and clock unit, in functional mode (PDR)
      - Equal pins, and ``bist_en`` only inside the block reset
      - A register file that releases the block reset as BIST starts
+   * - ``proof-mutants``
+     - Sign-off's surviving control mutants 100 (``bist_request`` held at 0 in the sequencer's idle and drain
+       states) and 107 (the drop counters' gate held open), each written as a patch of its module
+       (``tests/cases/mutants``), against the committed module, registers free, clock gates taken as load
+       enables, after reset
+     - Equal
+     - A twin of each that shows at the module's outputs: lane 0's drops no longer open the gate, and
+       ``bist_request`` set in the drain state (``proof-mutants-fault``, which must find both unequal)
    * - ``check-floorplan``
      - Utilization, outline, macro strips, pin sides and chains of the placed design (the flow's own check)
      - The floorplan settings
@@ -255,6 +263,17 @@ Mutants and random starts
    there. Mutant 107 (the drop counters' gate held open) lets the counters reload their own value. Mutant 27
    (lane 0's ``sweep_q`` never reset) is ORed with ``sweep_active``, which is 1 through any reset. Sign-off's
    proof decides none of them within its time, also with ``patience = 4``.
+
+   ``make proof-mutants`` proves mutants 100 and 107 with the team's equivalence tool: each is written as a patch
+   of its module, and the patched module is compared with the committed one from reset, registers free and clock
+   gates taken as load enables, so that an open gate with an unchanged data input counts as equal. Both pass in
+   seconds, and ``make proof-mutants-fault`` finds a twin of each, which changes the module's outputs, unequal;
+   CI runs both. The patches repeat sign-off's mutations as read from its mutated netlist (``mutants/mutated.v``
+   of run r35): for 100 the value that ``bist_request`` keeps outside the reset and BIST states is ANDed with the
+   mutant's switch, and for 107 the switch is ORed into the gate's enable. Mutant 99 has no such proof: it
+   changes lane 1's ``busy`` output, and through the lane's clock gate the pipeline registers and the SRAMs'
+   address pins while they are idle, so only a proof of the core with the SRAMs' idle pins left free could
+   decide it, and none was written.
 
    Two-state simulation starts every net at 0 or 1, and a flip-flop's asynchronous reset acts there only on its
    falling edge, whereas the cell clears on the level. A derived reset that starts low clears nothing until it has

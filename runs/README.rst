@@ -279,3 +279,36 @@ every run that decided something. Slack is in ns at the slow corner (setup) and 
      - 
      - 
      - ``r35_release_1_1.rst``
+   * - x39
+     - working tree on fe30e22
+     - trial: a 2 um halo on the SRAMs' pin edge; read nets 25.5 to 17.5 um, sustained macros 2.0 uW over 1.0,
+       standard cells 38.727 mW; not taken
+     - +0.317 (the flow's final report)
+     - 0.000
+     - +0.092 (the flow's final report)
+     - 
+     - 
+     - 
+     - ``x39_x40_read_nets.rst``
+   * - x40
+     - working tree on fe30e22
+     - trial: x39 and the read flip-flops in the two rows at their pins; read nets 9.4 um, sustained macros 3.4 uW
+       under 1.0, standard cells 38.825 mW over the target; not taken
+     - +0.311 (sign-off alone)
+     - 
+     - +0.067 (sign-off alone)
+     - 
+     - 
+     - 
+     - ``x39_x40_read_nets.rst``
+   * - x41
+     - cb2a8f7
+     - rebuild through the final stage with only registers counted as compare registers: the tree, route and
+       final DEFs equal r34's byte for byte
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``x39_x40_read_nets.rst``

@@ -200,7 +200,8 @@ row, each with its D pin under its own pin. The nets fell from 25.7 to 22.7 um o
 edge, 5.5 um along it), and the sustained workload's macro power to 46.0709 mW, still 4.0 uW over release 1.0's;
 the standard cells rose to 38.758 mW over the power-virus window (clock group 7.70 mW), over the target, while
 sign-off's setup (+0.312 ns), hold (+0.076 ns) and clocks passed. The 10 um halo round each macro, where the rows
-are cut, sets most of the distance. The trial was not taken.
+are cut, sets most of the distance. The trial was not taken. Trials x39 and x40 later took the halo and the
+flip-flops on further, and found why release 1.0's figure was lower (``x39_x40_read_nets.rst``).
 
 A review of the flow code after the release run took out global routing's hand-off of a slow clock load to a
 sibling driver, which had found no sibling on r31 to r34, and joined two copies of the scan enable's dont_touch
