@@ -262,7 +262,10 @@ Mutants and random starts
    (``bist_request`` held at 0 in the sequencer's idle and drain states) forces a value the register already has
    there. Mutant 107 (the drop counters' gate held open) lets the counters reload their own value. Mutant 27
    (lane 0's ``sweep_q`` never reset) is ORed with ``sweep_active``, which is 1 through any reset. Sign-off's
-   proof decides none of them within its time, also with ``patience = 4``.
+   proof leaves 99 and 100 undecided at its solver's conflict limit, also with ``patience = 4``. For 107 its log
+   (``mutants/proofs/proof107.log`` of run r35) reads "Networks are not equivalent", with an output asserted in the
+   first frame: its proof cuts instances out of the design, and the drop counters' clock gate is such an instance,
+   whose enable the mutant holds at 1. That reading of the log was not checked further.
 
    ``make proof-mutants`` proves mutants 100 and 107 with the team's equivalence tool: each is written as a patch
    of its module, and the patched module is compared with the committed one from reset, registers free and clock
