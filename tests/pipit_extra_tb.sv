@@ -35,25 +35,8 @@ module pipit_extra_tb;
   logic        test_mode = 1'b0;
   logic        test_scan_en = 1'b0;
 
-  pipit_chip dut (
-    .clk_core     (clk_core),
-    .rst_n        (rst_n),
-    .sensor_clk   (sensor_clk),
-    .sensor_valid (sensor_valid),
-    .sensor_frame (sensor_frame),
-    .sensor_data  (sensor_data),
-    .event_clk    (event_clk),
-    .event_valid  (event_valid),
-    .event_first  (event_first),
-    .event_data   (event_data),
-    .event_hold   (event_hold),
-    .spi_sclk     (spi_sclk),
-    .spi_cs_n     (spi_cs_n),
-    .spi_mosi     (spi_mosi),
-    .spi_miso     (spi_miso),
-    .test_mode    (test_mode),
-    .test_scan_en (test_scan_en)
-  );
+  // The ports above bear the chip's port names
+  pipit_chip dut (.*);
 
   string test_name = "fifo_overflow";
   int unsigned seed = 1;
