@@ -129,6 +129,23 @@ foreach entry $stuck {
           [format %.2f $clock_slew_target] ns"
 }
 
+# Size up the scan enable's drivers whose edge is slow
+# The tree stands still outside shift, so larger cells cost only leakage, and they keep the metal fill's share of
+# shift's setup small: drivers of size 1 and 2 on wires of 0.3 pF lost 0.56 ns to the fill (layout r33).
+proc size_scan_enable {target larger} {
+    set resized 0
+    foreach name [scan_enable_cells] {
+        set inst [[ord::get_db_block] findInst $name]
+        set master [[$inst getMaster] getName]
+        if {![dict exists $larger $master]} continue
+        set output [expr {[string match sg13g2_inv_* $master] ? "Y" : "X"}]
+        if {[get_property [get_pins $name/$output] slew_max] <= $target} continue
+        replace_cell $name [dict get $larger $master]
+        incr resized
+    }
+    return $resized
+}
+
 # Size up the scan enable's tree until each driver's edge is under 0.3 ns
 for {set round 0} {$round < 4} {incr round} {
     estimate_parasitics -global_routing

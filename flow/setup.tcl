@@ -123,20 +123,3 @@ proc keep_scan_enable {body} {
     unset_dont_touch $cells
     puts "flow: the scan enable's [llength $cells] cells kept"
 }
-
-# Size up the scan enable's drivers whose edge is slow
-# The tree stands still outside shift, so larger cells cost only leakage, and they keep the metal fill's share of
-# shift's setup small: drivers of size 1 and 2 on wires of 0.3 pF lost 0.56 ns to the fill (layout r33).
-proc size_scan_enable {target larger} {
-    set resized 0
-    foreach name [scan_enable_cells] {
-        set inst [[ord::get_db_block] findInst $name]
-        set master [[$inst getMaster] getName]
-        if {![dict exists $larger $master]} continue
-        set output [expr {[string match sg13g2_inv_* $master] ? "Y" : "X"}]
-        if {[get_property [get_pins $name/$output] slew_max] <= $target} continue
-        replace_cell $name [dict get $larger $master]
-        incr resized
-    }
-    return $resized
-}
