@@ -312,3 +312,14 @@ every run that decided something. Slack is in ns at the slow corner (setup) and 
      - 
      - 
      - ``x39_x40_read_nets.rst``
+   * - x42
+     - 8e0d824
+     - rebuild through the final stage after a review: the tree, global route, route and final DEFs equal r34's
+       byte for byte
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``x39_x40_read_nets.rst``

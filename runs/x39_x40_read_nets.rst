@@ -156,3 +156,10 @@ Trial x41: the fix in cb2a8f7 on main's flow
 
 A rebuild of commit cb2a8f7 from synthesis through the final stage in a folder of its own gives tree, route and
 final DEFs equal to r34's byte for byte, so the fix leaves the release layout as it is.
+
+Trial x42: a review mend on main's flow
+---------------------------------------
+
+A review of this stop's change moved ``size_scan_enable``, which only global routing calls, from
+``flow/setup.tcl`` into ``flow/global_route.tcl`` (commit 8e0d824). A rebuild of that commit from synthesis
+through the final stage gives tree, global route, route and final DEFs equal to r34's byte for byte.
