@@ -266,16 +266,41 @@ module pipit_extra_tb;
     expect_register(REG_DROPPED, 16'h0000, "(cleared by a write)");
   endtask
 
+  // Check that the drop counters' clock ran only for drops and clears
+  // The gate in the output block opens for a drop or a clear of EVENT_DROPS0 or 1, so its edges can't exceed the
+  // drops that the two registers count before the clears, plus the clears that the bench writes.
+  task automatic check_drops_clock();
+    logic [15:0] drops0;
+    logic [15:0] drops1;
+    longint unsigned allowed;
+    spi_read(REG_EVENT_DROPS0, drops0);
+    spi_read(REG_EVENT_DROPS1, drops1);
+    spi_write(REG_EVENT_DROPS0, 16'hFFFF);
+    spi_write(REG_EVENT_DROPS1, 16'hFFFF);
+    expect_register(REG_EVENT_DROPS0, 16'h0000, "(cleared by a write)");
+    expect_register(REG_EVENT_DROPS1, 16'h0000, "(cleared by a write)");
+    allowed = longint'(drops0) + longint'(drops1) + 2;
+    $display("[%0.1f ns] drop-counter clock: %0d edges for %0d drops and 2 clears", $realtime,
+             pipit_drops_clock_pkg::edges, longint'(drops0) + longint'(drops1));
+    if (pipit_drops_clock_pkg::gates != 1)
+      fail($sformatf("found %0d drop-counter clock gates, 1 expected", pipit_drops_clock_pkg::gates));
+    if (pipit_drops_clock_pkg::edges > allowed)
+      fail($sformatf("drop-counter clock ran %0d edges, over the %0d drops and clears", pipit_drops_clock_pkg::edges,
+                     allowed));
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     $display("[%0.1f ns] run %s, seed %0d", $realtime, test_name, seed);
     start_chip();
+    pipit_drops_clock_pkg::armed = 1'b1;
     case (test_name)
       "fifo_overflow": run_fifo_overflow();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+    check_drops_clock();
     finish_run();
   end
 
