@@ -77,6 +77,57 @@ bench-poppy: $(FILE_LIST)
 cases:
 	$(PYTHON) model/make_cases.py
 
+# Second bench in Poppy, with the drop-counter clock check
+# The files and runs are those that sign-off's configuration gives the bench. The bad input is sign-off's mutant
+# 107, the drop counters' gate held open, which changes no output, so only the clock check can fail it.
+EXTRA_OUT ?= $(TB_BUILD)/extra
+EXTRA_BENCH := $(shell $(PYTHON) -c 'import tomllib; print(tomllib.load(open("signoff/pipit.toml", "rb"))["extra_bench"][0]["top"])')
+EXTRA_FILES := $(shell $(PYTHON) -c 'import tomllib; print(" ".join(tomllib.load(open("signoff/pipit.toml", "rb"))["extra_bench"][0]["files"]))')
+EXTRA_RUNS := $(shell $(PYTHON) -c 'import tomllib; print(" ".join(tomllib.load(open("signoff/pipit.toml", "rb"))["extra_bench"][0]["plusargs"]))')
+EXTRA_FAULT_PATCH := tests/cases/mutants/m107_drops_gate_open.patch
+EXTRA_FAULT_MESSAGE := drop-counter clock ran
+
+.PHONY: extra-bench extra-bench-fault
+
+# Run the second bench on the given RTL folder, into a log per run: folder, log prefix
+define run_extra
+	@printf '%s\n' $(addprefix +define+,$(KIT_DEFINES)) $(KIT_MODELS) $(addprefix $(1)/,$(RTL_FILES)) \
+	    $(EXTRA_FILES) > $(EXTRA_OUT)/$(2).f
+	@for plusargs in $(EXTRA_RUNS); do \
+	    run=$$(echo "$$plusargs" | sed 's/^+test=//'); \
+	    echo "extra-bench: running $$run on $(2)"; \
+	    poppy sim -f $(EXTRA_OUT)/$(2).f --top $(EXTRA_BENCH) --seed $(SEED) $$plusargs +seed=$(SEED) \
+	        +period_ns=$(PERIOD_NS) > $(EXTRA_OUT)/$(2)_$$run.log 2>&1; \
+	done
+endef
+
+extra-bench:
+	@rm -rf $(EXTRA_OUT)/rtl.f $(EXTRA_OUT)/rtl_*.log && mkdir -p $(EXTRA_OUT)
+	$(call run_extra,.,rtl)
+	@failed=0; \
+	for log in $(EXTRA_OUT)/rtl_*.log; do \
+	    grep -m 1 'drop-counter clock:' $$log; \
+	    verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -n 1); \
+	    echo "extra-bench: $$(basename $$log .log) $${verdict:-ended without a verdict}"; \
+	    [ "$$verdict" = "BENCH PASS" ] || failed=1; \
+	done; \
+	exit $$failed
+
+extra-bench-fault:
+	@rm -rf $(EXTRA_OUT)/fault $(EXTRA_OUT)/fault_*.log && mkdir -p $(EXTRA_OUT)/fault
+	@cp -r rtl $(EXTRA_OUT)/fault/
+	patch -s -d $(EXTRA_OUT)/fault -p1 < $(EXTRA_FAULT_PATCH)
+	$(call run_extra,$(EXTRA_OUT)/fault,fault)
+	@failed=0; \
+	for log in $(EXTRA_OUT)/fault_*.log; do \
+	    verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -n 1); \
+	    if [ "$$verdict" = "BENCH FAIL" ] && grep -m 1 '$(EXTRA_FAULT_MESSAGE)' $$log; then \
+	        echo "extra-bench-fault: $$(basename $$log .log) was caught"; \
+	    else echo "extra-bench-fault: FAIL $$(basename $$log .log) gave '$${verdict:-no verdict}' without '$(EXTRA_FAULT_MESSAGE)'"; \
+	        failed=1; fi; \
+	done; \
+	exit $$failed
+
 model-test:
 	$(PYTHON) model/test_model.py
 
