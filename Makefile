@@ -201,7 +201,7 @@ early: $(RESULTS)/6_place.odb
 # Continuous integration: the model, the sources and bench with coverage and mutants, the proofs of surviving
 # mutants with their bad inputs, the flow through global placement with its floorplan check, its equivalence with
 # the RTL, and the early sign-off on its placed design
-CI_STEPS := model-test ci-signoff proof-interlock proof-interlock-fault proof-mutants proof-mutants-fault ci-flow \
+CI_STEPS := model-test ci-signoff extra-bench extra-bench-fault proof-interlock proof-interlock-fault proof-mutants proof-mutants-fault ci-flow \
     check-floorplan-fault equiv ci-early
 
 ci:
