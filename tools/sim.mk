@@ -81,9 +81,11 @@ cases:
 # The files and runs are those that sign-off's configuration gives the bench. The bad input is sign-off's mutant
 # 107, the drop counters' gate held open, which changes no output, so only the clock check can fail it.
 EXTRA_OUT ?= $(TB_BUILD)/extra
-EXTRA_BENCH := $(shell $(PYTHON) -c 'import tomllib; print(tomllib.load(open("signoff/pipit.toml", "rb"))["extra_bench"][0]["top"])')
-EXTRA_FILES := $(shell $(PYTHON) -c 'import tomllib; print(" ".join(tomllib.load(open("signoff/pipit.toml", "rb"))["extra_bench"][0]["files"]))')
-EXTRA_RUNS := $(shell $(PYTHON) -c 'import tomllib; print(" ".join(tomllib.load(open("signoff/pipit.toml", "rb"))["extra_bench"][0]["plusargs"]))')
+EXTRA_CONFIG = $(PYTHON) -c 'import sys, tomllib; \
+    value = tomllib.load(open("signoff/pipit.toml", "rb"))["extra_bench"][0][sys.argv[1]]; \
+    print(*(value if isinstance(value, list) else [value]), sep="\n")'
+EXTRA_BENCH = $(shell $(EXTRA_CONFIG) top)
+EXTRA_FILES = $(shell $(EXTRA_CONFIG) files)
 EXTRA_FAULT_PATCH := tests/cases/mutants/m107_drops_gate_open.patch
 EXTRA_FAULT_MESSAGE := drop-counter clock ran
 
@@ -93,8 +95,8 @@ EXTRA_FAULT_MESSAGE := drop-counter clock ran
 define run_extra
 	@printf '%s\n' $(addprefix +define+,$(KIT_DEFINES)) $(KIT_MODELS) $(addprefix $(1)/,$(RTL_FILES)) \
 	    $(EXTRA_FILES) > $(EXTRA_OUT)/$(2).f
-	@for plusargs in $(EXTRA_RUNS); do \
-	    run=$$(echo "$$plusargs" | sed 's/^+test=//'); \
+	@$(EXTRA_CONFIG) plusargs | while read -r plusargs; do \
+	    run=$$(echo "$$plusargs" | sed 's/^+test=//; s/ .*//'); \
 	    echo "extra-bench: running $$run on $(2)"; \
 	    poppy sim -f $(EXTRA_OUT)/$(2).f --top $(EXTRA_BENCH) --seed $(SEED) $$plusargs +seed=$(SEED) \
 	        +period_ns=$(PERIOD_NS) > $(EXTRA_OUT)/$(2)_$$run.log 2>&1; \
