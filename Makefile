@@ -198,11 +198,11 @@ equiv: $(RESULTS)/5_scan_stitch.odb
 early: $(RESULTS)/6_place.odb
 	signoff run signoff/pipit.toml --early $(RESULTS)/6_place.def --out $(BUILD)/signoff-early
 
-# Continuous integration: the model, the sources and bench with coverage and mutants, the proofs of surviving
-# mutants with their bad inputs, the flow through global placement with its floorplan check, its equivalence with
-# the RTL, and the early sign-off on its placed design
-CI_STEPS := model-test ci-signoff extra-bench extra-bench-fault proof-interlock proof-interlock-fault proof-mutants proof-mutants-fault ci-flow \
-    check-floorplan-fault equiv ci-early
+# Continuous integration: the model, the sources and bench with coverage and mutants, the second bench with its bad
+# input, the proofs of surviving mutants with their bad inputs, the flow through global placement with its floorplan
+# check, its equivalence with the RTL, and the early sign-off on its placed design
+CI_STEPS := model-test ci-signoff extra-bench extra-bench-fault proof-interlock proof-interlock-fault proof-mutants \
+    proof-mutants-fault ci-flow check-floorplan-fault equiv ci-early
 
 ci:
 	@passed=0; failed=0; \
