@@ -114,6 +114,11 @@ Checks
      - Equal
      - A twin of each that shows at the module's outputs: lane 0's drops no longer open the gate, and
        ``bist_request`` set in the drain state (``proof-mutants-fault``, which must find both unequal)
+   * - ``extra-bench``
+     - The second bench (``tests/pipit_extra_tb.sv``) on the RTL in the simulator, with its count of the drop
+       counters' gated clock edges (``tests/drops_clock_check.sv``)
+     - BENCH PASS, and no more drop-counter clock edges than drops and clears
+     - Sign-off's mutant 107, the drop counters' gate held open (``extra-bench-fault``)
    * - ``check-floorplan``
      - Utilization, outline, macro strips, pin sides and chains of the placed design (the flow's own check)
      - The floorplan settings
@@ -255,17 +260,32 @@ Mutants and random starts
    that the 16-word input FIFO overflows with every word at its head once, and checks DROPPED against the 24
    beats lost each time, FRAME_ERRORS reads 1 after the short frame, and a write clears DROPPED. Sign-off counts it for
    mutants and coverage but not at a release (``[[extra_bench]]``). It catches mutant 92 (a FIFO word written
-   without an accepted write); the same change planted by hand on word 5 failed it too. The survivors of run r35
-   were read in the RTL, not proved. Mutant 99 (lane 1's ``sweep_q`` stuck at 0) keeps the lane's gate open one
-   edge less after a sweep, for pipeline registers that are reloaded before any valid beat, and its other reader
-   is only consulted in the input's drain state, which cannot follow a sweep within a cycle. Mutant 100
-   (``bist_request`` held at 0 in the sequencer's idle and drain states) forces a value the register already has
-   there. Mutant 107 (the drop counters' gate held open) lets the counters reload their own value. Mutant 27
-   (lane 0's ``sweep_q`` never reset) is ORed with ``sweep_active``, which is 1 through any reset. Sign-off's
-   proof leaves 99 and 100 undecided at its solver's conflict limit, also with ``patience = 4``. For 107 its log
-   (``mutants/proofs/proof107.log`` of run r35) reads "Networks are not equivalent", with an output asserted in the
-   first frame: its proof cuts instances out of the design, and the drop counters' clock gate is such an instance,
-   whose enable the mutant holds at 1. That reading of the log was not checked further.
+   without an accepted write); the same change planted by hand on word 5 failed it too.
+
+   The second bench also counts the edges of the drop counters' gated clock. The counters' gate must open only
+   for a drop or a clear of EVENT_DROPS0 or EVENT_DROPS1, so before it ends the bench reads both registers, clears
+   both, and fails if the gate passed more edges than the drops counted and the two clears. Sign-off's flat
+   mutated netlist renames every net, so the counter binds to the kit's clock-gate cell by module name and picks
+   the drop counters' gate by its instance name, which every form of the design keeps; the bench fails unless
+   exactly one gate matches. The check looks inside the chip, at a clock whose extra edges change no output and
+   only cost power. It catches mutant 107 in sign-off's mutant check (run r37), and ``make extra-bench-fault``
+   runs the bench on mutant 107's patch, where it must fail on this check (6,313 edges for 2 clears). In the fifo
+   overflow run no event is dropped, so the check sees the two clears alone.
+
+   The survivors of run r35 were read in the RTL, not proved. Mutant 99 (lane 1's ``sweep_q`` stuck at 0) keeps the
+   lane's gate open one edge less after a sweep, for pipeline registers that are reloaded before any valid beat, and
+   its other reader is only consulted in the input's drain state, which cannot follow a sweep within a cycle. Mutant
+   100 (``bist_request`` held at 0 in the sequencer's idle and drain states) forces a value the register already has
+   there. Mutant 107 (the drop counters' gate held open) lets the counters reload their own value, which the second
+   bench's clock count now catches. Mutant 27 (lane 0's ``sweep_q`` never reset) is ORed with ``sweep_active``, which
+   is 1 through any reset. Sign-off's proof leaves 99 and 100 undecided at its solver's conflict limit, also with
+   ``patience = 4``. For 107 its log (``mutants/proofs/proof107.log`` of run r35) reads "Networks are not
+   equivalent", with an output asserted in the first frame: its proof cuts instances out of the design, and the drop
+   counters' clock gate is such an instance, whose enable the mutant holds at 1. That reading of the log was not
+   checked further. For mutant 99 a second check was tried and dropped: that each SRAM's clock rises at the next core
+   edge whenever its enable pin is high. The lane gates' enables are registered, so every access already gets that
+   edge, and mutant 99 only takes away an idle edge after the sweep. The check passed on mutant 99 and on a lane that
+   held its gate for fewer stages, so no bad input was found that it fails on, and it was not kept.
 
    ``make proof-mutants`` proves mutants 100 and 107 with the team's equivalence tool: each is written as a patch
    of its module, and the patched module is compared with the committed one from reset, registers free and clock

@@ -98,7 +98,8 @@ Open
   figure only with the standard cells over their target, and were not taken (``runs/x39_x40_read_nets.rst``).
 * Control mutants: 17 of 20 caught, against 19 of 20; the three survivors change no output by the RTL's reading.
   After the release, main proves survivors 100 and 107 equal to the design at their module with the team's
-  equivalence tool (``make proof-mutants``); sign-off's own count stays 17.
+  equivalence tool (``make proof-mutants``), and its second bench counts the drop counters' clock edges, which
+  catches 107: 18 of 20 in sign-off's count on main (run r37), with release 1.1's RTL and layout.
 * As in release 1.0: sign-off's timing reads no fill, sign-off's mutant runs leave out the RTL's assertions, the
   timing models cover functional mode only, and the power-up order of VDD and IOVDD has not been analysed.
 

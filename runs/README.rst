@@ -257,6 +257,27 @@ every run that decided something. Slack is in ns at the slow corner (setup) and 
      - deck: 0
      - 670,205
      - ``r35_release_1_1.rst``
+   * - r37
+     - e7fefa8
+     - ``make signoff`` on a clean clone, with the second bench's drop-counter clock check: DEFs equal r34's,
+       SIGNOFF PASS, control mutants 18 of 20, every project check and the power map pass
+     - +0.261 (sign-off), +0.138 with fill
+     - 0.000
+     - +0.080 (sign-off, fast), +0.089 with fill
+     - 
+     - deck: 0
+     - 670,205
+     - ``r37_drops_clock_check.rst``
+   * - r38
+     - e7fefa8
+     - ``signoff run --release`` on r37's clone: SIGNOFF PASS, 31 passed, record 23 of 23
+     - +0.261 (sign-off)
+     - 0.000
+     - +0.080 (sign-off, fast)
+     - 
+     - deck: 0
+     - 670,205
+     - ``r37_drops_clock_check.rst``
    * - x37
      - working tree on c34f33f
      - trial: read flip-flops in two rows at the SRAM edge; sustained macros still 4.0 uW over 1.0, standard cells
