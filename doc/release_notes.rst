@@ -95,7 +95,8 @@ Open
 * The sustained workload's macro power is 5.9 uW over release 1.0's, on the SRAM read data nets. Release 1.0's read
   nets drove buffers from its repairs, which carried their flip-flops' load into the standard cells (74.6 uW);
   release 1.1's read path draws 68.7 uW less. Trials after the release that shortened the nets met the macro
-  figure only with the standard cells over their target, and were not taken (``runs/x39_x40_read_nets.rst``).
+  figure only with the standard cells over their target (``runs/x39_x40_read_nets.rst``), or with every power
+  figure met but the fill check failed (``runs/x43_x44_lane_trees.rst``), and were not taken.
 * Control mutants: 17 of 20 caught, against 19 of 20; the three survivors change no output by the RTL's reading.
   After the release, main proves survivors 100 and 107 equal to the design at their module with the team's
   equivalence tool (``make proof-mutants``), and its second bench counts the drop counters' clock edges, which

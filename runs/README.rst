@@ -344,3 +344,25 @@ every run that decided something. Slack is in ns at the slow corner (setup) and 
      - 
      - 
      - ``x39_x40_read_nets.rst``
+   * - x43
+     - working tree on b2f051a
+     - trial: each lane's clock tree split by channel; standard cells 38.276 mW, sustained macros 46.0726 mW;
+       fill check fails (shift hold's fill share)
+     - +0.259 (sign-off), +0.105 with fill
+     - 
+     - +0.075 (sign-off, fast)
+     - 
+     - not run
+     - 
+     - ``x43_x44_lane_trees.rst``
+   * - x44
+     - working tree on b2f051a
+     - trial: x40 and the split; every power figure met (cells 38.698 mW, sustained macros 46.0635 mW), fill check
+       fails (setup with fill, shift hold's fill share)
+     - +0.084 (sign-off), -0.028 with fill
+     - 
+     - +0.078 (sign-off, fast)
+     - 
+     - not run
+     - 
+     - ``x43_x44_lane_trees.rst``
