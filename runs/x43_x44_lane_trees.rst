@@ -131,14 +131,18 @@ alone (x43) took 0.335 mW off r34's standard cells, most of it in the clock grou
 
 Neither passes the fill check (``make check-fill``). In x44 the worst setup path, lane 1's window register to a
 correlator sum (``window[24]`` to ``current_sum_q[5][14]``), has 0.084 ns at sign-off and -0.028 ns with the fill.
-In both trials the worst hold in shift mode at the slow corner moves from 0.263 or 0.270 ns to 0.210 or 0.212 ns
-with the fill, on scan paths from the SPI registers (x43: ``edge_count[2]`` to a lane 1 correlator register's scan
-input), 0.05 ns over the fill's 0.020 ns share of hold, though the slack stays positive. In r34 the same check
-passes (``r37_drops_clock_check.rst``). The middle roots' extra trunk puts the two halves of a lane within the
-evening's means but not register by register, and lane 1's correlator path in x44 crosses between them. The final
-stage left 3,607 nets under 1.0 ns of setup slack in x44 (r34: 3,239). Not run on either trial: the decks, IR,
-current density, the power map, the workloads' figures beyond power, and the floorplan check.
+Its launching register hangs on the channel tree and takes the clock at 3.550 ns, and its capturing register on the
+middle tree at about 3.13 ns, so the path loses 0.42 ns to skew. The split follows the strip, not the logic: of lane 1's
+registers on the middle tree in x44, 230 are the correlator's (149 on the channel tree), 82 the accumulator's, 81 the
+write-back's and 38 the window's, so paths inside each of those blocks cross between two trees that are evened only
+by their means. In both trials the worst hold in shift mode at the slow corner moves from 0.263 or 0.270 ns to 0.210
+or 0.212 ns with the fill, on scan paths from the SPI registers (x43: ``edge_count[2]`` to a lane 1 correlator
+register's scan input), 0.05 ns over the fill's 0.020 ns share of hold, though the slack stays positive. In r34 the
+same check passes (``r37_drops_clock_check.rst``). The final stage left 3,607 nets under 1.0 ns of setup slack in x44
+(r34: 3,239). Not run on either trial: the decks, IR, current density, the power map, the workloads' figures beyond
+power, and the floorplan check.
 
 The item stays open. x44 is the fourth attempt on the sustained macro power (x37, x39, x40, x44) and the first to
-meet every power figure together; what limits it is setup and the fill's share of hold, which a next attempt would
-take up by evening the two halves of each lane at the registers that talk across the strip.
+meet every power figure together. What limits it is the skew between the two trees of a lane, which the split puts
+across the correlator and its neighbours. A next attempt would split each lane's tree by block instead, keeping each
+of those blocks on one tree, or even the two trees register by register at the paths that cross.
