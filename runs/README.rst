@@ -366,3 +366,14 @@ every run that decided something. Slack is in ns at the slow corner (setup) and 
      - not run
      - 
      - ``x43_x44_lane_trees.rst``
+   * - x45
+     - working tree on fbc1c98
+     - trial: x44 with only the 512x32 SRAM wrappers' registers on the middle root; standard cells 39.353 mW,
+       stopped after the power check
+     - +0.262 (flow)
+     - 
+     - 
+     - 
+     - not run
+     - 
+     - ``x43_x44_lane_trees.rst``

@@ -1,9 +1,9 @@
-Trials x43 and x44: each lane's clock tree split by channel
-===========================================================
+Trials x43 to x45: each lane's clock tree split in two
+======================================================
 
 Trial x40 (``x39_x40_read_nets.rst``) brought the sustained workload's macro power under release 1.0's by putting
 the SRAMs' read flip-flops at their pins, but the standard cells rose over their target because the tree builder
-took lane 0's trunk across a strip of macros before its first branch. These trials act on that cause. Neither was
+took lane 0's trunk across a strip of macros before its first branch. These trials act on that cause. None was
 taken: the release stays layout r34.
 
 The cause
@@ -142,7 +142,15 @@ same check passes (``r37_drops_clock_check.rst``). The final stage left 3,607 ne
 (r34: 3,239). Not run on either trial: the decks, IR, current density, the power map, the workloads' figures beyond
 power, and the floorplan check.
 
-The item stays open. x44 is the fourth attempt on the sustained macro power (x37, x39, x40, x44) and the first to
-meet every power figure together. What limits it is the skew between the two trees of a lane, which the split puts
-across the correlator and its neighbours. A next attempt would split each lane's tree by block instead, keeping each
-of those blocks on one tree, or even the two trees register by register at the paths that cross.
+Trial x45 kept x44 but put only the 512x32 SRAM wrappers' registers on the middle root (88 a lane), by name, so that
+the correlator, accumulator, write-back and window each stay on one tree. The channel trees still spanned both
+channels: lane 1's middle tree came at 4.368 ns before evening and lane 0's channel tree at 3.777 ns, every branch
+was evened to about 4.33 ns, and the standard cells drew 39.353 mW over the power virus (clock group 8.557 mW), so
+x45 was stopped after the power check. Its flow setup slack was +0.262 ns.
+
+The item stays open. x44 is the best of five attempts on the sustained macro power (x37, x39, x40, x44, x45) and the
+first to meet every power figure together. What limits it is the skew between the two trees of a lane, which the
+split puts across the correlator and its neighbours. Splitting off only the SRAM wrappers (x45) left lane 0's channel
+tree at 3.777 ns before evening (r34's lane 0: 2.86 ns, x40's: 4.00 ns) and made lane 1's small middle tree the
+latest at 4.368 ns. A next attempt would even the two trees of x44 register by register at the paths that cross, or
+guide the builder's first branch of one lane tree into the lane's own channel.
