@@ -22,12 +22,12 @@ The change
 
 The tree stage splits each lane gate's loads by the strip between the two channels. Those in the lane's own channel
 hang on a root buffer beside the gate, and those in the middle channel on a root at the west gap in the middle
-channel, fed down the gap by a trunk of two buffers of size 8. The builder builds a tree on each root's net, and
-each root is evened out as a branch of its own in place of the gate. ``runs/x44_lane_split.diff`` is x44's whole
-change against commit b2f051a (x40's read flip-flops and halo, and the split); x43 is the split alone. Both were
-built from synthesis through the GDS in work trees of their own (``make final``, ``make gds``, ``make
-check-fill``), and measured with sign-off's power check (``--only power``, both workloads for x44) and
-``--only parasitics,slack,clocks``.
+channel, fed down the gap by a trunk of two buffers of size 8. The builder builds a tree on each root's net, and each
+root is evened out as a branch of its own in place of the gate. ``runs/x44_lane_split.diff`` is the split, which
+applies to the tree stage after x40's own change (``runs/x40_read_flops.diff``); both applied in that order to commit
+b2f051a give x44's flow, and the split alone applied to b2f051a gives x43's. Both were built from synthesis through
+the GDS in work trees of their own (``make final``, ``make gds``, ``make check-fill``), and measured with sign-off's
+power check (``--only power``, both workloads for x44) and ``--only parasitics,slack,clocks``.
 
 .. code-block:: text
 
