@@ -295,7 +295,7 @@ Mutants and random starts
    of run r35): for 100 the value that ``bist_request`` keeps outside the reset and BIST states is ANDed with the
    mutant's switch, and for 107 the switch is ORed into the gate's enable. Mutant 99 has no such proof: it
    changes lane 1's ``busy`` output, and through the lane's clock gate the pipeline registers and the SRAMs'
-   address pins while they are idle, so only a proof of the core with the SRAMs' idle pins left free could
+   clock and data-input pins while they are idle, so only a proof of the core with the SRAMs' idle pins left free could
    decide it, and none was written.
 
    Two-state simulation starts every net at 0 or 1, and a flip-flop's asynchronous reset acts there only on its
@@ -498,9 +498,10 @@ Results
 -------
 
 Release 1.1's figures, from run r35 on layout r34, are in ``runs/r35_release_1_1.rst``, with release 1.0's beside
-them; every check of the project passes there. On release 1.1's first layout (r24, run r25) the fill check, the
-clock slew check and the power map failed (``runs/r25_release_1_1.rst``). The table gives the figures of run r11 (``make signoff`` from a clean build on commit 309890d): the final layout,
-sign-off's parasitics for the clock slew, and its IR and power output for current density and the power map.
+them; every check of the project passes there. On release 1.1's first layout (r24, run r25) the fill check, the clock
+slew check and the power map failed (``runs/r25_release_1_1.rst``). The table gives the figures of run r11 (``make
+signoff`` from a clean build on commit 309890d): the final layout, sign-off's parasitics for the clock slew, and its
+IR and power output for current density and the power map.
 
 .. list-table::
    :header-rows: 1
