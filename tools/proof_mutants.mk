@@ -5,8 +5,8 @@
 # registers free and clock gates taken as load enables. Exit 0 proves the mutant changes no output of its module; any
 # other exit fails the target. Each has a twin with a change that does show at the module's outputs, which must be
 # found unequal (exit 1): proof-mutants-fault.
-# Mutant 99 (lane 1's sweep flag stuck at 0) changes the lane's busy output and the SRAMs' address pins while idle, so
-# it has no module-level proof; doc/checks.rst gives its reading.
+# Mutant 99 (lane 1's sweep flag stuck at 0) changes the lane's busy output and the SRAMs' clock and data-input pins
+# while idle, so it has no module-level proof; doc/checks.rst gives its reading.
 
 PROOF_MUTANTS_OUT ?= $(BUILD)/proof-mutants
 PROOF_MUTANTS_REF ?= HEAD
