@@ -71,7 +71,7 @@ $(STAMPS)/$(1).sha256: $(3) FORCE
 endef
 
 $(eval $(call stamp,synth,$(RTL_FILES) tools/synth.tcl $(SDC_FILES) $(LIBS_SLOW) $(TECH_LEF) $(CELL_LEF)))
-$(eval $(call stamp,floorplan,$(NETLIST) flow/setup.tcl flow/floorplan.tcl flow/floorplan_settings.tcl flow/pad_ring.tcl flow/macro_strips.tcl,$(SYNTH_DIR)/pipit.v))
+$(eval $(call stamp,floorplan,$(NETLIST) flow/setup.tcl flow/floorplan.tcl flow/floorplan_settings.tcl flow/pad_ring.tcl flow/macro_strips.tcl tools/place_hooks.tcl,$(SYNTH_DIR)/pipit.v))
 $(eval $(call stamp,power_grid,$(RESULTS)/1_floorplan.odb flow/setup.tcl flow/power_grid.tcl flow/pad_straps.tcl,$(RESULTS)/1_floorplan.odb))
 $(eval $(call stamp,scan_swap,$(RESULTS)/2_power_grid.odb flow/setup.tcl flow/scan_swap.tcl flow/scan_settings.tcl,$(RESULTS)/2_power_grid.odb))
 $(eval $(call stamp,global_place,$(RESULTS)/3_scan_swap.odb flow/setup.tcl flow/global_place.tcl $(SDC_FILES),$(RESULTS)/3_scan_swap.odb))

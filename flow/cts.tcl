@@ -297,21 +297,73 @@ proc read_flop {iterm} {
 }
 
 # Put each SRAM's read data flip-flops at its output pins
-# The read path allows no logic and little wire. Left to the placer, the flip-flops sat up to tens of microns off
-# their pins, and the output wires' charge, which counts as macro power, moved from layout to layout.
+# The read path allows no logic and little wire, and the output wires' charge counts as macro power. Left to the
+# legalizer, flip-flops moved onto their pins spread up to 50 um off them (layout x39). A flip-flop is wider than two
+# pin pitches, so they stand in the two rows nearest the pin edge, alternately, each with its D pin under its own pin.
+# Overlaps within a row, where two macros meet, push the later flip-flop east.
+proc pin_rows {block box edge x} {
+    set rows {}
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {[$row_box xMin] > $x || [$row_box xMax] < $x} continue
+        if {$edge eq "south" && [$row_box yMax] <= [$box yMin]} {
+            lappend rows [list [expr {[$box yMin] - [$row_box yMax]}] $row]
+        } elseif {$edge eq "north" && [$row_box yMin] >= [$box yMax]} {
+            lappend rows [list [expr {[$row_box yMin] - [$box yMax]}] $row]
+        }
+    }
+    if {[llength $rows] < 2} { error "cts: fewer than two rows beside the pins at x [expr {$x / 1000.0}]" }
+    return [lmap entry [lrange [lsort -integer -index 0 $rows] 0 1] { lindex $entry 1 }]
+}
+set d_offset [expr {round(2.33 * $dbu)}]
 set pin_flops 0
+set placed_flops {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set pins {}
+    set pin_sum 0.0
     foreach iterm [$inst getITerms] {
         if {![$iterm isOutputSignal] || ![string match A_DOUT* [[$iterm getMTerm] getName]]} continue
         if {[$iterm getNet] eq "NULL"} continue
-        set box [$iterm getBBox]
-        move_to [read_flop $iterm] [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
-            [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        set pin [$iterm getBBox]
+        lappend pins [list [expr {([$pin xMin] + [$pin xMax]) / 2}] $iterm]
+        set pin_sum [expr {$pin_sum + ([$pin yMin] + [$pin yMax]) / 2.0}]
+    }
+    if {![llength $pins]} continue
+    set edge [expr {$pin_sum / [llength $pins] > ([$box yMin] + [$box yMax]) / 2.0 ? "north" : "south"}]
+    set index 0
+    foreach entry [lsort -integer -index 0 $pins] {
+        lassign $entry x iterm
+        set row [lindex [pin_rows $block $box $edge $x] [expr {$index % 2}]]
+        set site [[$row getSite] getWidth]
+        set row_box [$row getBBox]
+        set left [expr {[$row_box xMin] + round(double($x - $d_offset - [$row_box xMin]) / $site) * $site}]
+        set flop [read_flop $iterm]
+        lappend placed_flops [list [$row_box yMin] $left $flop [$row getOrient] [$row_box xMax]]
+        incr index
         incr pin_flops
     }
 }
-puts "cts: $pin_flops read data flip-flops moved to their macro pins"
+set east_end -1
+set last_y -1
+foreach entry [lsort -command {apply {{a b} {
+    set order [expr {[lindex $a 0] - [lindex $b 0]}]
+    if {$order == 0} { set order [expr {[lindex $a 1] - [lindex $b 1]}] }
+    return $order
+}}} $placed_flops] {
+    lassign $entry y left flop orient row_end
+    if {$y != $last_y} { set east_end -1 }
+    set left [expr {max($left, $east_end)}]
+    set width [[$flop getMaster] getWidth]
+    if {$left + $width > $row_end} { error "cts: [$flop getName] runs past its row's end" }
+    $flop setOrient $orient
+    $flop setLocation $left $y
+    $flop setPlacementStatus FIRM
+    set east_end [expr {$left + $width}]
+    set last_y $y
+}
+puts "cts: $pin_flops read data flip-flops placed in the two rows beside their macro pins"
 
 # Put each word, entry and counter gate among the registers that it clocks
 # The placer left word gates up to 180 um from their registers, where the tree builder puts the first buffer, and a
@@ -339,6 +391,8 @@ puts "cts: $moved_gates word, entry and counter gates moved among their register
 
 detailed_placement
 check_placement
+# The read flip-flops stood firm while the other cells were legalized round them; later repairs may move them again
+foreach entry $placed_flops { [lindex $entry 2] setPlacementStatus PLACED }
 foreach inst [concat $gates $test_muxes $trunk [list $hub $core_root $link_mux $event_buffer]] {
     $inst setPlacementStatus FIRM
 }

@@ -7,6 +7,11 @@ read_views
 read_timing_views
 read_verilog $::env(NETLIST)
 link_design $::env(DESIGN_TOP)
+
+# Have placement and repairs price the registers' clock power
+source $::env(PLACE_HOOKS)
+price_clock_power
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -57,8 +62,36 @@ make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 source $::env(FLOW_DIR)/pad_ring.tcl
 source $::env(FLOW_DIR)/macro_strips.tcl
 
-# Keep rows out of the macros' halos
-cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+# Keep rows out of the macros' halos: cut them at the narrow halo, then take out what is left of any row inside a
+# macro's keep-out box, which is wider on the edges without pins
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_pin_halo
+set cut 0
+foreach inst $all_macros {
+    lassign [macro_keep_out $inst $macro_halo $macro_pin_halo $dbu] x0 y0 x1 y1
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box xMax] <= $x0 || [$box xMin] >= $x1 || [$box yMax] <= $y0 || [$box yMin] >= $y1} continue
+        set site [$row getSite]
+        set site_dbu [$site getWidth]
+        lassign [$row getOrigin] row_x row_y
+        set name [$row getName]
+        set orient [$row getOrient]
+        set spacing [$row getSpacing]
+        set west_sites [expr {($x0 - [$box xMin]) / $site_dbu}]
+        set east_start [expr {[$box xMin] + int(ceil(($x1 - [$box xMin]) / double($site_dbu))) * $site_dbu}]
+        set east_sites [expr {([$box xMax] - $east_start) / $site_dbu}]
+        odb::dbRow_destroy $row
+        # Keep a piece only where it is as long as the cut rows' least width
+        if {$west_sites * $site_dbu >= $macro_halo * $dbu} {
+            odb::dbRow_create $block ${name}_w $site [$box xMin] $row_y $orient HORIZONTAL $west_sites $spacing
+        }
+        if {$east_sites * $site_dbu >= $macro_halo * $dbu} {
+            odb::dbRow_create $block ${name}_e $site $east_start $row_y $orient HORIZONTAL $east_sites $spacing
+        }
+        incr cut
+    }
+}
+puts "floorplan: $cut rows cut in the macros' wide halos"
 
 # Record the outline
 set record [open $::env(RESULTS)/outline.txt w]

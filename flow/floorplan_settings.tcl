@@ -46,6 +46,9 @@ set pad_sides [dict create \
 
 # Macro strips, from north to south: the bank's macro, the wrapper and orientation of each
 set macro_halo 10.0
+# On the edge that holds the signal pins the halo is narrower, so that the first row, and the read flip-flops in it,
+# stand close to the read data pins. 2 um is the macro power grid's own halo.
+set macro_pin_halo 2.0
 set macro_gap 4.8
 set strip_gap 9.6
 set macro_strips {
@@ -65,3 +68,30 @@ set channel_logic {
     {u_core?u_lane1?*} lane1
 }
 set least_channel 60.0
+
+# The edge of a placed macro that holds its signal pins, north or south, by the pins' mean height
+proc macro_pin_edge {inst} {
+    set box [$inst getBBox]
+    set sum 0.0
+    set count 0
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+        set pin [$iterm getBBox]
+        set sum [expr {$sum + ([$pin yMin] + [$pin yMax]) / 2.0}]
+        incr count
+    }
+    if {!$count} { error "macro_strips: [$inst getName] has no signal pin" }
+    return [expr {$sum / $count > ([$box yMin] + [$box yMax]) / 2.0 ? "north" : "south"}]
+}
+
+# Keep-out box of a placed macro in database units: the halo round it, narrower on its pin edge
+proc macro_keep_out {inst halo pin_halo dbu} {
+    set box [$inst getBBox]
+    set wide [expr {round($halo * $dbu)}]
+    set narrow [expr {round($pin_halo * $dbu)}]
+    set edge [macro_pin_edge $inst]
+    set south [expr {$edge eq "south" ? $narrow : $wide}]
+    set north [expr {$edge eq "north" ? $narrow : $wide}]
+    return [list [expr {[$box xMin] - $wide}] [expr {[$box yMin] - $south}] \
+                 [expr {[$box xMax] + $wide}] [expr {[$box yMax] + $north}]]
+}

@@ -115,10 +115,8 @@ foreach strip $strips {
         $inst setPlacementStatus FIRM
 
         # Keep cells out of the halo, in global placement too
-        set box [$inst getBBox]
-        set halo [expr {round($macro_halo * $dbu)}]
-        odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-            [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+        lassign [macro_keep_out $inst $macro_halo $macro_pin_halo $dbu] x0 y0 x1 y1
+        odb::dbBlockage_create $block $x0 $y0 $x1 $y1
         set x [expr {$x + $width + $macro_gap}]
     }
     puts [format "macro_strips: %s strip %.1f um long at y %.2f, %s" $name $length $y $orientation]

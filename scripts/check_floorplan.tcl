@@ -94,11 +94,9 @@ foreach inst $macros {
 verdict [expr {$illegal == 0 && [llength $macros] == 12}] "[llength $macros] macros placed legally, $illegal faults"
 
 # Check that no cell stands in a macro's halo
-set halo [expr {round($macro_halo * $dbu)}]
 set keep_outs [lmap inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+    macro_keep_out $inst $macro_halo $macro_pin_halo $dbu
 }]
 set intruders 0
 foreach inst [$block getInsts] {
@@ -112,7 +110,7 @@ foreach inst [$block getInsts] {
         }
     }
 }
-verdict [expr {$intruders == 0}] "$intruders cells in the macros' $macro_halo um halos"
+verdict [expr {$intruders == 0}] "$intruders cells in the macros' halos ($macro_halo um, $macro_pin_halo um on the pin edge)"
 
 # Check each port's pad side
 proc pad_side {block inst} {
