@@ -116,9 +116,12 @@ Checks
        ``bist_request`` set in the drain state (``proof-mutants-fault``, which must find both unequal)
    * - ``extra-bench``
      - The second bench (``tests/pipit_extra_tb.sv``) on the RTL in the simulator, with its count of the drop
-       counters' gated clock edges (``tests/drops_clock_check.sv``)
-     - BENCH PASS, and no more drop-counter clock edges than drops and clears
-     - Sign-off's mutant 107, the drop counters' gate held open (``extra-bench-fault``)
+       counters' gated clock edges (``tests/drops_clock_check.sv``) and of each lane gate's edges from the last
+       reset on (``tests/lane_clock_check.sv``)
+     - BENCH PASS, no more drop-counter clock edges than drops and clears, and as many edges from one lane gate as
+       from the other
+     - Sign-off's mutants 107, the drop counters' gate held open, and 99, lane 1's sweep flag stuck at 0, each as a
+       patch of the RTL (``extra-bench-fault``)
    * - ``check-floorplan``
      - Utilization, outline, macro strips, pin sides and chains of the placed design (the flow's own check)
      - The floorplan settings
@@ -271,6 +274,15 @@ Mutants and random starts
    only cost power. It catches mutant 107 in sign-off's mutant check (run r37), and ``make extra-bench-fault``
    runs the bench on mutant 107's patch, where it must fail on this check (6,313 edges for 2 clears). In the fifo
    overflow run no event is dropped, so the check sees the two clears alone.
+
+   The second bench also counts the edges of each lane's clock gate from the release of the last reset in its
+   start-up, through the sweep that follows, to its end, and fails unless both lanes' gates passed the same number.
+   Both lanes take the same beats, sweep and reset, and each gate's enable is registered from the same terms, so a
+   difference means that one lane's clock ran when the other's did not. The gates are found by instance name as
+   above, and the bench fails unless exactly one gate of each lane matches. Counting starts at the last reset
+   because the state before the first one is drawn at random. ``make extra-bench-fault`` runs the bench on a
+   patch that takes lane 1's sweep flag out of its busy output, as mutant 99 does, where it must fail on this
+   check (2,224 edges from lane 0 and 2,223 from lane 1).
 
    The survivors of run r35 were read in the RTL, not proved. Mutant 99 (lane 1's ``sweep_q`` stuck at 0) keeps the
    lane's gate open one edge less after a sweep, for pipeline registers that are reloaded before any valid beat, and

@@ -18,10 +18,11 @@ gds = "$layout/11_gds.gds"
 
 # A second bench of the chip beside the locked one, for mutants and coverage; a release counts only the locked bench
 # It fills the input FIFO by stopping clk_core while the sensor sends, and checks the lost-beat count. It also checks
-# that the drop counters' clock runs only for a drop or a clear (tests/drops_clock_check.sv).
+# that the drop counters' clock runs only for a drop or a clear (tests/drops_clock_check.sv), and that the two lanes'
+# clock gates pass the same edges (tests/lane_clock_check.sv).
 [[extra_bench]]
 top = "pipit_extra_tb"
-files = ["tb/pipit_tb_pkg.sv", "tests/drops_clock_check.sv", "tests/pipit_extra_tb.sv"]
+files = ["tb/pipit_tb_pkg.sv", "tests/drops_clock_check.sv", "tests/lane_clock_check.sv", "tests/pipit_extra_tb.sv"]
 plusargs = ["+test=fifo_overflow"]
 timescale = "1ns/1ps"
 

@@ -196,6 +196,7 @@ module pipit_extra_tb;
       #(RESET_LOW_MIN / 2.0);
       rst_n = 1'b1;
     end
+    pipit_lane_clock_pkg::armed = 1'b1;
     $asserton(0, dut);
     cs_rise_time = $realtime;
     wait_ready(1000);
@@ -289,6 +290,18 @@ module pipit_extra_tb;
                      allowed));
   endtask
 
+  // Check that both lane gates passed the same edges since the last reset, through the sweep that follows it
+  task automatic check_lane_clocks();
+    $display("[%0.1f ns] lane clocks: %0d and %0d edges", $realtime, pipit_lane_clock_pkg::edges[0],
+             pipit_lane_clock_pkg::edges[1]);
+    foreach (pipit_lane_clock_pkg::gates[lane])
+      if (pipit_lane_clock_pkg::gates[lane] != 1)
+        fail($sformatf("found %0d clock gates of lane %0d, 1 expected", pipit_lane_clock_pkg::gates[lane], lane));
+    if (pipit_lane_clock_pkg::edges[0] != pipit_lane_clock_pkg::edges[1])
+      fail($sformatf("lane clocks differ: lane 0 ran %0d edges, lane 1 %0d", pipit_lane_clock_pkg::edges[0],
+                     pipit_lane_clock_pkg::edges[1]));
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -301,6 +314,7 @@ module pipit_extra_tb;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     check_drops_clock();
+    check_lane_clocks();
     finish_run();
   end
 
