@@ -77,17 +77,16 @@ bench-poppy: $(FILE_LIST)
 cases:
 	$(PYTHON) model/make_cases.py
 
-# Second bench in Poppy, with the drop-counter clock check
-# The files and runs are those that sign-off's configuration gives the bench. The bad input is sign-off's mutant
-# 107, the drop counters' gate held open, which changes no output, so only the clock check can fail it.
+# Second bench in Poppy, with the drop-counter and lane clock checks
+# The files and runs are those that sign-off's configuration gives the bench. The bad inputs are sign-off's mutants
+# 107, the drop counters' gate held open, and 99, lane 1's sweep flag stuck at 0, written as patches of the RTL.
+# Neither changes an output, so only the clock checks can fail them.
 EXTRA_OUT ?= $(TB_BUILD)/extra
 EXTRA_CONFIG = $(PYTHON) -c 'import sys, tomllib; \
     value = tomllib.load(open("signoff/pipit.toml", "rb"))["extra_bench"][0][sys.argv[1]]; \
     print(*(value if isinstance(value, list) else [value]), sep="\n")'
 EXTRA_BENCH = $(shell $(EXTRA_CONFIG) top)
 EXTRA_FILES = $(shell $(EXTRA_CONFIG) files)
-EXTRA_FAULT_PATCH := tests/cases/mutants/m107_drops_gate_open.patch
-EXTRA_FAULT_MESSAGE := drop-counter clock ran
 
 .PHONY: extra-bench extra-bench-fault
 
@@ -109,26 +108,33 @@ extra-bench:
 	@failed=0; \
 	for log in $(EXTRA_OUT)/rtl_*.log; do \
 	    grep -m 1 'drop-counter clock:' $$log; \
+	    grep -m 1 'lane clocks:' $$log; \
 	    verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -n 1); \
 	    echo "extra-bench: $$(basename $$log .log) $${verdict:-ended without a verdict}"; \
 	    [ "$$verdict" = "BENCH PASS" ] || failed=1; \
 	done; \
 	exit $$failed
 
-extra-bench-fault:
-	@rm -rf $(EXTRA_OUT)/fault $(EXTRA_OUT)/fault_*.log && mkdir -p $(EXTRA_OUT)/fault
-	@cp -r rtl $(EXTRA_OUT)/fault/
-	patch -s -d $(EXTRA_OUT)/fault -p1 < $(EXTRA_FAULT_PATCH)
-	$(call run_extra,$(EXTRA_OUT)/fault,fault)
+# Run the second bench on a patched copy of the RTL, which must fail with a message: name, patch, message
+define run_extra_fault
+	@rm -rf $(EXTRA_OUT)/$(1) $(EXTRA_OUT)/$(1)_*.log && mkdir -p $(EXTRA_OUT)/$(1)
+	@cp -r rtl $(EXTRA_OUT)/$(1)/
+	patch -s -d $(EXTRA_OUT)/$(1) -p1 < $(2)
+	$(call run_extra,$(EXTRA_OUT)/$(1),$(1))
 	@failed=0; \
-	for log in $(EXTRA_OUT)/fault_*.log; do \
+	for log in $(EXTRA_OUT)/$(1)_*.log; do \
 	    verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -n 1); \
-	    if [ "$$verdict" = "BENCH FAIL" ] && grep -m 1 '$(EXTRA_FAULT_MESSAGE)' $$log; then \
+	    if [ "$$verdict" = "BENCH FAIL" ] && grep -m 1 '$(3)' $$log; then \
 	        echo "extra-bench-fault: $$(basename $$log .log) was caught"; \
-	    else echo "extra-bench-fault: FAIL $$(basename $$log .log) gave '$${verdict:-no verdict}' without '$(EXTRA_FAULT_MESSAGE)'"; \
+	    else echo "extra-bench-fault: FAIL $$(basename $$log .log) gave '$${verdict:-no verdict}' without '$(3)'"; \
 	        failed=1; fi; \
 	done; \
 	exit $$failed
+endef
+
+extra-bench-fault:
+	$(call run_extra_fault,fault_m107,tests/cases/mutants/m107_drops_gate_open.patch,drop-counter clock ran)
+	$(call run_extra_fault,fault_m099,tests/cases/mutants/m099_lane1_sweep_flag_stuck.patch,lane clocks differ)
 
 model-test:
 	$(PYTHON) model/test_model.py
