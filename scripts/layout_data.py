@@ -142,14 +142,18 @@ def read_stripes(path, dbu, nets=("VDD", "VSS")):
     return stripes
 
 
+# Edge that holds the macros' pins, by the strip's orientation
+PIN_EDGES = {"R0": "south", "MX": "north"}
+
+
 def read_settings(path):
-    """The macro strips, halo and least channel height from the floorplan settings."""
+    """The macro strips, halos and least channel height from the floorplan settings."""
     try:
         text = open(path).read()
     except OSError as error:
         raise LayoutError(f"cannot read {path}: {error.strerror}")
     values = {}
-    for name in ("macro_halo", "least_channel", "strip_gap"):
+    for name in ("macro_halo", "macro_pin_halo", "least_channel", "strip_gap"):
         match = re.search(rf"^set {name} (\S+)", text, re.M)
         if not match:
             raise LayoutError(f"{path} sets no {name}")
@@ -161,7 +165,10 @@ def read_settings(path):
     for match in re.finditer(r"\{(\w+) (\w+) ((?:\{[^{}]*\}\s*)+)\}", block.group(1)):
         paths = re.findall(r"\{([^{}]*)\}", match.group(3))
         macros = ["u_core." + ".".join(item.split()) + ".u_macro" for item in paths]
-        strips.append({"name": match.group(1), "macros": macros})
+        # An SRAM's pins lie on its south edge as drawn, so a strip mirrored in x faces them north
+        if match.group(2) not in PIN_EDGES:
+            raise LayoutError(f"{path}: strip {match.group(1)} has orientation {match.group(2)}, not R0 or MX")
+        strips.append({"name": match.group(1), "macros": macros, "pins": PIN_EDGES[match.group(2)]})
     if not strips:
         raise LayoutError(f"{path}: macro_strips holds no strip")
     values["strips"] = strips
@@ -185,8 +192,11 @@ CHANNEL_NAMES = ("lane0", "middle", "lane1")
 
 
 def channel_regions(settings, instances, core):
-    """Rectangles of the logic regions: the channels between strips, and the end gaps beside each strip."""
+    """Rectangles of the logic regions: the channels between strips, and the end gaps beside each strip.
+
+    A channel reaches to the narrower halo on a strip's edge that holds the pins."""
     halo = settings["macro_halo"]
+    pin_halo = settings["macro_pin_halo"]
     strips = []
     for strip in settings["strips"]:
         boxes = []
@@ -194,8 +204,9 @@ def channel_regions(settings, instances, core):
             if macro not in instances:
                 raise LayoutError(f"the layout has no macro {macro} of strip {strip['name']}")
             boxes.append(instances[macro]["box"])
-        strips.append({"name": strip["name"], "box": (min(b[0] for b in boxes), min(b[1] for b in boxes),
-                                                      max(b[2] for b in boxes), max(b[3] for b in boxes))})
+        strips.append({"name": strip["name"], "pins": strip["pins"],
+                       "box": (min(b[0] for b in boxes), min(b[1] for b in boxes),
+                               max(b[2] for b in boxes), max(b[3] for b in boxes))})
     strips.sort(key=lambda strip: -strip["box"][1])
 
     # Find the channels, north to south
@@ -210,8 +221,8 @@ def channel_regions(settings, instances, core):
         raise LayoutError(f"found {len(bands) - 1} channels between the strips, the floorplan makes {len(CHANNEL_NAMES)}")
     edges = []
     for name, upper, lower in zip(CHANNEL_NAMES, bands, bands[1:]):
-        top = upper[-1]["box"][1] - halo
-        bottom = lower[0]["box"][3] + halo
+        top = upper[-1]["box"][1] - (pin_halo if upper[-1]["pins"] == "south" else halo)
+        bottom = lower[0]["box"][3] + (pin_halo if lower[0]["pins"] == "north" else halo)
         regions.append({"channel": name, "box": (core[0], bottom, core[2], top)})
         edges.append((bottom, top))
 
