@@ -47,7 +47,8 @@ set pad_sides [dict create \
 # Macro strips, from north to south: the bank's macro, the wrapper and orientation of each
 set macro_halo 10.0
 # On the edge that holds the signal pins the halo is narrower, so that the first row, and the read flip-flops in it,
-# stand close to the read data pins. 2 um is the macro power grid's own halo.
+# stand close to the read data pins. The macro power grid's halo of 1 um leaves the first row's rails room for their
+# via stacks.
 set macro_pin_halo 2.0
 set macro_gap 4.8
 set strip_gap 9.6

@@ -61,10 +61,13 @@ add_pdn_connect -grid core_grid -layers {Metal5 TopMetal1}
 add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
 
 # Macro grid: Metal5 across each macro's Metal4 supply pins
+# Its halo is 1 um, inside the rows' 2 um on a macro's pin edge. At 2 um the grid left out the first row's via
+# stacks to TopMetal1 along the whole strip, its rails were fed from the ends alone, and the VSS rail beside lane 0's
+# odd strip dropped 12.7 mV, 1.17% (layout r40).
 set macro_masters [lsort -unique [lmap inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { [$inst getMaster] getName } else continue
 }]]
-define_pdn_grid -name macro_grid -voltage_domains CORE -macro -cells $macro_masters -halo 2.0 \
+define_pdn_grid -name macro_grid -voltage_domains CORE -macro -cells $macro_masters -halo 1.0 \
     -grid_over_boundary
 add_pdn_stripe -grid macro_grid -layer Metal5 -width $macro_strap_width -pitch $macro_strap_pitch \
     -offset 2.0 -spacing [expr {$macro_strap_pitch / 2 - $macro_strap_width}]
