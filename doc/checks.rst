@@ -230,8 +230,9 @@ Power map
    load: ``check-current`` writes every Metal1 segment at 1% of its limit or more, and the map takes the worst
    segment inside each tile. Each tile may also draw at most what keeps the channel's static drop within its
    budget, from a fit of the drop against the density of every tile. The worst rails lie where the grid carries
-   current past few cells: on layout r34 the worst tile's rail reads 33.47% at 8.9 mW/mm2, and the worst segment
-   outside the rows, where the rails join the ring, 30.71%.
+   current past few cells: on release 1.1's layout (run r45) the worst tile's rail reads 32.22% at 6.6 mW/mm2,
+   beside lane 0's even strip, and the worst segment outside the rows, where the rails join the ring, 24.55%. On
+   layout r34 they read 33.47% and 30.71%.
 
    Up to release 1.1's first layout the map derived one ceiling in mW/mm2 from the worst Metal1 segment, as the
    power density of the two rows beside it times 70% over its share. That assumed the segment carries its rows'
@@ -297,7 +298,9 @@ Mutants and random starts
    checked further. For mutant 99 a second check was tried and dropped: that each SRAM's clock rises at the next core
    edge whenever its enable pin is high. The lane gates' enables are registered, so every access already gets that
    edge, and mutant 99 only takes away an idle edge after the sweep. The check passed on mutant 99 and on a lane that
-   held its gate for fewer stages, so no bad input was found that it fails on, and it was not kept.
+   held its gate for fewer stages, so no bad input was found that it fails on, and it was not kept. The second
+   bench's lane clock check, which compares the two lanes' gates, catches mutant 99 in sign-off's mutant check (runs
+   r40 and r45), so the control mutants stand at 19 of 20, with 100 the only survivor.
 
    ``make proof-mutants`` proves mutants 100 and 107 with the team's equivalence tool: each is written as a patch
    of its module, and the patched module is compared with the committed one from reset, registers free and clock
@@ -494,9 +497,9 @@ the fault at each of the cell's 2,560 placements in chip coordinates. A run with
 
 The extra rules ran to the end through ``make drc-extra``. On release 1.0's GDS (34 minutes) they flagged the
 flow's pad straps under the top metals' slit rule (Slt.c.TM1 on four VSS straps, Slt.c.TM2 on one VDD landing),
-which the flow now keeps to 28 um. On release 1.1's GDS (layout r34, 35 minutes; also on its first layout r24, 36
-minutes) sign-off's drc with the extra rules passed: the extra rules gave no marker, and the main deck's 910 Pad.fR
-markers lie in the kit's pads.
+which the flow now keeps to 28 um. On release 1.1's GDS (run r45, 37 minutes; also on the earlier layouts r24, r34
+and r39, 35 to 37 minutes) sign-off's drc with the extra rules passed: the extra rules gave no marker, and the main
+deck's 910 Pad.fR markers lie in the kit's pads.
 
 Merging the SRAM layouts
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -509,8 +512,9 @@ deck gives the same 9,614 markers on it.
 Results
 -------
 
-Release 1.1's figures, from run r35 on layout r34, are in ``runs/r35_release_1_1.rst``, with release 1.0's beside
-them; every check of the project passes there. On release 1.1's first layout (r24, run r25) the fill check, the clock
+Release 1.1's figures, from run r45, are in ``runs/r45_release_1_1.rst``, with release 1.0's beside them; every
+check of the project passes there. An earlier cut (run r35 on layout r34, ``runs/r35_release_1_1.rst``) passed them
+too. On release 1.1's first layout (r24, run r25) the fill check, the clock
 slew check and the power map failed (``runs/r25_release_1_1.rst``). The table gives the figures of run r11 (``make
 signoff`` from a clean build on commit 309890d): the final layout, sign-off's parasitics for the clock slew, and its
 IR and power output for current density and the power map.

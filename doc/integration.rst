@@ -255,13 +255,13 @@ Memory BIST and Registers).
 Power, IR drop and current density
 ----------------------------------
 
-The figures come from ``make workloads`` on the layout of run r35, release 1.1's layout. Power is at the slow
+The figures come from ``make workloads`` on the layout of run r45, release 1.1's layout. Power is at the slow
 corner over each workload's window of the testbench (*Pipit-PDET specification*, section Workloads), the IR drop is
 static with the current fed at the core supply pads, and current density is the worst supply segment or via at
 1.25 times the simulated current against 70% of the technology's DC limit (*Project checks*, section Checks). The
 idle figure is the standard-cell power with the sensor paused against that workload's standard-cell power.
 
-.. list-table:: Both workloads at the slow corner, run r35
+.. list-table:: Both workloads at the slow corner, run r45
    :header-rows: 1
    :widths: 14 10 9 8 8 13 13 15 10
 
@@ -275,25 +275,25 @@ idle figure is the standard-cell power with the sensor paused against that workl
      - Worst current density at 1.25 times (% of DC limit, layer)
      - Idle (% of the workload)
    * - Power virus (``workload``)
-     - 38.61
-     - 7.61
-     - 47.04
+     - 38.35
+     - 7.52
+     - 47.03
      - 30.17
-     - 0.473 / 0.434
-     - 0.592 / 0.543
-     - 33.47, Metal1 (VSS)
-     - 8.08
+     - 0.480 / 0.456
+     - 0.600 / 0.571
+     - 32.22, Metal1 (VSS)
+     - 7.94
    * - Sustained (``sustained``)
-     - 36.62
-     - 7.25
-     - 46.07
+     - 36.27
+     - 7.18
+     - 46.06
      - 8.42
-     - 0.466 / 0.453
-     - 0.583 / 0.566
-     - 33.04, Metal1 (VSS)
-     - 8.52
+     - 0.471 / 0.438
+     - 0.589 / 0.548
+     - 32.05, Metal1 (VSS)
+     - 8.40
 
-The power virus draws 115.8 mW in all (release 1.0: 120.3 mW) and the sustained workload 91.1 mW (92.8 mW). The
+The power virus draws 115.5 mW in all (release 1.0: 120.3 mW) and the sustained workload 90.7 mW (92.8 mW). The
 IR limit (2% at 1.25 times the load) binds on the power virus, and both workloads keep it with a wide margin.
 
 Hand-off views
@@ -351,6 +351,6 @@ Open items
   constraints' 5% derates on cells and wires, so derating them again counts the variation twice.
 * The corners of the parasitics differ in capacitance only, because the kit's extraction rules hold one model.
   The SPEF holds no metal fill, since the extractor reads none. The fill check of the project times the layout
-  with the fill drawn as grounded wires (*Project checks*, section Metal fill): on run r35 fill took 0.123 ns of
-  functional setup and left the worst path at +0.138 ns; hold stayed positive (+0.089 ns).
+  with the fill drawn as grounded wires (*Project checks*, section Metal fill): on run r45 fill took 0.147 ns of
+  functional setup and left the worst path at +0.203 ns; hold stayed positive (+0.072 ns).
 * The order of VDD and IOVDD at power-up has not been analysed.

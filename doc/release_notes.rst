@@ -4,11 +4,13 @@ Pipit-PDET release notes
 Release 1.1
 -----------
 
-Release 1.1 is commit c66f47c. It keeps release 1.0's function, outline, pad ring, pinout and abstract, and lowers the standard-cell
-power over the power-virus window from 43.06 to 38.61 mW at the slow corner, 10.3% less. Only the timing models in
-``views/`` are rebuilt. Sign-off passes and every check of the project passes on its layout (run r35). An earlier
-cut, commit 0119739 (run r25), met the power target at 38.50 mW but missed the fill timing, clock slew and power
-map checks; it is superseded.
+Release 1.1 keeps release 1.0's function, outline, pad ring, pinout and abstract, and lowers the standard-cell power
+over the power-virus window from 43.06 to 38.35 mW at the slow corner, 10.9% less. Only the timing models in
+``views/`` are rebuilt. Sign-off passes and every check of the project passes on its layout (run r45), and every
+power figure of both workloads is at or under release 1.0's. Two earlier cuts are superseded: commit c66f47c (run
+r35), whose sustained macro power was 5.9 uW over release 1.0's and which caught 17 of 20 control mutants, and
+commit 0119739 (run r25), which met the power target at 38.50 mW but missed the fill timing, clock slew and power
+map checks.
 
 What changed
 ~~~~~~~~~~~~
@@ -29,24 +31,29 @@ What changed
   0.8 ns of slack and their inputs cross an SRAM strip.
 * The routed repair keeps every round that gains.
 * Each sensor input has a buffer beside its pad, and the SRAMs' read data flip-flops stand at their output pins,
-  with no repair cells on the SRAM outputs.
+  with no repair cells on the SRAM outputs. The SRAMs' halo is 2 um on the edge that holds their pins (10 um on the
+  others), and each read flip-flop stands in one of the two rows there with its D pin under its pin, so the read
+  nets, whose switching counts as macro power, average 9.3 um.
+* Placement and repairs price the registers' clock power (the router's setting, ``tools/README.rst``).
+* The macro power grid's halo is 1 um, so that the rows at the SRAMs' pin edges get their via stacks.
 * The pad straps stay within the top metals' 30 um slit rule, which the decks' extra rules flagged on release 1.0.
 * The floorplan takes release 1.0's core from its settings instead of sizing it from the cells.
 * The metal fill lays its smallest tiles on further grids, which keeps Metal2's density windows over 25%.
 * New checks: ``make power-table`` (power by unit and class), ``make proof-power-rtl``, ``make proof-points`` (the
   compare points that sign-off's equivalence check leaves to random cycles), ``make latency``, ``make drc-extra``
   (the decks' extra rules through sign-off's drc), and a second bench beside the locked one that overflows the
-  input FIFO. The power map now reads each tile's Metal1 rails from the current check instead of a ceiling derived
-  from one segment.
+  input FIFO, counts the drop counters' clock edges against the drops and clears, and checks that both lanes'
+  clock gates pass the same edges. The power map now reads each tile's Metal1 rails from the current check
+  instead of a ceiling derived from one segment.
 
 Figures
 ~~~~~~~
 
-Run r35 (``make signoff`` on layout r34) ended in SIGNOFF PASS and recorded its figures in ``runs/signoff.csv``,
-and ``signoff run signoff/pipit.toml --release`` on commit c66f47c passed (run r36: 32 passed, record 23 of 23).
-``runs/r35_release_1_1.rst`` gives every figure against release 1.0. The decks' extra rules ran to the end on
-release 1.1's GDS through sign-off's own drc (``make drc-extra``, 35 minutes on six cores) and passed, with no
-marker from the extra rules; the main deck's 910 Pad.fR markers lie in the kit's pads, as on release 1.0.
+Run r45 (``make signoff`` on a clean clone of commit 5854a6c) ended in SIGNOFF PASS and recorded its figures in
+``runs/signoff.csv``. ``runs/r45_release_1_1.rst`` gives every figure against release 1.0. The decks' extra rules
+ran to the end on release 1.1's GDS through sign-off's own drc (``make drc-extra``, 37 minutes on six cores) and
+passed, with no marker from the extra rules; the main deck's 910 Pad.fR markers lie in the kit's pads, as on
+release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -57,50 +64,47 @@ marker from the extra rules; the main deck's 910 Pad.fR markers lie in the kit's
      - Release 1.1
    * - Standard cells, power virus; sustained
      - 43.06 mW; 38.25 mW
-     - 38.61 mW; 36.62 mW
+     - 38.35 mW; 36.27 mW
    * - Total, power virus; sustained
      - 120.32 mW; 92.77 mW
-     - 115.82 mW; 91.11 mW
+     - 115.55 mW; 90.75 mW
    * - Macros, power virus; sustained
      - 47.0449 mW; 46.0669 mW
-     - 47.0428 mW; 46.0728 mW
+     - 47.0343 mW; 46.0636 mW
    * - Pads, power virus; sustained
      - 30.218 mW; 8.453 mW
-     - 30.166 mW; 8.419 mW
+     - 30.169 mW; 8.421 mW
    * - Setup, sign-off; with the fill
      - +0.447 ns; +0.232 ns
-     - +0.261 ns; +0.138 ns
+     - +0.349 ns; +0.203 ns
    * - Hold, sign-off; with the fill
      - +0.077 ns; +0.067 ns
-     - +0.080 ns; +0.089 ns
+     - +0.063 ns; +0.072 ns
    * - Clock slew at the slow corner, every clock pin
      - 205 ps
-     - 208 ps
+     - 214 ps
    * - Static IR drop at the load (worst rail)
      - 0.463%
-     - 0.473%
+     - 0.480%
    * - Current density at 1.25 times
      - 31.56%
-     - 33.47%
+     - 32.22%
    * - Standard cells with the sensor paused
      - 8.38%
-     - 8.08%
+     - 7.94%
    * - FIFO read to event entry
      - 9 cycles
      - 9 cycles
+   * - Control mutants caught
+     - 19 of 20
+     - 19 of 20
 
 Open
 ~~~~
 
-* The sustained workload's macro power is 5.9 uW over release 1.0's, on the SRAM read data nets. Release 1.0's read
-  nets drove buffers from its repairs, which carried their flip-flops' load into the standard cells (74.6 uW);
-  release 1.1's read path draws 68.7 uW less. Trials after the release that shortened the nets met the macro
-  figure only with the standard cells over their target (``runs/x39_x40_read_nets.rst``), or with every power
-  figure met but the fill check failed (``runs/x43_x44_lane_trees.rst``), and were not taken.
-* Control mutants: 17 of 20 caught, against 19 of 20; the three survivors change no output by the RTL's reading.
-  After the release, main proves survivors 100 and 107 equal to the design at their module with the team's
-  equivalence tool (``make proof-mutants``), and its second bench counts the drop counters' clock edges, which
-  catches 107: 18 of 20 in sign-off's count on main (run r37), with release 1.1's RTL and layout.
+* Nothing that the release set out to keep is left open. The control mutant that survives (100, the BIST request)
+  is proved equal to the design at its module by the team's equivalence tool, but sign-off's own proof leaves it
+  undecided.
 * As in release 1.0: sign-off's timing reads no fill, sign-off's mutant runs leave out the RTL's assertions, the
   timing models cover functional mode only, and the power-up order of VDD and IOVDD has not been analysed.
 

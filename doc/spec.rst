@@ -646,8 +646,9 @@ three channels between them, from north to south:
      - Lane 1 odd bank
      - pins facing north, at the south core edge
 
-The strips are centred in the core, with 10 um halos, so the crossings between channels pass through the
-gaps at their ends. The floorplan stage counts the nets that cross each strip against the vertical tracks of
+The strips are centred in the core, with 10 um halos (2 um on the edge that holds a macro's pins, so that the
+first row and the read data flip-flops in it stand close to the pins), so the crossings between channels pass
+through the gaps at their ends. The floorplan stage counts the nets that cross each strip against the vertical tracks of
 its gaps. Samples enter from the west and events leave to the east, in the direction of their pads.
 
 .. list-table:: Pads

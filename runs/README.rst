@@ -377,3 +377,101 @@ every run that decided something. Slack is in ns at the slow corner (setup) and 
      - not run
      - 
      - ``x43_x44_lane_trees.rst``
+   * - x46
+     - working tree on e9b65d3
+     - trial: the router's clock-power pricing on r34's flow; standard cells 38.935 mW, stopped after the power
+       check
+     - +0.252 (flow)
+     - 
+     - +0.097 (flow)
+     - 
+     - not run
+     - 
+     - ``x46_x49_power_pricing.rst``
+   * - x47
+     - working tree on e9b65d3
+     - trial: x40 and the pricing; every power figure met (cells 38.409 mW, sustained macros 46.0636 mW), fill
+       check passes
+     - +0.524 (sign-off), +0.378 with fill
+     - 
+     - +0.083 (sign-off, fast)
+     - 
+     - not run
+     - 
+     - ``x46_x49_power_pricing.rst``
+   * - x48
+     - working tree of 1839cee on e9b65d3
+     - the committed form of x47, built through the final stage: every stage's DEF equals x47's
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``x46_x49_power_pricing.rst``
+   * - r39
+     - 1839cee
+     - ``make signoff`` on a clean clone: x47's layout byte for byte; SIGNOFF FAIL on ``rebuilt`` alone (the timing
+       models), 29 passed, control mutants 18 of 20; project checks pass, the power map failed on the regions'
+       old halo (mended in 884c604), VSS drop 1.174%
+     - +0.524 (sign-off), +0.378 with fill
+     - 0.000
+     - +0.083 (sign-off, fast), +0.093 with fill
+     - 
+     - deck: 0; extra rules: 0 markers
+     - 664,060
+     - ``r45_release_1_1.rst``
+   * - r40
+     - 884c604
+     - ``make signoff`` on a clean clone: the same layout; SIGNOFF FAIL on ``faults`` alone, whose runs could not
+       compile when the disk filled; control mutants 19 of 20 with the lane clock check; stopped in the project's
+       checks
+     - +0.524 (sign-off)
+     - 0.000
+     - +0.083 (sign-off, fast)
+     - 
+     - deck: 0
+     - 664,060
+     - ``r45_release_1_1.rst``
+   * - r42
+     - 884c604
+     - ``make signoff`` on a clean clone after freeing disk space; stopped in sign-off when x49 was taken
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r45_release_1_1.rst``
+   * - x49
+     - working tree of cc6bd1e on 884c604
+     - trial: the macro grid's halo at 1 um, so that the rows at the pin edges get their via stacks; worst drop
+       0.480%, cells 38.346 mW, sustained macros 46.0636 mW, fill check passes
+     - +0.349 (sign-off), +0.203 with fill
+     - 
+     - +0.063 (sign-off, fast), +0.072 with fill
+     - 
+     - not run
+     - 
+     - ``x46_x49_power_pricing.rst``
+   * - r44
+     - cc6bd1e
+     - ``make signoff`` on a clean clone; stopped at once, since the timing models were not yet rebuilt
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r45_release_1_1.rst``
+   * - r45
+     - 5854a6c
+     - ``make signoff`` on a clean clone: release 1.1's layout (x49's); SIGNOFF PASS, 30 passed, control mutants 19
+       of 20; every project check and the power map pass; drc-extra passes with no marker from the extra rules
+     - +0.349 (sign-off), +0.203 with fill
+     - 0.000
+     - +0.063 (sign-off, fast), +0.072 with fill
+     - 
+     - deck: 0; extra rules: 0 markers
+     - 666,529
+     - ``r45_release_1_1.rst``

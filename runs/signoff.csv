@@ -6,17 +6,17 @@ pipit,bench_sustained_start_ns,27485.2
 pipit,bench_throughput_msps,200
 pipit,bench_workload_end_ns,78685.2
 pipit,bench_workload_start_ns,37725.2
-pipit,cell_area_um2,670205
+pipit,cell_area_um2,666529
 pipit,core_area_um2,3.78999e+06
 pipit,die_area_um2,7.11289e+06
 pipit,excepted_endpoints,22944
 pipit,exceptions,45
-pipit,hold_slack_ns,0.07996
+pipit,hold_slack_ns,0.062577
 pipit,max_delays_ns,57.392
 pipit,multicycles,3
 pipit,period_ns,8.696
-pipit,power_mw,115.82
-pipit,setup_slack_ns,0.260782
+pipit,power_mw,115.549
+pipit,setup_slack_ns,0.349279
 pipit,synth_cells,29841
 pipit,timed_endpoints,43167
-pipit,wire_length_um,2.92081e+06
+pipit,wire_length_um,2.90145e+06
