@@ -475,3 +475,14 @@ every run that decided something. Slack is in ns at the slow corner (setup) and 
      - deck: 0; extra rules: 0 markers
      - 666,529
      - ``r45_release_1_1.rst``
+   * - r46
+     - 53af41a
+     - ``signoff run --release`` on r45's build, with the release commit checked out: SIGNOFF PASS, 31 passed,
+       record 23 of 23
+     - +0.349 (sign-off)
+     - 0.000
+     - +0.063 (sign-off, fast)
+     - 
+     - deck: 0
+     - 666,529
+     - ``r45_release_1_1.rst``
