@@ -4,13 +4,13 @@ Pipit-PDET release notes
 Release 1.1
 -----------
 
-Release 1.1 is commit 53af41a. It keeps release 1.0's function, outline, pad ring, pinout and abstract, and lowers the standard-cell power
-over the power-virus window from 43.06 to 38.35 mW at the slow corner, 10.9% less. Only the timing models in
-``views/`` are rebuilt. Sign-off passes and every check of the project passes on its layout (run r45), and every
-power figure of both workloads is at or under release 1.0's. Two earlier cuts are superseded: commit c66f47c (run
-r35), whose sustained macro power was 5.9 uW over release 1.0's and which caught 17 of 20 control mutants, and
-commit 0119739 (run r25), which met the power target at 38.50 mW but missed the fill timing, clock slew and power
-map checks.
+Release 1.1 is commit 53af41a. It keeps release 1.0's function, outline, pad ring, pinout and abstract, and lowers the
+standard-cell power over the power-virus window from 43.06 to 38.35 mW at the slow corner, 10.9% less. Only the timing
+models in ``views/`` are rebuilt. Sign-off passes and every check of the project passes on its layout (run r45), and
+every power figure of both workloads is at or under release 1.0's. Two earlier cuts are superseded: commit c66f47c
+(run r35), whose sustained macro power was 5.9 uW over release 1.0's and which caught 17 of 20 control mutants, and
+commit 0119739 (run r25), which met the power target at 38.50 mW but missed the fill timing, clock slew and power map
+checks.
 
 What changed
 ~~~~~~~~~~~~
@@ -51,10 +51,10 @@ Figures
 
 Run r45 (``make signoff`` on a clean clone of commit 5854a6c) ended in SIGNOFF PASS and recorded its figures in
 ``runs/signoff.csv``, and ``signoff run signoff/pipit.toml --release`` on commit 53af41a passed (run r46: 31 passed,
-record 23 of 23; its mutant bars count the locked bench alone, 28 of 30 and 16 of 20). ``runs/r45_release_1_1.rst`` gives every figure against release 1.0. The decks' extra rules
-ran to the end on release 1.1's GDS through sign-off's own drc (``make drc-extra``, 37 minutes on six cores) and
-passed, with no marker from the extra rules; the main deck's 910 Pad.fR markers lie in the kit's pads, as on
-release 1.0.
+record 23 of 23; its mutant bars count the locked bench alone, 28 of 30 and 16 of 20). ``runs/r45_release_1_1.rst``
+gives every figure against release 1.0. The decks' extra rules ran to the end on release 1.1's GDS through sign-off's
+own drc (``make drc-extra``, 37 minutes on six cores) and passed, with no marker from the extra rules; the main deck's
+910 Pad.fR markers lie in the kit's pads, as on release 1.0.
 
 .. list-table::
    :header-rows: 1

@@ -2,14 +2,14 @@ Run r45: sign-off of release 1.1 on its final layout
 ====================================================
 
 Run r45 is ``make signoff`` on a clean clone of commit 5854a6c: the flow from synthesis to the GDS and the hand-off
-views, the whole sign-off with ``--record``, the project's own checks and the power map, in 41 minutes. Sign-off
-ended in SIGNOFF PASS (30 passed; ``lock`` is not applicable outside the workspace), every project check passed,
-and the power map passed. ``make workloads``, ``make power-table``, ``make latency``, ``make proof-points``, ``make
-hold-cells`` and ``make drc-extra`` ran on the same build afterwards. ``signoff run signoff/pipit.toml --release``
-on the release commit 53af41a, which holds r45's record, passed in the same build folder in 23 minutes (run r46:
-SIGNOFF PASS, 31 passed, record 23 of 23; its mutant bars count the locked bench alone, 28 of 30 and 16 of 20). Its layout equals trial x49's at every
-stage's DEF (``x46_x49_power_pricing.rst``), and its GDS equals x49's apart from the time stamps of the library and
-its cells.
+views, the whole sign-off with ``--record``, the project's own checks and the power map, in 41 minutes. Sign-off ended
+in SIGNOFF PASS (30 passed; ``lock`` is not applicable outside the workspace), every project check passed, and the
+power map passed. ``make workloads``, ``make power-table``, ``make latency``, ``make proof-points``, ``make
+hold-cells`` and ``make drc-extra`` ran on the same build afterwards. ``signoff run signoff/pipit.toml --release`` on
+the release commit 53af41a, which holds r45's record, passed in the same build folder in 23 minutes (run r46: SIGNOFF
+PASS, 31 passed, record 23 of 23; its mutant bars count the locked bench alone, 28 of 30 and 16 of 20). Its layout
+equals trial x49's at every stage's DEF (``x46_x49_power_pricing.rst``), and its GDS equals x49's apart from the time
+stamps of the library and its cells.
 
 .. code-block:: text
 
