@@ -133,6 +133,22 @@ Release 1.0 against release 1.1
      - 28,486, 658,729 um2
      - 28,669, 670,205 um2
      - 28,669, 666,529 um2
+   * - Die and core
+     - 2,667 um square, core 1,946.88 x 1,946.7 um
+     - the same
+     - the same
+   * - Sustained sensor throughput (bench ``sustained``)
+     - 200.0 Msps
+     - 200.0 Msps
+     - 200.0 Msps
+   * - TopMetal2 spacing faults (``check-tm2``)
+     - 0
+     - 0
+     - 0
+   * - Scan shift and four-state checks
+     - 8 chains pass, no unknown output
+     - the same
+     - the same
    * - Mutants caught, all and control
      - 27 of 30, 19 of 20
      - 28 of 30, 17 of 20

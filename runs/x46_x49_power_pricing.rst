@@ -204,6 +204,11 @@ there on. Built from synthesis through the GDS and measured as above, with IR fr
      - +0.083; +0.093
      - +0.063; +0.072
 
+The fill keep-out covered 1,805 clock nets and 446 nets under 1.0 ns of setup slack in x47, and 1,856 and 1,972 in
+x49 (release 1.0: 3,049 in all). The worst density windows of Metal2 to Metal5 after the fill were 26.82%, 27.99%,
+31.61% and 32.58% in x47, and 26.35%, 28.64%, 30.92% and 32.54% in x49 (release 1.0's Metal2: 26.37%, against the
+25% rule).
+
 x49 keeps every power figure of x47 and takes the drop back to release 1.0's. Its setup and hold slack are lower than
 x47's, which follows from the new placement, and stay positive in every mode with the fill, within the fill's
 shares. The flow takes x49's change, and run r45 signs off its layout.
