@@ -22,7 +22,8 @@ gds = "$layout/11_gds.gds"
 # clock gates pass the same edges (tests/lane_clock_check.sv).
 [[extra_bench]]
 top = "pipit_extra_tb"
-files = ["tb/pipit_tb_pkg.sv", "tests/drops_clock_check.sv", "tests/lane_clock_check.sv", "tests/pipit_extra_tb.sv"]
+files = ["tb/pipit_tb_pkg.sv", "tests/clock_check_pkg.sv", "tests/drops_clock_check.sv", "tests/lane_clock_check.sv",
+         "tests/pipit_extra_tb.sv"]
 plusargs = ["+test=fifo_overflow"]
 timescale = "1ns/1ps"
 

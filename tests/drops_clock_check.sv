@@ -7,14 +7,6 @@ package pipit_drops_clock_pkg;
   bit armed = 1'b0;
   int unsigned gates = 0;
   longint unsigned edges = 0;
-
-  // Find a part of an instance name
-  function automatic bit name_has(string name, string part);
-    for (int i = 0; i + part.len() <= name.len(); i++)
-      if (name.substr(i, i + part.len() - 1) == part)
-        return 1'b1;
-    return 1'b0;
-  endfunction
 endpackage
 
 // Count the drop counters' gated clock edges
@@ -22,6 +14,7 @@ module pipit_drops_clock_count (
   input logic gclk
 );
   import pipit_drops_clock_pkg::*;
+  import pipit_clock_check_pkg::name_has;
 
   bit counted = 1'b0;
 
