@@ -14,6 +14,10 @@ CHECK_SPEF ?= $(BUILD)/flow/10_final.spef
 CHECK_SPEF_DIR ?=
 SCAN_REPORT ?= $(BUILD)/flow/5_scan_stitch.log
 SIGNOFF_OUT ?= $(BUILD)/signoff/pipit
+# The sign-off configuration, constraints and bench that the layout was made with: release 1.1's, or the ECO's copy
+CHECK_CONFIG ?= signoff/pipit.toml
+CHECK_SDC_DIR ?= constraints
+CHECK_TB ?= tb
 CURRENT_DIR ?= $(SIGNOFF_OUT)/ir
 CURRENT_DEF ?= $(SIGNOFF_OUT)/layout/final.def
 
@@ -147,11 +151,11 @@ check-fourstate-fault: $(CHECKS)/netlist.sha256
 
 # Idle power ratio from the netlist's workload and idle windows
 POWER_MODELS = -v $(CHECKS)/cells/stdcell_zero.v -v tests/cell_models.v $(addprefix -v ,$(CHECK_SRAM_MODELS) $(CHECK_IO_MODEL))
-POWER_BENCH = tb/pipit_tb_pkg.sv tb/pipit_tb.sv tests/power_window.sv
+POWER_BENCH = $(CHECK_TB)/pipit_tb_pkg.sv $(CHECK_TB)/pipit_tb.sv tests/power_window.sv
 
-$(CHECKS)/idle/trace.vlt: tb/pipit_tb.sv scripts/trace_config.py
+$(CHECKS)/idle/trace.vlt: $(CHECK_TB)/pipit_tb.sv scripts/trace_config.py
 	@mkdir -p $(@D)
-	$(PYTHON) scripts/trace_config.py tb/pipit_tb.sv dut $@ tb/pipit_tb_pkg.sv tests/power_window.sv
+	$(PYTHON) scripts/trace_config.py $(CHECK_TB)/pipit_tb.sv dut $@ $(CHECK_TB)/pipit_tb_pkg.sv tests/power_window.sv
 
 $(CHECKS)/idle/obj/power_window: $(VERILATOR_NETLIST) $(CHECKS)/cells/stdcell_zero.v tests/cell_models.v $(POWER_BENCH) \
         $(CHECKS)/idle/trace.vlt
@@ -162,7 +166,8 @@ $(CHECKS)/idle/obj/power_window: $(VERILATOR_NETLIST) $(CHECKS)/cells/stdcell_ze
 
 check-idle: $(CHECKS)/idle/obj/power_window
 	$(PYTHON) scripts/check_idle.py --bench $(CHECKS)/idle/obj/power_window --def $(CHECK_DEF) \
-	    $(addprefix --lef ,$(CHECK_LEFS)) $(CHECK_PARASITICS) --sdc constraints/func.sdc --seed $(CHECK_SEED) \
+	    $(addprefix --lef ,$(CHECK_LEFS)) $(CHECK_PARASITICS) --sdc $(CHECK_SDC_DIR)/func.sdc \
+	    --config $(CHECK_CONFIG) --seed $(CHECK_SEED) \
 	    --out $(CHECKS)/idle
 
 # A netlist whose lane clock gates never close must fail, and read higher than the design itself
@@ -179,7 +184,8 @@ $(CHECKS)/idle-fault/obj/power_window: $(CHECKS)/idle-fault/netlist.v $(CHECKS)/
 
 check-idle-fault: $(CHECKS)/idle-fault/obj/power_window
 	@if $(PYTHON) scripts/check_idle.py --bench $(CHECKS)/idle-fault/obj/power_window --def $(CHECK_DEF) \
-	    $(addprefix --lef ,$(CHECK_LEFS)) $(CHECK_PARASITICS) --sdc constraints/func.sdc --seed $(CHECK_SEED) \
+	    $(addprefix --lef ,$(CHECK_LEFS)) $(CHECK_PARASITICS) --sdc $(CHECK_SDC_DIR)/func.sdc \
+	    --config $(CHECK_CONFIG) --seed $(CHECK_SEED) \
 	    --out $(CHECKS)/idle-fault > $(CHECKS)/idle-fault/check.log; \
 	then cat $(CHECKS)/idle-fault/check.log; echo "check-idle-fault: FAIL the check passed with the lane gates open"; exit 1; fi
 	@cat $(CHECKS)/idle-fault/check.log
@@ -224,12 +230,14 @@ check-tm2-fault:
 
 # Clock tree slew at every mode and corner against the SDC's clock-path limit, which every mode must set
 check-slew:
-	$(PYTHON) scripts/check_clock_slew.py --def $(CHECK_DEF) $(addprefix --lef ,$(CHECK_LEFS)) \
+	$(PYTHON) scripts/check_clock_slew.py --config $(CHECK_CONFIG) --constraints $(CHECK_SDC_DIR) \
+	    --def $(CHECK_DEF) $(addprefix --lef ,$(CHECK_LEFS)) \
 	    $(if $(CHECK_SPEF_DIR),--spef-dir $(CHECK_SPEF_DIR),--rc $(CHECK_RC)) --out $(CHECKS)/slew
 
 # A 50 ps clock-path limit, which no tree meets, must fail
 check-slew-fault:
-	@if $(PYTHON) scripts/check_clock_slew.py --def $(CHECK_DEF) $(addprefix --lef ,$(CHECK_LEFS)) \
+	@if $(PYTHON) scripts/check_clock_slew.py --config $(CHECK_CONFIG) --constraints $(CHECK_SDC_DIR) \
+	    --def $(CHECK_DEF) $(addprefix --lef ,$(CHECK_LEFS)) \
 	    $(if $(CHECK_SPEF_DIR),--spef-dir $(CHECK_SPEF_DIR),--rc $(CHECK_RC)) --extra-sdc tests/cases/clock_slew_limit.sdc \
 	    --out $(CHECKS)/slew-fault > $(CHECKS)/slew-fault.log; \
 	then cat $(CHECKS)/slew-fault.log; echo "check-slew-fault: FAIL the check passed a 50 ps limit"; exit 1; \
@@ -247,7 +255,8 @@ EXCEPTION_RUN = CHECK_DEF=$(CHECK_DEF) CHECK_LEFS="$(CHECK_LEFS)" CHECK_LIBS="$(
 exception-report:
 	@mkdir -p $(CHECKS)/exceptions
 	@failed=""; for mode in $(EXCEPTION_MODES); do \
-	    CHECK_MODE=$$mode CHECK_SDC=constraints/$$mode.sdc CHECK_OUT=$(CHECKS)/exceptions/$$mode.tsv $(EXCEPTION_RUN) \
+	    CHECK_MODE=$$mode CHECK_SDC=$(CHECK_SDC_DIR)/$$mode.sdc CHECK_OUT=$(CHECKS)/exceptions/$$mode.tsv \
+	    $(EXCEPTION_RUN) \
 	        > $(CHECKS)/exceptions/$$mode.log 2>&1 || failed="$$failed $$mode"; \
 	    grep '^exception_report:' $(CHECKS)/exceptions/$$mode.log; \
 	    grep -q "^exception_report: $$mode: [0-9]* exceptions$$" $(CHECKS)/exceptions/$$mode.log || failed="$$failed $$mode"; \
@@ -257,7 +266,7 @@ exception-report:
 # An exception whose register is missing must fail, not cover everything
 exception-report-fault:
 	@mkdir -p $(CHECKS)/exceptions-fault
-	@if CHECK_MODE=func CHECK_SDC="constraints/func.sdc tests/cases/exception_missing_object.sdc" \
+	@if CHECK_MODE=func CHECK_SDC="$(CHECK_SDC_DIR)/func.sdc tests/cases/exception_missing_object.sdc" \
 	    CHECK_OUT=$(CHECKS)/exceptions-fault/func.tsv $(EXCEPTION_RUN) > $(CHECKS)/exceptions-fault/func.log 2>&1; \
 	then grep '^exception_report:' $(CHECKS)/exceptions-fault/func.log | tail -3; \
 	    echo "exception-report-fault: FAIL the report passed an exception with no registers"; exit 1; fi
@@ -269,8 +278,8 @@ FILL_GDS ?= $(BUILD)/flow/11_gds.gds
 FILL_SETUP_MARGIN ?= 0.40
 FILL_HOLD_MARGIN ?= 0.02
 FILL_RULES ?= $(CHECK_PLATFORM)/IHP_rcx_patterns.rules
-FILL_TIMING = $(PYTHON) scripts/fill_timing.py --def $(CHECK_DEF) $(addprefix --lef ,$(CHECK_LEFS)) --rules $(FILL_RULES) \
-    --setup-margin $(FILL_SETUP_MARGIN) --hold-margin $(FILL_HOLD_MARGIN)
+FILL_TIMING = $(PYTHON) scripts/fill_timing.py --config $(CHECK_CONFIG) --def $(CHECK_DEF) \
+    $(addprefix --lef ,$(CHECK_LEFS)) --rules $(FILL_RULES) --setup-margin $(FILL_SETUP_MARGIN) --hold-margin $(FILL_HOLD_MARGIN)
 
 check-fill:
 	@mkdir -p $(CHECKS)
