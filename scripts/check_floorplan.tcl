@@ -374,9 +374,12 @@ foreach script [glob flow/*.tcl] {
 verdict [expr {[llength $top_layer] > 0 && [lsort -unique $top_layer] eq "Metal5"}] \
     "the flow routes signals up to [join [lsort -unique $top_layer] {, }]"
 set high_wires 0
+set shapes [odb::dbWireShapeItr]
+set shape [odb::dbShape]
 foreach net [$block getNets] {
     if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
-    foreach shape [[$net getWire] getShapes] {
+    $shapes begin [$net getWire]
+    while {[$shapes next $shape]} {
         if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > 5} { incr high_wires }
     }
 }
