@@ -213,6 +213,38 @@ As an example, take H = 100, L = 50 and M = 3, and a well whose largest scores i
 120, 150, 40, 130, 90, 30, 30 and 30. The pulse opens at 120. It dips at 40, and the dip is merged at 130.
 It falls at 90 and closes at the third 30 as one event of eight samples with the merged flag.
 
+Minimum pulse length
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 adds ``MIN_COUNT`` (address 0x07); releases 1.0 and 1.1 lack it and send every event. Let N be
+``MIN_COUNT``. An event whose width count (bits 49:44 of the event) is below N is not sent. Everything else
+about the pulse stays as above:
+
+* The pulse closes as before. Its record is cleared, and at a split the new pulse still opens with the
+  sample that split it. Only the event is left out.
+* A left-out event takes no place in its lane's queue and is not counted in ``EVENT_DROPS0`` or
+  ``EVENT_DROPS1``, also when the queue is full. The events around it keep their order.
+* The width count of a split event is the count of the part before the splitting sample. A
+  short part split off a longer pulse is therefore left out while the new pulse goes on.
+* A forced close has the count 63, which no value of N exceeds, so it is always sent.
+* Every event has a count of at least 2 (a pulse opens with one sample and closes at the earliest on the
+  next), so N = 0, 1 or 2 sends every event. N is 0 after ``rst_n``.
+
+The width count includes the dip samples that close the pulse. A pulse of k samples with S >= L followed by
+a dip closes with the count k + M', where M' is M, or 1 when M is 0. To leave out the pulses of up to k such
+samples and send those of k + 1 or more, set N = k + M' + 1 (at most 63). With the reset value M = 2,
+N = 4 leaves out one-sample pulses, and N = 5 pulses of up to two samples. A pulse with a merged dip counts
+the dip's samples as well, and is judged by its whole count.
+
+Both lanes read one copy of ``MIN_COUNT``. The two events of one beat (wells 2k and 2k+1) are judged in the
+same core cycle, by the same value. A lane judges an event at the rising edge of ``clk_core`` before the
+event enters its queue, which it enters nine core cycles after its beat was read from the input FIFO. An
+event judged at the first rising edge after the one at which the register takes a written value (see SPI),
+or later, is judged by the new value, and an event judged earlier by the old one. A write while frames
+stream therefore changes the rule at one beat for both lanes; which beat depends on the phase of
+``clk_core`` and ``spi_sclk``, as for the other configuration registers. A write during a soft reset or
+BIST is taken like any other, and the value is kept through them.
+
 Events
 ------
 
@@ -352,6 +384,12 @@ because both lanes read one copy.
      - read
      -
      - Bits 2:0, the number of template widths
+   * - 0x07
+     - ``MIN_COUNT``
+     - read, write
+     - 0
+     - Bits 5:0, the smallest width count of an event that is sent (release 1.2; see Minimum pulse length).
+       Bits 15:6 read 0 and ignore writes.
    * - 0x08 + i
      - ``GAIN_i``
      - read, write
@@ -404,9 +442,10 @@ Resets
        frame start. A transfer that overlaps ``rst_n`` is ignored whole.
    * - ``SOFT_RESET``
      - none, self-timed
-     - Resets the input, both lanes and the output, but not the registers or the SPI slave. The chip first
-       waits for the event in progress to finish, at most 64 core cycles, so a stopped ``sensor_clk`` never
-       stalls it. The reset then lasts 16 core cycles, and the clear sweep follows. Counters are cleared.
+     - Resets the input, both lanes and the output, but not the registers (``MIN_COUNT`` included) or the
+       SPI slave. The chip first waits for the event in progress to finish, at most 64 core cycles, so a
+       stopped ``sensor_clk`` never stalls it. The reset then lasts 16 core cycles, and the clear sweep
+       follows. Counters are cleared.
    * - ``spi_cs_n`` high
      - 100 ns
      - Resets the SPI shift register and bit counter only. A write already received is still applied.
