@@ -144,42 +144,52 @@ CELL_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_io/gds/sg
     $(PLATFORM)/gds/bondpad_70x70.gds $(foreach m,$(MACROS),$(KIT)/sg13g2_sram/gds/$(m).gds)
 KLAYOUT_KIT_RUN = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_KIT) klayout -n sg13g2 -zz
 
+# The GDS of a layout folder: seal ring, merge, fill keep-out, the kit's metal fill and the project's fill
+define gds_recipe
+	die=$$(awk '/^die_side_um/ {print $$2}' $(1)/outline.txt); \
+	$(KLAYOUT_KIT_RUN) -r $(KLAYOUT_KIT)/tech/scripts/sealring.py -rd width=$$die -rd height=$$die \
+	    -rd output=$(1)/11_seal_ring.gds 2>&1 | tee $(1)/11_gds.log
+	klayout -zz -r flow/gds.py -rd design_name=$(DESIGN_TOP) -rd tech_file=$(PLATFORM)/sg13g2.lyt \
+	    -rd layer_map=$(PLATFORM)/sg13g2.map -rd def_file=$(1)/10_final.def \
+	    -rd lef_files="$(LAYOUT_LEFS)" \
+	    -rd cell_files="$(CELL_GDS)" -rd seal_file=$(1)/11_seal_ring.gds \
+	    -rd out_file=$(1)/11_merged.gds 2>&1 | tee -a $(1)/11_gds.log
+	klayout -zz -r flow/fill_keepout.py -rd distance=$(FILL_KEEPOUT_UM) -rd nets_file=$(1)/10_final_fill_keepout.txt \
+	    -rd def_file=$(1)/10_final.def -rd lef_files="$(LAYOUT_LEFS)" \
+	    -rd in_file=$(1)/11_merged.gds -rd out_file=$(1)/11_keepout.gds 2>&1 | tee -a $(1)/11_gds.log
+	$(KLAYOUT_KIT_RUN) -r $(KLAYOUT_KIT)/tech/scripts/filler.py -rd output_file=$(1)/11_kit_fill.gds -rd no_activ \
+	    $(1)/11_keepout.gds 2>&1 | tee -a $(1)/11_gds.log
+	klayout -zz -r flow/fill.py -rd in_file=$(1)/11_kit_fill.gds -rd out_file=$(1)/11_gds.gds -rd threads=8 \
+	    2>&1 | tee -a $(1)/11_gds.log
+endef
+
 gds: $(RESULTS)/11_gds.gds
 $(RESULTS)/11_gds.gds: $(STAMPS)/gds.sha256
-	die=$$(awk '/^die_side_um/ {print $$2}' $(RESULTS)/outline.txt); \
-	$(KLAYOUT_KIT_RUN) -r $(KLAYOUT_KIT)/tech/scripts/sealring.py -rd width=$$die -rd height=$$die \
-	    -rd output=$(RESULTS)/11_seal_ring.gds 2>&1 | tee $(RESULTS)/11_gds.log
-	klayout -zz -r flow/gds.py -rd design_name=$(DESIGN_TOP) -rd tech_file=$(PLATFORM)/sg13g2.lyt \
-	    -rd layer_map=$(PLATFORM)/sg13g2.map -rd def_file=$(RESULTS)/10_final.def \
-	    -rd lef_files="$(LAYOUT_LEFS)" \
-	    -rd cell_files="$(CELL_GDS)" -rd seal_file=$(RESULTS)/11_seal_ring.gds \
-	    -rd out_file=$(RESULTS)/11_merged.gds 2>&1 | tee -a $(RESULTS)/11_gds.log
-	klayout -zz -r flow/fill_keepout.py -rd distance=$(FILL_KEEPOUT_UM) -rd nets_file=$(RESULTS)/10_final_fill_keepout.txt \
-	    -rd def_file=$(RESULTS)/10_final.def -rd lef_files="$(LAYOUT_LEFS)" \
-	    -rd in_file=$(RESULTS)/11_merged.gds -rd out_file=$(RESULTS)/11_keepout.gds 2>&1 | tee -a $(RESULTS)/11_gds.log
-	$(KLAYOUT_KIT_RUN) -r $(KLAYOUT_KIT)/tech/scripts/filler.py -rd output_file=$(RESULTS)/11_kit_fill.gds -rd no_activ \
-	    $(RESULTS)/11_keepout.gds 2>&1 | tee -a $(RESULTS)/11_gds.log
-	klayout -zz -r flow/fill.py -rd in_file=$(RESULTS)/11_kit_fill.gds -rd out_file=$@ -rd threads=8 \
-	    2>&1 | tee -a $(RESULTS)/11_gds.log
+	$(call gds_recipe,$(RESULTS))
 
 include flow/handoff.mk
 include flow/workloads.mk
+include eco/eco.mk
 
-# Sign-off: the whole build from synthesis to GDS and the hand-off views, the command's checks, then the project's own
+# Sign-off of both layouts: release 1.1's, built from synthesis to GDS and the hand-off views, then the ECO of
+# release 1.2 on it with its own views; for each the command's checks and then the project's own
 SIGNOFF_OUT := $(BUILD)/signoff/pipit
-signoff: handoff
+signoff: handoff eco-handoff
 	status=0; \
 	signoff run signoff/pipit.toml -j 8 --record --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory checks CHECK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
 	$(MAKE) --no-print-directory power-map || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 
 # The continuous-integration flow ends at the stitched global placement
 ci-flow: $(RESULTS)/5_scan_stitch.odb check-floorplan
 
-check-floorplan: $(RESULTS)/5_scan_stitch.odb
-	CHECK_DB=$(RESULTS)/5_scan_stitch.odb CHECK_OUTLINE=$(RESULTS)/outline.txt \
-	    $(PNR_RUN) -log $(RESULTS)/check_floorplan.log scripts/check_floorplan.tcl
+# The placed design, or a routed one such as the ECO's (make check-floorplan FLOORPLAN_DB=...)
+FLOORPLAN_DB ?= $(RESULTS)/5_scan_stitch.odb
+check-floorplan: $(FLOORPLAN_DB)
+	CHECK_DB=$(FLOORPLAN_DB) CHECK_OUTLINE=$(RESULTS)/outline.txt \
+	    $(PNR_RUN) -log $(dir $(FLOORPLAN_DB))check_floorplan.log scripts/check_floorplan.tcl
 
 # The floorplan check must fail on a damaged copy of the placed design
 check-floorplan-fault: $(RESULTS)/6_place.odb
