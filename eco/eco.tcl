@@ -27,7 +27,7 @@ set read_anchor [register $regs.read_data\[0\]]
 # Address 0x07 of the held SPI word
 set address {}
 for {set bit 0} {$bit < 7} {incr bit} {
-    lappend address [register_q $spi.held_address\[$bit\]]
+    lappend address [tap [register_q $spi.held_address\[$bit\]]]
 }
 set address_anchor [register $spi.held_address\[0\]]
 set upper_zero [add_net eco_net_min_count_upper_zero]
@@ -39,14 +39,14 @@ add_cell sg13g2_and4_1 eco_min_count_selected [list A [lindex $address 0] B [lin
 
 # A write or a read is pending while its synchronized toggle differs from the register file's own
 set write_pending [add_net eco_net_write_pending]
-add_cell sg13g2_xor2_1 eco_write_pending [list A [register_q $regs.u_sync_requests.sync_stage2\[1\]] \
-    B [register_q $regs.write_seen] X $write_pending] [list [register $regs.write_seen]]
+add_cell sg13g2_xor2_1 eco_write_pending [list A [tap [register_q $regs.u_sync_requests.sync_stage2\[1\]]] \
+    B [tap [register_q $regs.write_seen]] X $write_pending] [list [register $regs.write_seen]]
 set write_enable [add_net eco_net_min_count_write]
 add_cell sg13g2_and2_1 eco_min_count_write [list A $write_pending B $selected X $write_enable] \
     [list [register $regs.write_seen]]
 set read_pending [add_net eco_net_read_pending]
-add_cell sg13g2_xor2_1 eco_read_pending [list A [register_q $regs.u_sync_requests.sync_stage2\[0\]] \
-    B [register_q $regs.read_ack_toggle] X $read_pending] [list [register $regs.read_ack_toggle]]
+add_cell sg13g2_xor2_1 eco_read_pending [list A [tap [register_q $regs.u_sync_requests.sync_stage2\[0\]]] \
+    B [tap [register_q $regs.read_ack_toggle]] X $read_pending] [list [register $regs.read_ack_toggle]]
 set read_enable [add_net eco_net_min_count_read]
 add_cell sg13g2_and2_1 eco_min_count_read [list A $read_pending B $selected X $read_enable] [list $read_anchor]
 
@@ -63,13 +63,13 @@ for {set bit 0} {$bit < 6} {incr bit} {
     set q [add_net [escaped $regs.min_count\[$bit\]]]
     lappend min_count $q
     set d [add_net eco_net_min_count_next_$bit]
-    set data [register_q $spi.held_data\[$bit\]]
+    set data [tap [register_q $spi.held_data\[$bit\]]]
     add_cell sg13g2_mux2_1 eco_min_count_next_$bit [list A0 $q A1 $data S $write_enable X $d] \
         [list [register $regs.thresh_low\[$bit\]]]
-    # The flip-flop joins the clock leaf of THRESH_LOW's bit of the same number
+    # The flip-flop joins the clock leaf of THRESH_LOW's bit of the same number, and the register file's reset
     set clock [pin_net [register $regs.thresh_low\[$bit\]] CLK]
     set flop [add_cell sg13g2_sdfrbpq_1 [escaped "$regs.min_count\[$bit\]\$_DFFE_PN0P_"] \
-        [list D $d CLK $clock RESET_B [pin_net [register $regs.thresh_low\[$bit\]] RESET_B] Q $q] \
+        [list D $d CLK $clock RESET_B [reset_near [register $regs.thresh_low\[$bit\]]] Q $q] \
         [list [register $regs.thresh_low\[$bit\]]]]
     lappend flops $flop
     note "flip-flop: [$flop getName] on clock leaf [$clock getName]"
@@ -109,6 +109,18 @@ proc compare_cell {lane master name pins {anchors {}}} {
     return $net
 }
 
+# Each lane takes the register through buffers of its own beside the register file: the wires to the lanes load a
+# flip-flop's output beyond its Liberty limit of 0.3 pF
+set lane_copies [dict create]
+foreach lane {0 1} {
+    for {set bit 0} {$bit < 6} {incr bit} {
+        set copy [add_net eco_net_min_count_lane${lane}_$bit]
+        add_cell sg13g2_buf_4 eco_min_count_lane${lane}_$bit [list A [lindex $min_count $bit] X $copy] \
+            [list [lindex $flops $bit]]
+        dict set lane_copies $lane $bit $copy
+    }
+}
+
 foreach lane {0 1} {
     set decision u_core.u_lane$lane.u_decision
     set valid_flop [register $decision.event_valid]
@@ -124,8 +136,8 @@ foreach lane {0 1} {
     set generate {-}
     for {set bit 1} {$bit < 6} {incr bit} {
         set count_logic [lindex $counts $bit]
-        set count [compare_cell $lane sg13g2_buf_2 $bit [list A $count_logic]]
-        set m [lindex $min_count $bit]
+        set count [compare_cell $lane sg13g2_buf_2 $bit [list A [tap $count_logic]]]
+        set m [dict get $lane_copies $lane $bit]
         lappend pass [compare_cell $lane sg13g2_nand2b_1 pass_$bit [list A_N $count B $m] $upper]
         lappend generate [compare_cell $lane sg13g2_nor2b_1 generate_$bit [list A $m B_N $count] $upper]
     }
@@ -143,8 +155,8 @@ foreach lane {0 1} {
     set p51_out [compare_cell $lane sg13g2_buf_4 pass_5_1_out [list A $p51]]
 
     # Bit 0 and the result, beside the valid's register
-    set p0 [compare_cell $lane sg13g2_nand2b_1 pass_0 [list A_N [lindex $counts 0] B [lindex $min_count 0]] \
-        [list $valid_flop]]
+    set p0 [compare_cell $lane sg13g2_nand2b_1 pass_0 \
+        [list A_N [tap [lindex $counts 0]] B [dict get $lane_copies $lane 0]] [list $valid_flop]]
     set long_enough [compare_cell $lane sg13g2_a21o_1 at_least [list A1 $p51_out A2 $p0 B1 $g51_out] [list $valid_flop]]
     set load [pin_net $valid_flop D]
     set gated [add_net eco_net_lane${lane}_event_valid_next]

@@ -74,6 +74,77 @@ proc logic_net {net} {
     }
 }
 
+# The inputs that a net drives
+proc loads {net} {
+    return [llength [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]]
+}
+
+# A net with the signal of the given one and a load to spare under the sign-off's fanout limit: the net itself, the
+# output of a buffer that it drives, or else a new buffer beside its driver that takes over one of its loads
+set max_fanout 8
+proc tap {net} {
+    if {[loads $net] < $::max_fanout} {
+        return $net
+    }
+    set best ""
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+        set out [[$inst findITerm X] getNet]
+        if {$out eq "NULL"} continue
+        set count [loads $out]
+        if {$count < $::max_fanout && ($best eq "" || $count < [lindex $best 0])} {
+            set best [list $count $out]
+        }
+    }
+    if {$best ne ""} {
+        note "tap: [$net getName] is full, so its buffer's output [[lindex $best 1] getName] takes the new load"
+        return [lindex $best 1]
+    }
+    # The load farthest from the driver moves to the new buffer, whose output then has room for the new load
+    set driver [[$net getFirstOutput] getInst]
+    lassign [center $driver] dx dy
+    set far ""
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [center [$iterm getInst]] x y
+        set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+        if {$far eq "" || $distance > [lindex $far 0]} {
+            set far [list $distance $iterm]
+        }
+    }
+    set iterm [lindex $far 1]
+    set name eco_tap_[llength $::eco_nets]
+    set out [add_net eco_net_tap_[llength $::eco_nets]]
+    add_cell sg13g2_buf_2 $name [list A $net X $out] [list $driver]
+    reconnect [$iterm getInst] [[$iterm getMTerm] getName] $out
+    note "tap: [$net getName] is full, so $name takes over [[$iterm getInst] getName] and the new load"
+    return $out
+}
+
+# The reset net nearest to a cell, among those of the register file's flip-flops, that has a load to spare
+proc reset_near {anchor} {
+    lassign [center $anchor] ax ay
+    set best ""
+    dict for {name inst} $::registers {
+        if {![string match u_core.u_regs.* $name]} continue
+        set net [[$inst findITerm RESET_B] getNet]
+        if {$net eq "NULL" || [loads $net] >= $::max_fanout} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} continue
+        lassign [center $inst] x y
+        set distance [expr {abs($x - $ax) + abs($y - $ay)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $net]
+        }
+    }
+    if {$best eq ""} {
+        error "eco: no reset net of the register file has a load to spare"
+    }
+    return [lindex $best 1]
+}
+
 proc touch {net} {
     dict set ::touched_nets [$net getName] $net
 }
