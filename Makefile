@@ -170,6 +170,7 @@ $(RESULTS)/11_gds.gds: $(STAMPS)/gds.sha256
 include flow/handoff.mk
 include flow/workloads.mk
 include eco/eco.mk
+include tools/eco_proofs.mk
 
 # Sign-off of both layouts: release 1.1's, built from synthesis to GDS and the hand-off views, then the ECO of
 # release 1.2 on it with its own views; for each the command's checks and then the project's own
