@@ -170,6 +170,7 @@ $(RESULTS)/11_gds.gds: $(STAMPS)/gds.sha256
 include flow/handoff.mk
 include flow/workloads.mk
 include eco/eco.mk
+include eco/bench.mk
 include tools/eco_proofs.mk
 
 # Sign-off of both layouts: release 1.1's, built from synthesis to GDS and the hand-off views, then the ECO of
@@ -211,9 +212,12 @@ early: $(RESULTS)/6_place.odb
 
 # Continuous integration: the model, the sources and bench with coverage and mutants, the second bench with its bad
 # input, the proofs of surviving mutants with their bad inputs, the flow through global placement with its floorplan
-# check, its equivalence with the RTL, and the early sign-off on its placed design
+# check, its equivalence with the RTL, and the early sign-off on its placed design; then release 1.2's ECO: its
+# patches apply exactly, its configuration's lock, design and bench on the patched copy, and the proof of the copy
+# with MIN_COUNT tied to 0 against the frozen RTL, with its bad inputs
 CI_STEPS := model-test ci-signoff extra-bench extra-bench-fault proof-interlock proof-interlock-fault proof-mutants \
-    proof-mutants-fault ci-flow check-floorplan-fault equiv ci-early
+    proof-mutants-fault ci-flow check-floorplan-fault equiv ci-early eco-patch-check eco-ci-signoff eco-proof-tied \
+    eco-proof-tied-fault
 
 ci:
 	@passed=0; failed=0; \
