@@ -113,3 +113,26 @@ eco-checks: eco-sources
 eco-power-map:
 	$(MAKE) --no-print-directory power-map ANALYSIS=$(ECO)/analysis ANALYSIS_SIGNOFF=$(ECO_SIGNOFF_OUT) \
 	    ANALYSIS_FLOW=$(ECO_FLOW) ANALYSIS_RAILS=$(ECO)/checks/current/rails.tsv
+
+# Continuous integration of the ECO's sources: its configuration's lock, design and bench on the patched copy
+.PHONY: eco-ci-signoff
+eco-ci-signoff: eco-sources
+	signoff run signoff/pipit_eco.toml --only lock,design,bench --out $(ECO)/signoff-ci
+
+# The kit's extra rules on the ECO's GDS, as make drc-extra runs them on release 1.1's
+ECO_DRC_EXTRA_OUT ?= $(ECO)/drc-extra
+.PHONY: eco-drc-extra
+eco-drc-extra:
+	status=0; \
+	signoff run signoff/pipit_eco.toml --only drc -D decks=extra -j 6 --out $(ECO_DRC_EXTRA_OUT) || status=1; \
+	$(PYTHON_EXE) scripts/drc_markers.py $(ECO_FLOW)/11_gds.gds $(ECO_DRC_EXTRA_OUT)/drc/*.lyrdb \
+	    | tee $(ECO_DRC_EXTRA_OUT)/markers.txt || status=1; \
+	exit $$status
+
+# Detail picture of the ECO's layout, with its new cells marked, from the register file to both lanes' comparisons
+.PHONY: eco-picture
+eco-picture: $(ECO_FLOW)/10_final.odb
+	$(PYTHON) scripts/layout_picture.py --def $(ECO_FLOW)/10_final.def --lef $(LAYOUT_LEFS) --out doc/eco_detail.png \
+	    --pixels 1400 --window 900 760 2250 1660 --mark-size 9 --mark 'eco_*' 'u_core.u_regs.min_count*' \
+	    --mark-label "ECO cells" > $(ECO)/picture.log 2>&1 || { cat $(ECO)/picture.log; exit 1; }
+	tail -2 $(ECO)/picture.log

@@ -188,59 +188,84 @@ built = "build/eco/handoff/pipit.lef"
 committed = "views/pipit_*.lib"
 built = "build/eco/handoff/pipit_*.lib"
 
-# Faults of the design review, each planted in the RTL, which the bench must catch
+# Faults of the design review, each planted in the frozen RTL, from which make eco-sources writes the patched copy
+# that the ECO's bench must catch
 
 # D1 chip select clears the held SPI word
 [[fault]]
 patch = "tests/faults/spi_chip_select_reset.patch"
+build = "make eco-sources"
 fails = "bench"
 
 # D2 split after a dip below the low threshold
 [[fault]]
 patch = "tests/faults/split_after_dip.patch"
+build = "make eco-sources"
 fails = "bench"
 
 # D3 fixed priority at the merge
 [[fault]]
 patch = "tests/faults/fixed_priority_merge.patch"
+build = "make eco-sources"
 fails = "bench"
 
 # D4 lanes leave soft reset during BIST
 [[fault]]
 patch = "tests/faults/bist_without_soft_reset.patch"
+build = "make eco-sources"
 fails = "bench"
 
 # D4 no guard cycle before A_BIST_EN falls
 [[fault]]
 patch = "tests/faults/bist_no_guard.patch"
+build = "make eco-sources"
 fails = "bench"
 
 # D5 lost events left out of the drop counter
 [[fault]]
 patch = "tests/faults/uncounted_drop.patch"
+build = "make eco-sources"
 fails = "bench"
 
 # D5 events dropped before the queue is full
 [[fault]]
 patch = "tests/faults/early_drop.patch"
+build = "make eco-sources"
 fails = "bench"
 
 # D6 spi_miso driven while deselected
 [[fault]]
 patch = "tests/faults/miso_always_driven.patch"
+build = "make eco-sources"
 fails = "bench"
 
 # R2 samples taken as unsigned
 [[fault]]
 patch = "tests/faults/unsigned_samples.patch"
+build = "make eco-sources"
 fails = "bench"
 
 # R3 drain with no time limit
 [[fault]]
 patch = "tests/faults/drain_without_timeout.patch"
+build = "make eco-sources"
 fails = "bench"
 
 # R4 reset on the event data registers
 [[fault]]
 patch = "tests/faults/reset_event_data.patch"
+build = "make eco-sources"
+fails = "bench"
+
+# Faults of release 1.2, each planted in the ECO's RTL patch
+# The comparison lets through only counts above MIN_COUNT
+[[fault]]
+patch = "tests/faults/eco_count_above.patch"
+build = "make eco-sources"
+fails = "bench"
+
+# E1 a read of 0x07 returns 0
+[[fault]]
+patch = "tests/faults/eco_read_zero.patch"
+build = "make eco-sources"
 fails = "bench"
