@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Layout picture with the cells coloured by unit
 import argparse
+import fnmatch
 import re
 import sys
 from collections import Counter
@@ -19,6 +20,7 @@ UNITS = (
     ("clock ctrl", ("u_core.u_clocks.",), 0xe377c2),
 )
 CLOCK_COLOR = 0x303030
+MARK_COLOR = 0x00e0e0
 SPARE_COLOR = 0xb0b0b0
 LARGEST_NET = 40
 TRUNK = re.compile(r"^clock_(trunk|output_trunk|link_trunk)_(\d+)$")
@@ -155,7 +157,10 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--pixels", type=int, default=960)
     parser.add_argument("--routed", action="store_true", help="draw the wires and the supply grid")
-    parser.add_argument("--window", type=float, nargs=4, metavar=("X0", "Y0", "X1", "Y1"), help="um, with --routed")
+    parser.add_argument("--window", type=float, nargs=4, metavar=("X0", "Y0", "X1", "Y1"), help="um, the part to draw")
+    parser.add_argument("--mark", nargs="+", default=[], help="instance name patterns to mark on the cell picture")
+    parser.add_argument("--mark-size", type=float, default=12.0, help="um, the smallest mark")
+    parser.add_argument("--mark-label", default="marked", help="legend entry of the marks")
     arguments = parser.parse_args()
     if arguments.routed:
         return routed(arguments)
@@ -228,6 +233,20 @@ def main():
     for net, layer, box in stripes:
         if layer in ("TopMetal1", "TopMetal2"):
             canvas.box(strap_layer, box)
+
+    # Mark the named cells on top, each as a square of at least the given size, so that they show at any scale
+    if arguments.mark:
+        mark_layer = canvas.layer(MARK_COLOR, frame=0x000000)
+        marked = [name for name in instances if any(fnmatch.fnmatchcase(name.replace("\\", ""), pattern)
+                                                    for pattern in arguments.mark)]
+        if not marked:
+            raise LayoutError(f"no instance matches {' '.join(arguments.mark)}")
+        for name in marked:
+            x0, y0, x1, y1 = instances[name]["box"]
+            x, y = (x0 + x1) / 2, (y0 + y1) / 2
+            half = max(arguments.mark_size, x1 - x0, y1 - y0) / 2
+            canvas.box(mark_layer, (x - half, y - half, x + half, y + half))
+        counts["marked"] = len(marked)
     print("layout_picture: cells by unit: " + ", ".join(f"{label} {count}" for label, count in counts.most_common()),
           flush=True)
 
@@ -260,6 +279,8 @@ def main():
     # Write the legend below the die
     size = 115
     legend = [(label, color) for label, _, color in UNITS] + [("clock tree", CLOCK_COLOR), ("trunk", 0x000000)]
+    if arguments.mark:
+        legend.append((arguments.mark_label, MARK_COLOR))
     for number, (label, color) in enumerate(legend):
         x = die[0] + 20 + (number % 3) * (die[2] - die[0]) / 3
         y = die[1] - 190 - (number // 3) * 190
@@ -267,7 +288,10 @@ def main():
         canvas.box(swatch, (x, y, x + size, y + size))
         canvas.text(ink, x + size + 30, y + 8, label.upper(), size * 0.85)
     margin = 30
-    window = (die[0] - margin, die[1] - 620, die[2] + margin, die[3] + margin)
+    rows = (len(legend) + 2) // 3
+    window = (die[0] - margin, die[1] - 50 - 190 * rows, die[2] + margin, die[3] + margin)
+    if arguments.window:
+        window = tuple(arguments.window)
     height = round(arguments.pixels * (window[3] - window[1]) / (window[2] - window[0]))
     canvas.save(arguments.out, window, arguments.pixels, height)
     print(f"layout_picture: wrote {arguments.out}, {arguments.pixels} x {height} px")
