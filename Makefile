@@ -271,12 +271,14 @@ power-map-fault:
 # Hold repair cells by what they serve, timed at the fast corner in each mode
 HOLD_MODES := func shift bist
 HOLD_THREADS ?= 4
+HOLD_SDC_DIR ?= constraints
 .PHONY: hold-cells
 hold-cells:
 	@mkdir -p $(ANALYSIS)
 	for mode in $(HOLD_MODES); do \
 	    CHECK_LEFS="$(LAYOUT_LEFS)" CHECK_LIBS="$(LIBS_FAST)" CHECK_DEF=$(ANALYSIS_SIGNOFF)/layout/final.def \
-	    HOLD_SPEF=$(ANALYSIS_SIGNOFF)/parasitics/fast_1p32V_m40C.spef HOLD_SDC=constraints/$$mode.sdc HOLD_MODE=$$mode \
+	    HOLD_SPEF=$(ANALYSIS_SIGNOFF)/parasitics/fast_1p32V_m40C.spef HOLD_SDC=$(HOLD_SDC_DIR)/$$mode.sdc \
+	    HOLD_MODE=$$mode \
 	    HOLD_OUT=$(ANALYSIS)/hold_$$mode.tsv openroad -no_splash -threads $(HOLD_THREADS) -exit scripts/hold_cells.tcl \
 	        > $(ANALYSIS)/hold_$$mode.log 2>&1 || { echo "hold-cells: $$mode failed, see $(ANALYSIS)/hold_$$mode.log"; exit 1; }; \
 	done

@@ -136,3 +136,17 @@ eco-picture: $(ECO_FLOW)/10_final.odb
 	    --pixels 1400 --window 900 760 2250 1660 --mark-size 9 --mark 'eco_*' 'u_core.u_regs.min_count*' \
 	    --mark-label "ECO cells" > $(ECO)/picture.log 2>&1 || { cat $(ECO)/picture.log; exit 1; }
 	tail -2 $(ECO)/picture.log
+
+# Power and supply figures of both workloads on the ECO's layout, with its configuration and patched bench
+.PHONY: eco-workloads eco-power-table eco-hold-cells
+ECO_WORKLOAD_VARS = WORKLOAD_LAYOUT=$(ECO_FLOW) WORKLOAD_CONFIG=signoff/pipit_eco.toml WORKLOAD_OUT=$(ECO)/workloads \
+    CHECK_TB=$(ECO_SRC)/tb
+eco-workloads: eco-sources
+	$(MAKE) --no-print-directory workloads $(ECO_WORKLOAD_VARS)
+
+eco-power-table:
+	$(MAKE) --no-print-directory power-table $(ECO_WORKLOAD_VARS)
+
+eco-hold-cells:
+	$(MAKE) --no-print-directory hold-cells ANALYSIS=$(ECO)/analysis ANALYSIS_SIGNOFF=$(ECO_SIGNOFF_OUT) \
+	    HOLD_SDC_DIR=$(ECO_SRC)/constraints
