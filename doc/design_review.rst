@@ -223,6 +223,74 @@ the fix and the bench run or flow run that covers it. Runs are those of the top-
      - ``proof-power-rtl`` through the output unit, the only reader, against release 1.0's decision unit;
        the bench, ``latency``
 
+Release 1.2 review
+------------------
+
+The plan of release 1.2, ``MIN_COUNT`` added by an ECO on release 1.1's routed layout, was read against the
+requirements and release 1.1's RTL, bench, constraints and flow before any change was made, looking for faults in
+normal traffic, at limits and mode changes, and against the budgets. It gave the cases E1 to E5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 33 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The frozen bench's register run writes ``pattern ^ address`` to every address and expects 0x07 to read
+       0. With ``MIN_COUNT`` there the first pattern reads back 0x0004. A write that overlaps streaming beats
+       needs a write operation that does not park the sensor, and the bench already has its twelve runs.
+     - serious
+     - The frozen bench stays as it is. ``eco/bench.patch`` gives the ECO's copy the register (reset 0, write
+       mask 0x003F), a write during streaming and the new cases, within twelve runs.
+     - the ECO's bench (``registers_spi``, ``min_count``, ``min_count_full+min_count_live``); planted fault
+       ``eco_read_zero``
+   * - E2
+     - After the sweep and before the first frame the host writes 5 to 0x07. The lane, BIST and queue gates pass
+       no edge then, and the nearest leaf buffers of the middle channel belong to those trees, so a bit on one of
+       them loses the write and short events pass.
+     - serious
+     - The six bits hang on the register file's own gated tree: each on the clock leaf of ``THRESH_LOW``'s bit of
+       the same number, found by query in ``eco/eco.tcl``, and reset like the other configuration registers.
+     - sign-off's ``frozen`` (the clock tree's only change is the six flip-flops, listed), ``eco_changes.txt``;
+       the ECO's bench writes the register before the first frame
+   * - E3
+     - The crossing constraints name every load of the SPI slave's held word. The new D pins are not among them,
+       so the path from ``clk_spi`` is timed as a related-clock path and fails setup and hold in the functional
+       and BIST modes.
+     - serious
+     - ``eco/constraints.patch`` adds ``u_core.u_regs.min_count*/D`` to the held word's loads, with the reason the
+       list already gives.
+     - sign-off's ``slack``, ``crossings``, ``exceptions`` and ``constrained`` on the ECO's configuration; the
+       ECO's edit stage, whose own timing before the constraints saw the new pins showed setup -1.17 ns there
+   * - E4
+     - The chains hold 670 and 671 flip-flops. Six flip-flops on the nearest chain would make it 676 or 677,
+       against the specification's one flip-flop and the floorplan check, and six more scan-enable pins on one
+       net pass that check's load limit of eight.
+     - serious
+     - One new flip-flop in each of six chains, the shortest first, and a buffer of their own for the scan-enable
+       pins, fed where the scan enable's tree has a load to spare. The chain lengths are written in the form
+       that the scan check reads.
+     - ``check-floorplan`` on the ECO's database (chains of 671 and 672, at most eight loads a net),
+       ``check-scan`` on its netlist
+   * - E5
+     - "Ports equal to release 1.1's with ``MIN_COUNT`` at 0" cannot be proved as planned: the equivalence tool
+       holds inputs, not registers, a write and read of 0x07 differ by design, and in shift mode six chains are
+       longer.
+     - moderate
+     - Prove a copy of the patched RTL whose register reads 0 (in both lanes and at 0x07) equal to the frozen
+       RTL with ``test_mode`` and ``test_scan_en`` at 0, for the functional and BIST modes only.
+     - ``eco-proof-tied`` and its bad inputs in ``eco-proof-tied-fault``, in CI
+
+Lesser points of the same review, each handled in the ECO: the ECO writes its own fill keep-out list from its own
+timing, since the GDS step of release 1.1 reads the list of release 1.1's timing; the registers already on a clock
+leaf that gains a flip-flop count as touched paths for setup and hold; touched nets are routed globally, and only
+then in detail; and a one-sample pulse closes at the merge window plus one, so the interface document gives the
+setting for a wanted pulse length.
+
 Planted faults
 --------------
 

@@ -237,10 +237,12 @@ the functional mode.
 Test modes
 ----------
 
-Scan uses eight chains of 670 and 671 flip-flops, each from ``sensor_data[n]`` to ``event_data[n]`` for n from 0 to
-7. Hold ``test_mode`` high for scan, raise ``test_scan_en`` to shift at up to 25 MHz on ``clk_core``, and lower it
-for capture. A load or unload takes 671 shifts. In test mode every register runs on ``clk_core``, the clock gates
-are open, and ``rst_n`` drives every register's reset directly (*Pipit-PDET specification*, section Modes).
+Scan uses eight chains, each from ``sensor_data[n]`` to ``event_data[n]`` for n from 0 to 7: of 670 and 671
+flip-flops in release 1.1, and of 671 and 672 in release 1.2, whose six ``MIN_COUNT`` flip-flops each joined
+another chain. Hold ``test_mode`` high for scan, raise ``test_scan_en`` to shift at up to 25 MHz on ``clk_core``,
+and lower it for capture. A load or unload takes 671 shifts (672 in release 1.2). In test mode every register runs
+on ``clk_core``, the clock gates are open, and ``rst_n`` drives every register's reset directly (*Pipit-PDET
+specification*, section Modes).
 
 The memory BIST runs a March C- test of all twelve SRAMs at the core clock, started over SPI.
 
@@ -295,6 +297,31 @@ idle figure is the standard-cell power with the sensor paused against that workl
 
 The power virus draws 115.5 mW in all (release 1.0: 120.3 mW) and the sustained workload 90.7 mW (92.8 mW). The
 IR limit (2% at 1.25 times the load) binds on the power virus, and both workloads keep it with a wide margin.
+
+Short-pulse suppression (release 1.2)
+-------------------------------------
+
+Release 1.2 adds ``MIN_COUNT`` (0x07, bits 5:0), with which the chip leaves out the events of short pulses before
+they reach its queues, so that noise at a low threshold neither fills the event bus nor pushes the queues into
+drops (*Pipit-PDET interface*, section Minimum pulse length). Releases 1.0 and 1.1 read 0 there and ignore writes.
+
+* After ``rst_n`` the register is 0 and every event is sent, as in release 1.1. A soft reset or BIST keeps it.
+* To leave out pulses of up to k samples at or above ``THRESH_LOW`` and send longer ones, write k + M' + 1, where
+  M' is ``MERGE_WINDOW``, or 1 when that is 0. With the reset value M = 2, write 4 for k = 1 or 5 for k = 2. Write
+  it after ``MERGE_WINDOW``, since the setting depends on it.
+* A write takes effect for both lanes from the same beat; a write while frames stream changes the rule at a beat
+  that depends on the phase of the clocks, so events near the write may be judged by either value. Write it
+  before the first frame where the exact beat matters. Reading 0x07 back returns the six bits.
+* Left-out events are not drops: ``EVENT_DROPS0`` and ``EVENT_DROPS1`` count only events lost at a full queue,
+  and the event merger sees no sign of a left-out event. A pulse that reaches 63 samples always sends its event.
+* The value does not change the chip's latency for the events that pass: nine core cycles from FIFO read to
+  event entry, as in release 1.1.
+
+Release 1.2 has release 1.1's pinout, abstract (``views/pipit.lef``), die, pads and power figures within the
+differences that the release notes give. Its timing models, built from its own layout, are
+``views/release_1_2/pipit_*.lib``; they differ from release 1.1's by up to 27 ps, at the arc of ``clk_core`` on
+itself and at ``spi_cs_n`` against ``spi_sclk``. ``make eco-handoff`` builds all of release 1.2's views into
+``build/eco/handoff/``.
 
 Hand-off views
 --------------

@@ -237,10 +237,10 @@ N = 4 leaves out one-sample pulses, and N = 5 pulses of up to two samples. A pul
 the dip's samples as well, and is judged by its whole count.
 
 Both lanes read one copy of ``MIN_COUNT``. The two events of one beat (wells 2k and 2k+1) are judged in the
-same core cycle, by the same value. A lane judges an event at the rising edge of ``clk_core`` before the
-event enters its queue, which it enters nine core cycles after its beat was read from the input FIFO. An
-event judged at the first rising edge after the one at which the register takes a written value (see SPI),
-or later, is judged by the new value, and an event judged earlier by the old one. A write while frames
+same core cycle, by the same value. A lane judges an event at the rising edge of ``clk_core`` at which it
+offers the event to its queue, nine core cycles after the beat was read from the input FIFO. An event
+judged at the first rising edge after the one at which the register takes a written value (see SPI), or
+later, is judged by the new value, and an event judged earlier by the old one. A write while frames
 stream therefore changes the rule at one beat for both lanes; which beat depends on the phase of
 ``clk_core`` and ``spi_sclk``, as for the other configuration registers. A write during a soft reset or
 BIST is taken like any other, and the value is kept through them.

@@ -737,3 +737,74 @@ the strips' ends (r11). IR drop allows far more, over 28 times the mean in every
 density against the 17.3 mV budget). The power map of ``make signoff`` fails on a tile over its channel's limit.
 In run r11 no tile is over it. The densest tile, 113 mW/mm2 and 6.4 times its channel's mean, holds registers of
 lane 1, and tiles that hold the clock root, a trunk buffer or a gate reach 4.2 times their mean.
+
+Release 1.2: MIN_COUNT by ECO
+-----------------------------
+
+Release 1.2 adds ``MIN_COUNT`` (interface document, sections Minimum pulse length and Registers). The change is
+made as an engineering change order on release 1.1's final routed database, so that release 1.1's placement, pins,
+outline and clock tree stand. The frozen design (``rtl/``, ``tb/``, ``constraints/``, ``flow/``, ``model/``, the
+case files and ``design.json``) is exactly release 1.1's, so that ``make`` still rebuilds that database and
+``signoff/pipit.toml`` still signs it off.
+
+Where the change stands
+~~~~~~~~~~~~~~~~~~~~~~~
+
+* ``u_regs`` holds the six bits at address 0x07. They are written and read like ``MERGE_WINDOW``, reset by
+  ``rst_n`` and kept by a soft reset, and clocked by the register file's own gated clock, the tree of
+  ``THRESH_LOW``. A lane, BIST or queue gate can be closed when the host writes (after the sweep and before the
+  first frame, say), so a bit on one of those trees could lose the write.
+* ``u_core`` takes one copy to both lanes, so a write applies to both from the same beat.
+* Each lane's decision compares the closing event's width count with the register where it forms the event's
+  valid (e8 to e9), before the output unit's queue. A short event never reaches the queue, so it takes no slot and
+  is counted in no drop counter. The comparison adds no pipeline stage: FIFO read to event entry stays nine cycles.
+* The crossing constraints name the six D pins among the loads of the SPI slave's held word, with the reason that
+  the list already gives. Without them the path from ``clk_spi`` would be timed as a related-clock path.
+
+How the ECO is made
+~~~~~~~~~~~~~~~~~~~
+
+Every RTL, model, bench and constraint change is a patch in ``eco/``: ``rtl.patch``, ``constraints.patch``,
+``model.patch`` and ``bench.patch``. ``make eco-sources`` applies them to a copy of the frozen folders in
+``build/eco/src``, and ``make eco-patch-check`` shows that each applies exactly, with no offset or fuzz.
+``make eco-synth`` synthesizes the patched RTL, as the frozen flow does, for the equivalence check.
+
+The ECO is two scripted stages on release 1.1's ``10_final.odb``, each with its own database:
+
+1. ``eco/eco.tcl`` (``10_eco_route.odb``) finds every object by name or connection: the register file's
+   flip-flops, the held SPI word, the synchronized request toggles, the D pins of the read data and of each lane's
+   event valid and count field, the clock leaves of ``THRESH_LOW``'s bits and the scan chains traced from their
+   pads. It adds the six scan flip-flops (each on the clock leaf and reset net of ``THRESH_LOW``'s bit of the same
+   number), the address decode, the write enable and multiplexers, the read-data terms, and in each lane a
+   comparison of the count with the register. It moves only the inputs whose logic the patched RTL changes (the
+   read data's six D pins and the two event valids' D pins) and removes no cell. The comparison reads the count
+   where the logic drives it, ahead of the delay cells of hold repair, through a buffer that keeps its wires off
+   the event register's path; bits 1 to 5 join in a tree beside their count logic, which stands on the far side of
+   a macro strip in lane 1, and bit 0 and the gate join beside the valid's register. Each new cell goes onto the
+   nearest run of fillers wide enough for it, and only the fillers under it are taken out; no placed cell moves.
+   Each new flip-flop joins a different scan chain, the shortest first (two chains of 670, then four of 671),
+   after the chain's flip-flop nearest to it, so the chains hold 671 and 672. Their scan-enable pins get a buffer
+   of their own, fed from the scan enable's tree where a net has a load to spare. The touched nets alone are
+   routed again, globally and then in detail, and the sites left beside the new cells are filled.
+2. ``eco/eco_final.tcl`` (``10_final.odb``) times the result in every mode at both corners with the patched
+   constraints, which now find the new pins. The touched paths are those through a new cell or a moved pin, and
+   those of every register on a clock leaf that gained a flip-flop. Repairs stay on them: a delay cell goes in
+   front of each touched register input whose hold slack is under 0.1 ns, the worst hold slack of release 1.1
+   at the router's extraction being 0.089 ns, and the changed nets are routed again. The stage stops on any
+   miss, writes the views, and lists the nets that the fill keeps clear of from its own timing. The GDS step then
+   runs as in release 1.1.
+
+The record of each stage (``eco_changes.txt``, ``eco_timing.txt`` in ``build/eco/flow``) names every cell added,
+every pin moved, each chain's length in the form that the scan check reads, and the timing of the touched paths.
+
+Sign-off of the ECO
+~~~~~~~~~~~~~~~~~~~
+
+``signoff/pipit_eco.toml`` includes the same locked limits. Its design is the patched copy (``eco/design.json``),
+its bench the patched bench, and its ``[frozen]`` table starts from release 1.1's final DEF and keeps placement,
+pins, pin order, outline and the clock tree. The one exception is the six new flip-flops, which join the clock
+tree's leaves. Equivalence compares the ECO's netlist with the synthesized patched RTL, and the rtl check with the
+patched RTL. ``make eco-proof-tied`` proves a copy of the patched RTL whose register stays 0 equal to the frozen
+RTL, register by register, with ``test_mode`` and ``test_scan_en`` at 0: the claim holds in the functional and
+BIST modes, since in shift mode six chains are one flip-flop longer by design. ``make signoff`` builds release
+1.1's database and the ECO from a clean checkout and signs off both layouts, each with the project's checks.
