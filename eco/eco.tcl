@@ -92,8 +92,8 @@ for {set bit 0} {$bit < 6} {incr bit} {
 # c >= m is the carry out of c + ~m + 1. Each bit generates a carry where c & ~m (nor2b: !A & B_N) and passes one on
 # where c | ~m (nand2b: A_N | !B); with the carry in of 1, bit 0 gives c0 | ~m0. Bits 1 to 5 join in a tree of a21o
 # cells (X = A1 & A2 | B1) and and2 cells beside their count logic, which stands apart from the event register in
-# lane 1, and buffers drive the group's generate and pass to the valid's register. There bit 0 joins them:
-# c >= m = G(5..1) | P(5..1) & (c0 | ~m0), and the gate takes the valid.
+# lane 1: G(5..1) = G(5..4) | P(5..4) & (G(3..2) | P(3..2) & g1). Buffers drive the group's generate and pass to the
+# valid's register, where bit 0 joins them: c >= m = G(5..1) | P(5..1) & (c0 | ~m0), and the gate takes the valid.
 proc cell_of {net} {
     return [[$net getFirstOutput] getInst]
 }
@@ -131,26 +131,26 @@ foreach lane {0 1} {
         lappend counts $count_logic
         if {$bit > 0} { lappend upper [cell_of $count_logic] }
     }
-    # Bits 1 to 5: a buffer beside each count bit's driver keeps the comparison's wires off the event register's path
+    # Bits 1 to 5, beside their count logic, whose nets take the two inputs of each bit
     set pass {-}
     set generate {-}
     for {set bit 1} {$bit < 6} {incr bit} {
-        set count_logic [lindex $counts $bit]
-        set count [compare_cell $lane sg13g2_buf_2 $bit [list A [tap $count_logic]]]
+        set count [tap [lindex $counts $bit]]
         set m [dict get $lane_copies $lane $bit]
         lappend pass [compare_cell $lane sg13g2_nand2b_1 pass_$bit [list A_N $count B $m] $upper]
         lappend generate [compare_cell $lane sg13g2_nor2b_1 generate_$bit [list A $m B_N $count] $upper]
     }
     lassign $pass - p1 p2 p3 p4 p5
     lassign $generate - g1 g2 g3 g4 g5
-    set g21 [compare_cell $lane sg13g2_a21o_1 generate_2_1 [list A1 $p2 A2 $g1 B1 $g2]]
-    set p21 [compare_cell $lane sg13g2_and2_1 pass_2_1 [list A $p2 B $p1]]
-    set g43 [compare_cell $lane sg13g2_a21o_1 generate_4_3 [list A1 $p4 A2 $g3 B1 $g4]]
-    set p43 [compare_cell $lane sg13g2_and2_1 pass_4_3 [list A $p4 B $p3]]
-    set g41 [compare_cell $lane sg13g2_a21o_1 generate_4_1 [list A1 $p43 A2 $g21 B1 $g43]]
-    set p41 [compare_cell $lane sg13g2_and2_1 pass_4_1 [list A $p43 B $p21]]
-    set g51 [compare_cell $lane sg13g2_a21o_1 generate_5_1 [list A1 $p5 A2 $g41 B1 $g5]]
-    set p51 [compare_cell $lane sg13g2_and2_1 pass_5_1 [list A $p5 B $p41]]
+    # The upper bits of the count settle last, so bits 5 and 4 pass two carry cells and bits 3 and 2 three
+    set g54 [compare_cell $lane sg13g2_a21o_1 generate_5_4 [list A1 $p5 A2 $g4 B1 $g5]]
+    set p54 [compare_cell $lane sg13g2_and2_1 pass_5_4 [list A $p5 B $p4]]
+    set g32 [compare_cell $lane sg13g2_a21o_1 generate_3_2 [list A1 $p3 A2 $g2 B1 $g3]]
+    set p32 [compare_cell $lane sg13g2_and2_1 pass_3_2 [list A $p3 B $p2]]
+    set g31 [compare_cell $lane sg13g2_a21o_1 generate_3_1 [list A1 $p32 A2 $g1 B1 $g32]]
+    set p31 [compare_cell $lane sg13g2_and2_1 pass_3_1 [list A $p32 B $p1]]
+    set g51 [compare_cell $lane sg13g2_a21o_1 generate_5_1 [list A1 $p54 A2 $g31 B1 $g54]]
+    set p51 [compare_cell $lane sg13g2_and2_1 pass_5_1 [list A $p54 B $p31]]
     set g51_out [compare_cell $lane sg13g2_buf_4 generate_5_1_out [list A $g51]]
     set p51_out [compare_cell $lane sg13g2_buf_4 pass_5_1_out [list A $p51]]
 
