@@ -778,9 +778,10 @@ The ECO is two scripted stages on release 1.1's ``10_final.odb``, each with its 
    number), the address decode, the write enable and multiplexers, the read-data terms, and in each lane a
    comparison of the count with the register. It moves only the inputs whose logic the patched RTL changes (the
    read data's six D pins and the two event valids' D pins) and removes no cell. The comparison reads the count
-   where the logic drives it, ahead of the delay cells of hold repair, through a buffer that keeps its wires off
-   the event register's path; bits 1 to 5 join in a tree beside their count logic, which stands on the far side of
-   a macro strip in lane 1, and bit 0 and the gate join beside the valid's register. Each new cell goes onto the
+   where the logic drives it, ahead of the delay cells of hold repair. Bits 1 to 5 join in a tree beside their
+   count logic, which stands on the far side of a macro strip in lane 1, with the upper bits, which settle last,
+   two cells from the tree's output; buffers drive its result to the valid's register, where bit 0 and the gate
+   join. Each new cell goes onto the
    nearest run of fillers wide enough for it, and only the fillers under it are taken out; no placed cell moves.
    Each new flip-flop joins a different scan chain, the shortest first (two chains of 670, then four of 671),
    after the chain's flip-flop nearest to it, so the chains hold 671 and 672. Their scan-enable pins get a buffer
