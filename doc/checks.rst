@@ -148,6 +148,43 @@ Checks
      - The lines add up to sign-off's three standard-cell figures
      - The table with its last 1,000 instances cut off
 
+Checks of release 1.2
+---------------------
+
+``make eco-checks`` runs every check above on the ECO's layout, with its configuration (``CHECK_CONFIG``), its
+patched constraints (``CHECK_SDC_DIR``) and bench (``CHECK_TB``), and ``check-floorplan`` on its routed database,
+where the chains must hold 671 and 672 flip-flops. The ECO adds these checks of its own:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 20 20
+
+   * - Target
+     - What is measured
+     - Limit
+     - Bad input (target)
+   * - ``eco-patch-check``
+     - Each patch of ``eco/`` applied to a copy of the frozen sources
+     - Every hunk applies with no offset and no fuzz
+     - A copy with one line added above the register file (``eco-patch-check-fault``)
+   * - ``eco-cases-check``
+     - Every case file written again by the patched model, the frozen ones with ``MIN_COUNT`` at 0
+     - Byte for byte equal to the committed files, none missing
+     - A model whose register comes out of reset at 4 (``eco-cases-check-fault``)
+   * - ``eco-model-test``
+     - The patched model's unit tests
+     - All pass
+     - A model that sends only counts above ``MIN_COUNT`` (``eco-model-test-fault``)
+   * - ``eco-proof-tied``
+     - The patched RTL with the register read as 0 against the frozen RTL, with ``test_mode`` and
+       ``test_scan_en`` at 0, in the equivalence tool; and the six register bits counted in the tied copy
+     - Equal (exit 0), six more stores
+     - Copies tied to 3, and to 3 in the lanes alone; a copy that lost the register (``eco-proof-tied-fault``)
+   * - ``eco-latency``
+     - The latency monitor on the patched RTL and the ECO's netlist, both workloads, both simulators
+     - Every run measures its events at 9 core cycles
+     - Each lane's offer one cycle late (``eco-latency-fault``)
+
 How each check works
 --------------------
 

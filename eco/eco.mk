@@ -28,9 +28,10 @@ $(ECO_SRC)/.applied: $(STAMPS)/eco_sources.sha256
 	touch $@
 
 # The patches apply to the frozen sources without fuzz or offset, so that each says exactly what it changes
+ECO_PATCH_SOURCE ?= .
 eco-patch-check:
 	@rm -rf $(ECO)/patch-check && mkdir -p $(ECO)/patch-check
-	@cp -r $(ECO_COPIED) $(ECO)/patch-check/
+	@cd $(ECO_PATCH_SOURCE) && cp -r $(ECO_COPIED) $(CURDIR)/$(ECO)/patch-check/
 	@for patch in $(ECO_PATCHES); do \
 	    out=$$(patch -p1 -d $(ECO)/patch-check --no-backup-if-mismatch -F 0 < $$patch) || { echo "$$out"; \
 	        echo "eco-patch-check: $$patch does not apply"; exit 1; }; \
@@ -38,6 +39,18 @@ eco-patch-check:
 	        echo "eco-patch-check: $$patch applies only with an offset or fuzz"; exit 1; fi; \
 	    echo "eco-patch-check: $$patch applies exactly"; \
 	done
+
+# A copy of the frozen sources with one line added above the register file must make the check fail
+.PHONY: eco-patch-check-fault
+eco-patch-check-fault:
+	@rm -rf $(ECO)/patch-check-source && mkdir -p $(ECO)/patch-check-source
+	@cp -r $(ECO_COPIED) $(ECO)/patch-check-source/
+	@sed -i '1i // a line that moves every hunk' $(ECO)/patch-check-source/rtl/pipit_regs.sv
+	@if $(MAKE) --no-print-directory eco-patch-check ECO_PATCH_SOURCE=$(ECO)/patch-check-source \
+	    > $(ECO)/patch-check-fault.log 2>&1; then cat $(ECO)/patch-check-fault.log; \
+	    echo "eco-patch-check-fault: FAIL the moved hunks passed"; exit 1; fi
+	@grep 'offset or fuzz' $(ECO)/patch-check-fault.log
+	@echo "eco-patch-check-fault: the moved hunks were caught"
 
 # Synthesis of the patched RTL, as for the frozen design
 $(eval $(call stamp,eco_synth,$(ECO_SRC)/.applied $(ECO_RTL_FILES) tools/synth.tcl $(ECO_SRC)/constraints/*.sdc \
