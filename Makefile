@@ -216,8 +216,8 @@ early: $(RESULTS)/6_place.odb
 # patches apply exactly, its configuration's lock, design and bench on the patched copy, and the proof of the copy
 # with MIN_COUNT tied to 0 against the frozen RTL, with its bad inputs
 CI_STEPS := model-test ci-signoff extra-bench extra-bench-fault proof-interlock proof-interlock-fault proof-mutants \
-    proof-mutants-fault ci-flow check-floorplan-fault equiv ci-early eco-patch-check eco-ci-signoff eco-proof-tied \
-    eco-proof-tied-fault
+    proof-mutants-fault ci-flow check-floorplan-fault equiv ci-early eco-patch-check eco-patch-check-fault \
+    eco-ci-signoff eco-proof-tied eco-proof-tied-fault
 
 ci:
 	@passed=0; failed=0; \
