@@ -176,7 +176,7 @@ include tools/eco_proofs.mk
 # Sign-off of both layouts: release 1.1's, built from synthesis to GDS and the hand-off views, then the ECO of
 # release 1.2 on it with its own views; for each the command's checks and then the project's own
 SIGNOFF_OUT := $(BUILD)/signoff/pipit
-signoff: handoff eco-handoff
+signoff: handoff eco-handoff eco-synth
 	status=0; \
 	signoff run signoff/pipit.toml -j 8 --record --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory checks CHECK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \

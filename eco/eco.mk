@@ -113,7 +113,7 @@ ECO_CHECK_VARS = CHECKS=$(ECO)/checks CHECK_NETLIST=$(ECO_FLOW)/10_final.v CHECK
     CHECK_CONFIG=signoff/pipit_eco.toml CHECK_SDC_DIR=$(ECO_SRC)/constraints CHECK_TB=$(ECO_SRC)/tb \
     FLOORPLAN_DB=$(CURDIR)/$(ECO_FLOW)/10_final.odb
 .PHONY: eco-signoff eco-checks eco-power-map
-eco-signoff: eco-handoff
+eco-signoff: eco-handoff eco-synth
 	status=0; \
 	signoff run signoff/pipit_eco.toml -j 8 --record --out $(ECO_SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
