@@ -255,8 +255,9 @@ normal traffic, at limits and mode changes, and against the budgets. It gave the
      - serious
      - The six bits hang on the register file's own gated tree: each on the clock leaf of ``THRESH_LOW``'s bit of
        the same number, found by query in ``eco/eco.tcl``, and reset like the other configuration registers.
-     - sign-off's ``frozen`` (the clock tree's only change is the six flip-flops, listed), ``eco_changes.txt``;
-       the ECO's bench writes the register before the first frame
+     - sign-off's ``equiv`` (each register's clock source and edge against the patched RTL's) and ``frozen`` (the
+       clock tree's only change is the six flip-flops, listed); the ECO's bench writes the register after reset
+       and before the first frame (``min_count``)
    * - E3
      - The crossing constraints name every load of the SPI slave's held word. The new D pins are not among them,
        so the path from ``clk_spi`` is timed as a related-clock path and fails setup and hold in the functional
@@ -296,7 +297,8 @@ Planted faults
 
 Each serious case that a change to the RTL can show has a planted fault in ``tests/faults``. The sign-off
 faults check applies each patch to a copy of the project and requires the bench to fail, while the bench
-passes on the unchanged copy. The table gives the runs that fail with each patch and the first error they
+passes on the unchanged copy. The ECO's configuration plants the same eleven through its patched copy (``make
+eco-sources`` after each patch), and two of release 1.2 in the RTL patch itself. The table gives the runs that fail with each patch and the first error they
 print. D7 and R1 have no planted fault, for the reasons given in their rows.
 
 .. list-table::
@@ -359,3 +361,13 @@ print. D7 and R1 have no planted fault, for the reasons given in their rows.
      - ``reset_event_data``: ``rst_n`` clears the event data registers as well.
      - ``resets``
      - event_data changed to 0000 between event_clk edges.
+   * - E1
+     - ``eco_read_zero`` (release 1.2, a patch of ``eco/rtl.patch``): a read of ``MIN_COUNT`` at 0x07 returns 0.
+     - the ECO's bench: ``registers_spi``, ``min_count``
+     - ``registers_spi``: register 07 (after write): expected 0004, read 0000 (run r49).
+   * - rule
+     - ``eco_count_above`` (release 1.2, a patch of ``eco/rtl.patch``): only counts above ``MIN_COUNT`` pass, not
+       those equal to it.
+     - the ECO's bench: ``min_count``, ``min_count_full+min_count_live``
+     - ``min_count``: bus event 0 expected 16042000057fff42 (well 176, count 2 with ``MIN_COUNT`` 2), seen
+       76083000057ffe84 (well 944) (run r49).

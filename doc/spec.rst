@@ -774,8 +774,8 @@ The ECO is two scripted stages on release 1.1's ``10_final.odb``, each with its 
 1. ``eco/eco.tcl`` (``10_eco_route.odb``) finds every object by name or connection: the register file's
    flip-flops, the held SPI word, the synchronized request toggles, the D pins of the read data and of each lane's
    event valid and count field, the clock leaves of ``THRESH_LOW``'s bits and the scan chains traced from their
-   pads. It adds the six scan flip-flops (each on the clock leaf and reset net of ``THRESH_LOW``'s bit of the same
-   number), the address decode, the write enable and multiplexers, the read-data terms, and in each lane a
+   pads. It adds the six scan flip-flops (each on the clock leaf of ``THRESH_LOW``'s bit of the same number, and on
+   the nearest reset net of the register file with a load to spare), the address decode, the write enable and multiplexers, the read-data terms, and in each lane a
    comparison of the count with the register. It moves only the inputs whose logic the patched RTL changes (the
    read data's six D pins and the two event valids' D pins) and removes no cell. The comparison reads the count
    where the logic drives it, ahead of the delay cells of hold repair. Bits 1 to 5 join in a tree beside their
