@@ -298,8 +298,9 @@ Planted faults
 Each serious case that a change to the RTL can show has a planted fault in ``tests/faults``. The sign-off
 faults check applies each patch to a copy of the project and requires the bench to fail, while the bench
 passes on the unchanged copy. The ECO's configuration plants the same eleven through its patched copy (``make
-eco-sources`` after each patch), and two of release 1.2 in the RTL patch itself. The table gives the runs that fail with each patch and the first error they
-print. D7 and R1 have no planted fault, for the reasons given in their rows.
+eco-sources`` after each patch), and two of release 1.2 in the RTL patch itself. The table gives the runs that
+fail with each patch and the first error they print. D7 and R1 have no planted fault, for the reasons given in
+their rows.
 
 .. list-table::
    :header-rows: 1

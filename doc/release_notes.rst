@@ -1,6 +1,44 @@
 Pipit-PDET release notes
 ========================
 
+Release 1.2
+-----------
+
+Release 1.2 is the commit that records run r51's figures in ``runs/signoff.csv``. It adds ``MIN_COUNT`` (0x07,
+bits 5:0, reset 0), which leaves out the events of pulses whose width count is below it, as an engineering change
+order on release 1.1's routed layout. The pinout, abstract, die, pad ring, placement and clock tree are release
+1.1's; the ECO adds 87 cells and moves none. Run r51 (``make signoff``) ended in SIGNOFF PASS for release 1.1 and
+for the ECO, and every check of the project passed on both layouts.
+
+What changed
+~~~~~~~~~~~~
+
+* Function (*Pipit-PDET interface*, section Minimum pulse length): an event whose width count is below
+  ``MIN_COUNT`` is not sent. It takes no queue slot and is not counted as a drop; its pulse closes as before, and a
+  split still opens the new pulse. A forced close always passes, and the values 0 to 2 pass every event. The
+  register is kept by a soft reset and cleared by ``rst_n``, and both lanes read one copy.
+* Form: the frozen sources stay release 1.1's. ``eco/rtl.patch``, ``eco/constraints.patch``, ``eco/model.patch`` and
+  ``eco/bench.patch`` change a copy that ``make eco-sources`` writes; the bench keeps twelve runs and adds the
+  cases ``min_count``, ``min_count_full`` and ``min_count_live`` (a write while frames stream).
+* Layout: ``eco/eco.tcl`` and ``eco/eco_final.tcl`` edit release 1.1's final database (``doc/spec.rst``, section
+  Release 1.2). The six flip-flops hang on the clock leaves of ``THRESH_LOW``'s bits and each joined another scan
+  chain, so the chains hold 671 and 672 flip-flops; their scan enables have a buffer of their own.
+* Sign-off: ``signoff/pipit_eco.toml`` with a ``[frozen]`` table on release 1.1's final DEF, and the faults of the
+  design review planted through the patched copy, with two of release 1.2. New targets: ``make eco``,
+  ``eco-signoff``, ``eco-checks``, ``eco-workloads``, ``eco-proof-tied`` (the patched RTL with the register tied to
+  0 equals the frozen RTL in the functional and BIST modes), ``eco-latency``, ``eco-cases-check``,
+  ``eco-drc-extra`` and ``eco-picture``. CI also runs the patch check, the ECO's lock, design and bench, and the
+  tied proof with its bad inputs.
+* Views: ``views/release_1_2/`` holds release 1.2's timing models; the abstract and pinout are release 1.1's.
+
+Figures
+~~~~~~~
+
+The README's table gives every figure of release 1.2 against release 1.1 and names the ones that are worse, with
+their cause; ``runs/r47_r52_eco_min_count.rst`` gives the runs. In short: standard-cell power 38.38 mW over the
+power virus (target 38.75), setup +0.321 ns and hold +0.063 ns at sign-off, macro and pad power equal to release
+1.1's in both workloads, 28 of 30 and 19 of 20 mutants, and 13 of 13 planted faults.
+
 Release 1.1
 -----------
 

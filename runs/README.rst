@@ -486,3 +486,69 @@ every run that decided something. Slack is in ns at the slow corner (setup) and 
      - deck: 0
      - 666,529
      - ``r45_release_1_1.rst``
+   * - x50
+     - d9754ff
+     - ECO edit stage trials on release 1.1's final database (about twelve runs of ``eco/eco.tcl``): the count read
+       behind hold delay cells, timing before the constraints saw the new pins, the comparison's placement
+     - -1.24 (router, lane 1 valid), then +0.261
+     - 
+     - -1.53 (router, before the constraints), then +0.089
+     - 0
+     - router: 0
+     - 
+     - ``r47_r52_eco_min_count.rst``
+   * - r47
+     - d9754ff
+     - partial sign-off of the first ECO layout (81 cells): ``electrical`` failed 7 of 28, loads over the fanout and
+       capacitance limits
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r47_r52_eco_min_count.rst``
+   * - r48
+     - 9417a69
+     - the same checks after the load fixes: electrical, slack, frozen, structure, crossings, sdc, constrained,
+       exceptions pass
+     - +0.322 (sign-off)
+     - 0.000
+     - +0.0626 (sign-off, fast)
+     - 
+     - 
+     - 
+     - ``r47_r52_eco_min_count.rst``
+   * - r49
+     - e5ae1ac
+     - whole ECO sign-off on the working tree: 31 passed; ``rebuilt`` (old views) and ``record`` (no row) failed;
+       with the fill lane 0's valid at +0.183, mended in a5fd76c
+     - +0.322 (sign-off)
+     - 0.000
+     - +0.0626 (sign-off, fast)
+     - 
+     - deck: 0
+     - 667,975
+     - ``r47_r52_eco_min_count.rst``
+   * - r50
+     - 4b0e19e
+     - ``make signoff`` on a clean clone: release 1.1 rebuilt byte for byte and SIGNOFF PASS (31 passed), its checks
+       and power map pass; the ECO's sign-off stopped at once without the patched RTL's synthesis
+     - +0.349 (release 1.1)
+     - 0.000
+     - +0.063 (release 1.1)
+     - 
+     - deck: 0
+     - 666,529
+     - ``r47_r52_eco_min_count.rst``
+   * - r51
+     - 9076d72
+     - ``make signoff`` in r50's clone after pulling 9076d72: release 1.1 SIGNOFF PASS (31 passed) and the ECO SIGNOFF
+       PASS (32 passed; 87 cells added, 0 moved, 170 nets rerouted); every project check and both power maps pass
+     - +0.321 (sign-off), +0.200 with fill
+     - 0.000
+     - +0.063 (sign-off, fast), +0.072 with fill
+     - 
+     - deck: 0; extra rules: 0 markers
+     - 667,884
+     - ``r47_r52_eco_min_count.rst``

@@ -20,3 +20,24 @@ pipit,setup_slack_ns,0.349279
 pipit,synth_cells,29841
 pipit,timed_endpoints,43167
 pipit,wire_length_um,2.90145e+06
+pipit_eco,bench_idle_end_ns,70957.2
+pipit_eco,bench_idle_start_ns,50957.2
+pipit_eco,bench_sustained_end_ns,170845
+pipit_eco,bench_sustained_start_ns,27485.2
+pipit_eco,bench_throughput_msps,200
+pipit_eco,bench_workload_end_ns,78685.2
+pipit_eco,bench_workload_start_ns,37725.2
+pipit_eco,cell_area_um2,667884
+pipit_eco,core_area_um2,3.78999e+06
+pipit_eco,die_area_um2,7.11289e+06
+pipit_eco,excepted_endpoints,22992
+pipit_eco,exceptions,45
+pipit_eco,hold_slack_ns,0.062637
+pipit_eco,max_delays_ns,57.392
+pipit_eco,multicycles,3
+pipit_eco,period_ns,8.696
+pipit_eco,power_mw,115.585
+pipit_eco,setup_slack_ns,0.321315
+pipit_eco,synth_cells,29963
+pipit_eco,timed_endpoints,43221
+pipit_eco,wire_length_um,2.92988e+06
