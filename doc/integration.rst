@@ -319,9 +319,8 @@ drops (*Pipit-PDET interface*, section Minimum pulse length). Releases 1.0 and 1
 
 Release 1.2 has release 1.1's pinout, abstract (``views/pipit.lef``), die, pads and power figures within the
 differences that the release notes give. Its timing models, built from its own layout, are
-``views/release_1_2/pipit_*.lib``; they differ from release 1.1's by up to 27 ps, at the arc of ``clk_core`` on
-itself and at ``spi_cs_n`` against ``spi_sclk``. ``make eco-handoff`` builds all of release 1.2's views into
-``build/eco/handoff/``.
+``views/release_1_2/pipit_*.lib``; they differ from release 1.1's by up to 30 ps, at the arc of ``clk_core`` on
+itself at the slow corner. ``make eco-handoff`` builds all of release 1.2's views into ``build/eco/handoff/``.
 
 Hand-off views
 --------------

@@ -56,7 +56,8 @@ failed on the committed timing models, which were release 1.1's, and ``record`` 
 Mutants 28 of 30 and 19 of 20, coverage 98.3% of lines and 96.1% of branches, faults 13 of 13, DRC and LVS clean.
 Its hand-off build gave release 1.1's abstract and pinout but timing models up to 27 ps apart (the arc of
 ``clk_core`` on itself, and ``spi_cs_n`` against ``spi_sclk``), beyond the check's 0.5 ps, so release 1.2's models
-stand in ``views/release_1_2/``. The project's checks passed on r49's layout, but with the fill drawn lane 0's event
+stand in ``views/release_1_2/``; those of r51's final layout differ by up to 30 ps, at the arc of ``clk_core`` on
+itself. The project's checks passed on r49's layout, but with the fill drawn lane 0's event
 valid became the worst setup path, +0.183 ns against release 1.1's +0.203 ns: count bit 4 came from an existing net
 of 0.28 pF and then passed a buffer and six cells of the comparison. The tree now joins bits 5 and 4 first and reads
 the count nets without buffers (a5fd76c); lane 0's valid gained 0.19 ns at sign-off without fill (+0.469 to +0.662

@@ -184,7 +184,7 @@ built = "build/eco/handoff/pinout.csv"
 committed = "views/pipit.lef"
 built = "build/eco/handoff/pipit.lef"
 
-# The ECO's timing models differ from release 1.1's by up to 27 ps, and stand beside them
+# The ECO's timing models differ from release 1.1's by up to 30 ps, and stand beside them
 [[rebuilt]]
 committed = "views/release_1_2/pipit_*.lib"
 built = "build/eco/handoff/pipit_*.lib"
