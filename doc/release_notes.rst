@@ -4,11 +4,13 @@ Pipit-PDET release notes
 Release 1.2
 -----------
 
-Release 1.2 is the commit that records run r51's figures in ``runs/signoff.csv``. It adds ``MIN_COUNT`` (0x07,
+Release 1.2 is commit 4ce210a, which records run r51's figures in ``runs/signoff.csv``. It adds ``MIN_COUNT`` (0x07,
 bits 5:0, reset 0), which leaves out the events of pulses whose width count is below it, as an engineering change
 order on release 1.1's routed layout. The pinout, abstract, die, pad ring, placement and clock tree are release
 1.1's; the ECO adds 87 cells and moves none. Run r51 (``make signoff``) ended in SIGNOFF PASS for release 1.1 and
-for the ECO, and every check of the project passed on both layouts.
+for the ECO, and every check of the project passed on both layouts; ``signoff run signoff/pipit_eco.toml
+--release`` on 4ce210a passed (run r52: 33 passed, record 23 of 23; its mutant bars count the ECO's own bench alone,
+28 of 30 and 16 of 20).
 
 What changed
 ~~~~~~~~~~~~

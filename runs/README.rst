@@ -552,3 +552,14 @@ every run that decided something. Slack is in ns at the slow corner (setup) and 
      - deck: 0; extra rules: 0 markers
      - 667,884
      - ``r47_r52_eco_min_count.rst``
+   * - r52
+     - 4ce210a
+     - ``signoff run signoff/pipit_eco.toml --release`` on r51's build with the release commit checked out: SIGNOFF
+       PASS, 33 passed, record 23 of 23
+     - +0.321 (sign-off)
+     - 0.000
+     - +0.063 (sign-off, fast)
+     - 
+     - deck: 0
+     - 667,884
+     - ``r47_r52_eco_min_count.rst``

@@ -112,7 +112,19 @@ mW, release 1.1 in parentheses): clock tree 7.530 (7.523), register internal 20.
 Run r52: the release check
 --------------------------
 
-``signoff run signoff/pipit_eco.toml --release`` on the release commit, in r51's build: not yet run at this commit.
+``signoff run signoff/pipit_eco.toml --release`` on the release commit 4ce210a, in r51's build (29 minutes):
+SIGNOFF PASS, 33 passed (``levels`` not applicable), record 23 of 23. Its mutant and coverage bars count the ECO's
+own patched bench alone: 28 of 30 mutants and 16 of 20 control mutants (the second bench adds 92, 99 and 107),
+97.6% of lines and 95.1% of branches.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 653 s
+   PASS  lvs          26 of 26 items passed, 1472 s
+   PASS  drc          3 of 3 items passed, 1561 s
+   PASS  faults       13 of 13 items passed, 187 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS pipit_eco: 33 passed; not applicable: levels
 
 
 
