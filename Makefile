@@ -344,11 +344,15 @@ drc-markers-fault:
 # The kit's extra rules through sign-off's own drc, with the main rules and density, in a folder of their own
 # Sign-off decides, and the markers are then sorted by rule and owner. On release 1.0's layout the run took 34 minutes
 # on six cores, most of it in one deck part that runs on a single core.
+# DRC_EXTRA_CONFIG and DRC_EXTRA_LAYOUT name another layout, such as the ECO's (make eco-drc-extra).
 DRC_EXTRA_OUT ?= $(BUILD)/drc-extra
+DRC_EXTRA_CONFIG ?= signoff/pipit.toml
+DRC_EXTRA_LAYOUT ?= $(RESULTS)
 .PHONY: drc-extra
 drc-extra:
 	status=0; \
-	signoff run signoff/pipit.toml --only drc -D layout=$(RESULTS) -D decks=extra -j 6 --out $(DRC_EXTRA_OUT) || status=1; \
-	$(PYTHON_EXE) scripts/drc_markers.py $(RESULTS)/11_gds.gds $(DRC_EXTRA_OUT)/drc/*.lyrdb \
+	signoff run $(DRC_EXTRA_CONFIG) --only drc -D layout=$(DRC_EXTRA_LAYOUT) -D decks=extra -j 6 --out $(DRC_EXTRA_OUT) \
+	    || status=1; \
+	$(PYTHON_EXE) scripts/drc_markers.py $(DRC_EXTRA_LAYOUT)/11_gds.gds $(DRC_EXTRA_OUT)/drc/*.lyrdb \
 	    | tee $(DRC_EXTRA_OUT)/markers.txt || status=1; \
 	exit $$status

@@ -133,14 +133,10 @@ eco-ci-signoff: eco-sources
 	signoff run signoff/pipit_eco.toml --only lock,design,bench --out $(ECO)/signoff-ci
 
 # The kit's extra rules on the ECO's GDS, as make drc-extra runs them on release 1.1's
-ECO_DRC_EXTRA_OUT ?= $(ECO)/drc-extra
 .PHONY: eco-drc-extra
 eco-drc-extra:
-	status=0; \
-	signoff run signoff/pipit_eco.toml --only drc -D decks=extra -j 6 --out $(ECO_DRC_EXTRA_OUT) || status=1; \
-	$(PYTHON_EXE) scripts/drc_markers.py $(ECO_FLOW)/11_gds.gds $(ECO_DRC_EXTRA_OUT)/drc/*.lyrdb \
-	    | tee $(ECO_DRC_EXTRA_OUT)/markers.txt || status=1; \
-	exit $$status
+	$(MAKE) --no-print-directory drc-extra DRC_EXTRA_CONFIG=signoff/pipit_eco.toml DRC_EXTRA_LAYOUT=$(ECO_FLOW) \
+	    DRC_EXTRA_OUT=$(ECO)/drc-extra
 
 # Detail picture of the ECO's layout, with its new cells marked, from the register file to both lanes' comparisons
 .PHONY: eco-picture
