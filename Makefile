@@ -172,6 +172,7 @@ include flow/workloads.mk
 include eco/eco.mk
 include eco/bench.mk
 include tools/eco_proofs.mk
+include spares/spares.mk
 
 # Sign-off of both layouts: release 1.1's, built from synthesis to GDS and the hand-off views, then the ECO of
 # release 1.2 on it with its own views; for each the command's checks and then the project's own
@@ -214,10 +215,11 @@ early: $(RESULTS)/6_place.odb
 # input, the proofs of surviving mutants with their bad inputs, the flow through global placement with its floorplan
 # check, its equivalence with the RTL, and the early sign-off on its placed design; then release 1.2's ECO: its
 # patches apply exactly, its configuration's lock, design and bench on the patched copy, and the proof of the copy
-# with MIN_COUNT tied to 0 against the frozen RTL, with its bad inputs
+# with MIN_COUNT tied to 0 against the frozen RTL, with its bad inputs; then release 1.3's spare check on its small
+# case with the bad inputs, and its configuration's lock, design and bench
 CI_STEPS := model-test ci-signoff extra-bench extra-bench-fault proof-interlock proof-interlock-fault proof-mutants \
     proof-mutants-fault ci-flow check-floorplan-fault equiv ci-early eco-patch-check eco-patch-check-fault \
-    eco-ci-signoff eco-proof-tied eco-proof-tied-fault
+    eco-ci-signoff eco-proof-tied eco-proof-tied-fault spares-check-cases spares-ci-signoff
 
 ci:
 	@passed=0; failed=0; \
