@@ -174,15 +174,20 @@ include eco/bench.mk
 include tools/eco_proofs.mk
 include spares/spares.mk
 
-# Sign-off of both layouts: release 1.1's, built from synthesis to GDS and the hand-off views, then the ECO of
-# release 1.2 on it with its own views; for each the command's checks and then the project's own
+# Sign-off of release 1.3: release 1.1's layout built from synthesis to GDS, release 1.2's ECO on it, and the spare
+# stage on that, each with its GDS and hand-off views; then the command's checks on release 1.3 with --record, the
+# project's own checks, the power map and the spare check. The earlier releases' configurations are signed off by
+# make signoff-1.1 (signoff/pipit.toml on release 1.1's layout) and make eco-signoff (signoff/pipit_eco.toml on
+# release 1.2's), each with its own checks.
 SIGNOFF_OUT := $(BUILD)/signoff/pipit
-signoff: handoff eco-handoff eco-synth
+signoff: handoff eco-handoff spares-signoff
+
+.PHONY: signoff-1.1
+signoff-1.1: handoff
 	status=0; \
 	signoff run signoff/pipit.toml -j 8 --record --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory checks CHECK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
 	$(MAKE) --no-print-directory power-map || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 
 # The continuous-integration flow ends at the stitched global placement
