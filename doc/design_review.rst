@@ -292,6 +292,68 @@ leaf that gains a flip-flop count as touched paths for setup and hold; touched n
 then in detail; and a one-sample pulse closes at the merge window plus one, so the interface document gives the
 setting for a wanted pulse length.
 
+Release 1.3 review
+------------------
+
+The plan of release 1.3, spare cells added by a stage on release 1.2's routed layout, was read against the
+requirements, release 1.2's stages and configuration, the fill and floorplan scripts and the signoff command's notes
+on the frozen check and on ECOs, looking for faults in ordinary operation, at limits and in the metal-only change
+that the plan must allow. It found the base-layer fill free of metal. It gave the cases S1 to S5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 33 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A fix that uses a spare flip-flop moves its ``RESET_B`` from the tie to its neighbours' reset, but reset nets
+       are held to the fanout limit and the group had no tie-high cell, so a spare flip-flop could be left unknown
+       after reset and fail the four-state check.
+     - serious
+     - The spare report lists, for each group, the nearest net of every reset root within 200 um with a load to
+       spare, and each group holds a tie-high cell.
+     - ``views/release_1_3/spares.rst`` (reset rows of every group; one tie-high cell in each of the 48 groups),
+       compared by sign-off's ``rebuilt`` check; ``check-fourstate`` on the layout with spares
+   * - S2
+     - "A clock leaf with a load to spare" ignored the domain, the gate and the slew: the nearest leaf can be
+       another clock's or another gate's, and one more pin and 100 um of wire can pass the slew limit and move
+       its other sinks' hold.
+     - serious
+     - The report lists the nearest leaf of every clock and clock gate whose registers lie within 200 um, keyed
+       by both, with its slow-corner slew; a trial on a scratch copy prices one added pin and 100 um of wire.
+     - the report's clock rows; ``make spares-trial`` (run r54)
+   * - S3
+     - The group had no delay cell, so hold could not be mended in metal.
+     - serious
+     - Two ``sg13g2_dlygate4sd3_1`` in every group, and six in groups within 100 um of a macro's pin row.
+     - the report's group table; ``spares/place.tcl``'s record
+   * - S4
+     - Routing the tie nets would move released wires: the router moves neighbouring wires and clock trunks on a
+       full database.
+     - serious
+     - Only the tie nets are routed, on Metal1 and Metal2, in a scratch copy in which every other net's shapes
+       near the groups are obstructions and every other signal net is taken out; the wiring is given to the real
+       database from a record. ``nets_rerouted`` is bounded at the number of tie nets.
+     - sign-off's ``frozen`` and ``goals`` (``nets_rerouted`` 348, the tie nets); ``spares-check`` (the bound
+       equals the tie nets); the DEF's nets of release 1.2 compared one by one (run r53)
+   * - S5
+     - The group had no antenna diode, so a metal-only change could not mend an antenna fault on a long new wire.
+     - moderate
+     - Two unconnected ``sg13g2_antennanp`` in every group.
+     - the report's spare table; ``spares-check`` (an unused diode on a net fails)
+
+Lesser points of the same review, each handled in the stage: each lane's event-register clock gate has a group
+within 100 um (lane 0: 8.5 um, lane 1: 56.5 um; ``spares-check``, whose ``gate`` bad input fails); the spare check
+reads a list of spares in use, ``spares/used.txt``, empty in release 1.3; and a group spreads where its channel has
+no room, with each group's outline in the report. One more point came up while building the stage: another net's
+Metal2 over a spare's pins leaves no way for a tie wire on Metal1 and Metal2 to reach them (the first trial left
+281 markers, run x53), so spares stand only in filler runs clear of other nets' low wiring, which makes the groups
+in the channels between the macros spread up to 269 um.
+
 Planted faults
 --------------
 

@@ -809,3 +809,123 @@ patched RTL. ``make eco-proof-tied`` proves a copy of the patched RTL whose regi
 RTL, register by register, with ``test_mode`` and ``test_scan_en`` at 0: the claim holds in the functional and
 BIST modes, since in shift mode six chains are one flip-flop longer by design. ``make signoff`` builds release
 1.1's database and the ECO from a clean checkout and signs off both layouts, each with the project's checks.
+
+Release 1.3: spare cells for metal-only changes
+-----------------------------------------------
+
+Release 1.2's layout has no unused cell, so a fault found after the base masks are made would need a full mask
+set. Release 1.3 adds spare cells to release 1.2's final database and changes nothing else, so that later fixes can
+be made in metal and vias alone. The function, the patched RTL, the bench and the cases are release 1.2's; release
+1.1's sources and scripts and release 1.2's patches and stages stay exactly as they are, so that ``make`` rebuilds
+release 1.2's database, and a scripted stage in ``spares/`` works on it.
+
+The spare group
+~~~~~~~~~~~~~~~
+
+A group holds the plan's list: two ``sg13g2_inv_2``, two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, one each of
+``sg13g2_and2_1``, ``sg13g2_or2_1``, ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_xor2_1``, ``sg13g2_mux2_1``
+and ``sg13g2_buf_4``, two ``sg13g2_sdfrbpq_1`` (the design's own scan flip-flop), two ``sg13g2_dlygate4sd3_1`` and
+two unconnected ``sg13g2_antennanp``. The plan calls this 20 cells; the list holds 19, and the stage places the list
+as it stands. A group whose centre lies within 100 um of a macro's pin row holds four more delay cells, six in all,
+since the macros' inputs need 0.3 to 1.0 ns of hold and a metal-only change cannot add delay cells.
+
+Ties. Every input of a spare, ``CLK`` and ``RESET_B`` included, is on a ``sg13g2_tielo`` of its own group, so a
+spare flip-flop is held in reset with its output at 0 and no spare switches. A tie-low cell holds at most eight
+inputs, the fanout limit: the cells are packed into clusters of up to eight inputs, the most inputs first, and each
+cluster stands side by side with its tie cell amid it. Where a cluster finds no room near the group's centre it is
+split in two, each half with a tie cell of its own, down to single cells; so a group has five tie-low cells where
+room is plentiful and up to fifteen where it is not. Each group also holds one ``sg13g2_tiehi`` with its output
+open, for a spare flip-flop that a change uses without a reset. Outputs are open. No spare is in a scan chain or on
+a clock net.
+
+Names. Each spare and tie cell is ``spare_<group>_<cell>``: ``spare_g07_nand2_1_1`` is group 7's second
+``sg13g2_nand2_1``, ``spare_g07_tielo_3`` its fourth tie-low cell. Tie nets are ``spare_<group>_tie_<n>``, each
+driven by the tie-low cell of the same number.
+
+Coverage. Every logic cell (a core cell other than fillers, diodes, tie cells and spares) has a group within
+200 um, Manhattan, from its origin to the group's nearest cell's origin. Each lane's event-register clock gate has
+a group within 100 um, since release 1.2's first known fix (gating that register's clock enable with the count
+comparison, one two-input AND per lane) is made beside it, and in lane 1 the gate stands two SRAM strips from the
+lane's decision logic.
+
+Where the groups stand
+~~~~~~~~~~~~~~~~~~~~~~
+
+``spares/place.tcl`` (``10_spares_place.odb``) puts groups, in this order, along each macro's pin row (one for
+each 420 um of the row, unless a group already stands within 150 um), beside each lane's event-register clock
+gate, and then at the centre that reaches the most logic cells still uncovered, until none is left; coverage is
+measured from the placed cells. A group's cells take free sites from filler runs nearest to its centre, and only
+the fillers under a new cell go; no placed cell moves. A site counts as free only where no other net's wire or via
+on Metal1, Via1, Metal2 or Via2 lies above it, one site away: there another net's Metal2 would cover the spare's pins,
+and a tie wire on Metal1 and Metal2 could not reach them without a short. Such clear runs are few in the channels
+between the macros, so a group there spreads: each block of a group stands within the first of 20, 40, 60, 80, 100
+and 150 um of its centre at which the whole group finds room (``spares/settings.tcl``), and the spare report gives
+each group's outline.
+
+Routing. ``spares/route.tcl`` routes the tie nets in a scratch copy of that database in which nothing else can
+move: around each group every other net's shapes on Metal1 to Metal3 become obstructions, and every other signal net
+is taken out of the copy. The router then sees the tie nets alone, on Metal1 and Metal2; their wiring is checked to
+stay inside its group and on those layers, and written to a record. ``spares/final.tcl`` (``10_final.odb``) gives
+each tie net of the real database its wire from that record, checks placement, antennas and the router's rules on
+the whole layout, times every mode at both corners, and writes the views and the fill keep-out list by release 1.2's
+rule. It repairs nothing: the spares add no function. The GDS then follows as in release 1.2.
+
+The base layers. A later metal-only change must leave the base layers as they are, fill included. The Activ and
+GatPoly fill of ``flow/fill.py`` reads the cells' outlines and their shapes on the base layers listed in its
+keep-out table, and no metal layer (read in the file), so the same placement gives the same base-layer fill
+whatever the metal.
+
+The spare report and its check
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``views/release_1_3/spares.rst``, written by ``make spares-handoff`` (``spares/report.tcl``) from the final database
+and compared by sign-off's ``rebuilt`` check, lists every spare and tie cell (name, cell, group, place, tie net),
+each group's outline, the coverage figures, and for each group the nearest net with a load to spare of every clock
+source (clock and clock gate) and every reset root that has registers within 200 um of it, with its distance and,
+for a clock leaf, its slow-corner slew.
+
+``make spares-check`` (``scripts/spare_check.py``) reads the final DEF and the list of spares in use,
+``spares/used.txt`` (empty in release 1.3), and fails on an unused spare with an input off a tie-low cell of its
+group, an unused spare with a pin on a scan chain or clock net, an unused spare whose output drives anything, a
+logic cell farther than 200 um from a group, a lane's event-register clock gate with no group within 100 um, and a
+bound on ``nets_rerouted`` in ``signoff/pipit_spares.toml`` other than the layout's number of tie nets. ``make
+spares-check-fault`` shows that each of five bad copies of the layout's DEF, and the bound one over, fails with its
+own fault, and ``make spares-check-cases`` does the same on a small case by hand in ``tests/cases/spares``, which
+continuous integration runs.
+
+``make spares-trial`` prices one use on a scratch copy of the final database: the spare flip-flop nearest to lane 0's
+event-register clock gate takes a ``clk_core`` leaf with a load to spare about 100 um away, the leaf is routed again
+and the layout extracted anew. The leaf's worst slew and its registers' worst hold slack, before and after, are its
+record (run r54 in ``runs/r53_r56_spares.rst``).
+
+How a metal-only change uses a spare
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+1. Choose spares from the report, in the group nearest to the logic that changes, and list each one used in
+   ``spares/used.txt``.
+2. Take each input that the change uses off its tie net, and connect it to its logic net; connect the spare's
+   output to the pins that it drives, taking them off their old nets. Inputs that the change does not use stay on
+   the tie. A tie net that loses loads keeps its tie cell and wire where they still serve; its freed stubs are cut.
+3. A spare flip-flop takes its clock from the net that the report lists for the clock and clock gate of the logic
+   it joins, never another source's, and its ``RESET_B`` from the listed net of that logic's reset root, or from
+   the group's tie-high cell for a register without reset. ``SCD`` and ``SCE`` stay on the tie, so the flip-flop
+   stays out of the scan chains. The trial's figures bound what one such pin costs the leaf's slew and its other
+   registers' hold.
+4. Hold misses are mended with the group's delay cells (``sg13g2_dlygate4sd3_1``) in front of the failing input.
+5. A new wire longer than an input's antenna allowance (about 240 um of Metal2 for a two-input NAND's input) gets
+   one of the group's ``sg13g2_antennanp`` beside the gate, or a jump to a higher layer beside it.
+6. The change's sign-off configuration starts its ``[frozen]`` table from release 1.3's final DEF and keeps
+   ``placement``, ``pins``, ``pin_order``, ``outline`` and ``base_layers`` (the same cells in the same places, the
+   base-layer fill too), with ``layers`` naming the metal and via layers that the change leaves as they are; its
+   ``except`` names the spares in use and the nets that they join, with its reason. The spare check then runs with
+   the list of spares in use.
+
+Sign-off of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/pipit_spares.toml`` includes the same locked limits, takes release 1.2's design (``eco/design.json``) and
+its patched RTL's synthesis as ``files.synth``, and holds a ``[frozen]`` table that starts from release 1.2's final
+DEF and keeps the netlist, placement, pins, pin order, outline and clock tree. Its one exception is ``spare_*``: the
+spares, their tie cells and the tie nets. Its goals bound ``cells_moved`` at 0 and ``nets_rerouted`` at the number of
+tie nets. ``make signoff`` builds release 1.1, release 1.2's ECO and the spares from a clean checkout and signs off
+release 1.3 with the project's checks and the spare check.

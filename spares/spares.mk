@@ -165,3 +165,31 @@ spares-picture: $(SPARES_FLOW)/10_final.odb
 	    --out doc/spares_detail.png --pixels 1400 --mark-size 16 --mark 'spare_*' --mark-label "spare groups" \
 	    > $(SPARES)/picture.log 2>&1 || { cat $(SPARES)/picture.log; exit 1; }
 	tail -2 $(SPARES)/picture.log
+
+# The base-layer fill reads no metal: the fill step run again on its input with the kit's metal fill stripped from
+# every metal layer gives the same Activ and GatPoly fill as the layout's GDS. (With the wiring stripped too, the step
+# stops on the metal density limits and writes nothing.) The fault strips NWell, a base layer that the fill keeps
+# clear of, so the fill must differ. (Release 1.2's base-layer fill is release 1.3's: the spares stand in the rows,
+# where cell outlines keep the fill out anyway.)
+SPARES_METAL_FILL := 8/22 10/22 30/22 50/22 67/22 126/22 134/22
+SPARES_FEOL := $(SPARES)/feol
+.PHONY: spares-feol-check spares-feol-check-fault
+spares-feol-check: $(SPARES_FLOW)/11_gds.gds
+	@mkdir -p $(SPARES_FEOL)
+	klayout -zz -r scripts/feol_fill_check.py -rd mode=strip -rd in_file=$(SPARES_FLOW)/11_kit_fill.gds \
+	    -rd out_file=$(SPARES_FEOL)/no_metal_fill.gds -rd layers="$(SPARES_METAL_FILL)"
+	klayout -zz -r flow/fill.py -rd in_file=$(SPARES_FEOL)/no_metal_fill.gds -rd out_file=$(SPARES_FEOL)/refilled.gds \
+	    -rd threads=8 > $(SPARES_FEOL)/refill.log 2>&1 || { tail -5 $(SPARES_FEOL)/refill.log; exit 1; }
+	klayout -zz -r scripts/feol_fill_check.py -rd mode=compare -rd a_file=$(SPARES_FLOW)/11_gds.gds \
+	    -rd b_file=$(SPARES_FEOL)/refilled.gds | tee $(SPARES_FEOL)/compare.txt
+
+spares-feol-check-fault: $(SPARES_FLOW)/11_gds.gds
+	@mkdir -p $(SPARES_FEOL)
+	klayout -zz -r scripts/feol_fill_check.py -rd mode=strip -rd in_file=$(SPARES_FLOW)/11_kit_fill.gds \
+	    -rd out_file=$(SPARES_FEOL)/no_nwell.gds -rd layers="31/0"
+	klayout -zz -r flow/fill.py -rd in_file=$(SPARES_FEOL)/no_nwell.gds -rd out_file=$(SPARES_FEOL)/no_nwell_fill.gds \
+	    -rd threads=8 > $(SPARES_FEOL)/no_nwell_fill.log 2>&1 || { tail -5 $(SPARES_FEOL)/no_nwell_fill.log; exit 1; }
+	@if klayout -zz -r scripts/feol_fill_check.py -rd mode=compare -rd a_file=$(SPARES_FLOW)/11_gds.gds \
+	    -rd b_file=$(SPARES_FEOL)/no_nwell_fill.gds > $(SPARES_FEOL)/compare-fault.txt 2>&1; then \
+	    cat $(SPARES_FEOL)/compare-fault.txt; echo "spares-feol-check-fault: FAIL the fill without NWell passed"; exit 1; \
+	else grep -m1 FAIL $(SPARES_FEOL)/compare-fault.txt; echo "spares-feol-check-fault: the fill without NWell was caught"; fi
