@@ -873,7 +873,10 @@ rule. It repairs nothing: the spares add no function. The GDS then follows as in
 The base layers. A later metal-only change must leave the base layers as they are, fill included. The Activ and
 GatPoly fill of ``flow/fill.py`` reads the cells' outlines and their shapes on the base layers listed in its
 keep-out table, and no metal layer (read in the file), so the same placement gives the same base-layer fill
-whatever the metal.
+whatever the metal. ``make spares-feol-check`` shows it on release 1.3's GDS: the fill step run again on its input
+with the kit's metal fill stripped from every metal layer gives the same Activ and GatPoly fill, and its fault, with
+NWell stripped, gives another. The spares leave that fill as release 1.2 had it, since they stand in the rows,
+where the cell outlines keep it out anyway.
 
 The spare report and its check
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
