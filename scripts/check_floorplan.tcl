@@ -262,11 +262,25 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 set flops 0
 set unchained 0
+set spare_flops 0
 set enable_net [[[$block findInst u_pad_test_scan_en] findITerm p2c] getNet]
 foreach inst [$block getInsts] {
     if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+    # An unused spare flip-flop of release 1.3 (spare_<group>_<cell>) stands outside the chains with its scan enable
+    # on a tie-low cell; a spare whose scan enable is on anything else counts like any other flip-flop
+    if {[string match spare_* [$inst getName]] && ![dict exists $chained $inst]} {
+        set sce [[$inst findITerm SCE] getNet]
+        set driver [expr {$sce eq "NULL" ? "NULL" : [$sce getFirstOutput]}]
+        if {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] eq "sg13g2_tielo"} {
+            incr spare_flops
+            continue
+        }
+    }
     incr flops
     if {![dict exists $chained $inst]} { incr unchained }
+}
+if {$spare_flops} {
+    puts "check_floorplan:       $spare_flops unused spare flops stand outside the chains, their scan enables tied low"
 }
 verdict [expr {[llength $lengths] == $chain_count}] "[llength $lengths] chains against $chain_count"
 verdict [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] <= 1}] \

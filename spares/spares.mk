@@ -193,3 +193,15 @@ spares-feol-check-fault: $(SPARES_FLOW)/11_gds.gds
 	    -rd b_file=$(SPARES_FEOL)/no_nwell_fill.gds > $(SPARES_FEOL)/compare-fault.txt 2>&1; then \
 	    cat $(SPARES_FEOL)/compare-fault.txt; echo "spares-feol-check-fault: FAIL the fill without NWell passed"; exit 1; \
 	else grep -m1 FAIL $(SPARES_FEOL)/compare-fault.txt; echo "spares-feol-check-fault: the fill without NWell was caught"; fi
+
+# The floorplan check leaves out only unused spare flip-flops whose scan enable is on a tie-low cell: a copy with one
+# spare's scan enable on the scan enable's net must fail it
+.PHONY: spares-floorplan-fault
+spares-floorplan-fault: $(SPARES_FLOW)/10_final.odb
+	CHECK_SOURCE=$(SPARES_FLOW)/10_final.odb CHECK_DB=$(SPARES)/bad_spare_scan.odb \
+	    $(PNR_RUN) -log $(SPARES)/bad_spare_scan.log tests/cases/spares/bad_spare_scan.tcl
+	@if CHECK_DB=$(SPARES)/bad_spare_scan.odb CHECK_OUTLINE=$(RESULTS)/outline.txt \
+	    $(PNR_RUN) -log $(SPARES)/check_floorplan_fault.log scripts/check_floorplan.tcl > /dev/null 2>&1; then \
+	    echo "spares-floorplan-fault: FAIL the check passed a spare flip-flop on the scan enable"; exit 1; \
+	else grep -m1 "FAIL .*outside the chains" $(SPARES)/check_floorplan_fault.log; \
+	    echo "spares-floorplan-fault: the spare flip-flop on the scan enable was caught"; fi
