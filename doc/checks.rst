@@ -185,6 +185,44 @@ where the chains must hold 671 and 672 flip-flops. The ECO adds these checks of 
      - Every run measures its events at 9 core cycles
      - Each lane's offer one cycle late (``eco-latency-fault``)
 
+Checks of release 1.3
+---------------------
+
+``make spares-checks`` runs every check above on the layout with spares, with release 1.2's constraints and bench
+and release 1.2's chain report, since the stage leaves the chains alone. ``check-floorplan`` leaves out an unused
+spare flip-flop (``spare_*``) whose scan enable is on a tie-low cell, and counts it on a line of its own; a spare on
+any other scan enable counts as a flip-flop outside the chains. Release 1.3 adds these checks of its own:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 20 20
+
+   * - Target
+     - What is measured
+     - Limit
+     - Bad input (target)
+   * - ``spares-check``
+     - ``scripts/spare_check.py`` on the final DEF with the list of spares in use (``spares/used.txt``): each
+       unused spare's inputs, pins and outputs; each logic cell's distance to a group; each lane's
+       event-register clock gate's; the configuration's bound on ``nets_rerouted``
+     - Inputs on a tie-low cell of the group, no pin on a scan chain or clock net, outputs open; 200 um; 100 um;
+       the bound equal to the tie nets
+     - Five copies of the DEF (an input moved off its tie, a clock pin on a clock net, a scan enable on the scan
+       enable's net, a logic cell and the lane 1 gate moved far from every group) and the bound one over
+       (``spares-check-fault``); the same five on ``tests/cases/spares/small.def`` (``spares-check-cases``, in CI)
+   * - ``spares-feol-check``
+     - The fill step run again on its input with the kit's metal fill stripped from every metal layer
+     - The same Activ and GatPoly fill as the layout's GDS
+     - The input with NWell stripped (``spares-feol-check-fault``)
+   * - ``check-floorplan``
+     - As above, on the final database with spares
+     - Chains of 671 and 672; every scan flip-flop in a chain but the unused spares
+     - One spare's scan enable moved onto the scan enable's net (``spares-floorplan-fault``)
+   * - ``spares-latency``
+     - Release 1.2's latency check on the final netlist with spares
+     - Every run measures its events at 9 core cycles
+     - As for release 1.2 (``eco-latency-fault``)
+
 How each check works
 --------------------
 

@@ -205,3 +205,11 @@ spares-floorplan-fault: $(SPARES_FLOW)/10_final.odb
 	    echo "spares-floorplan-fault: FAIL the check passed a spare flip-flop on the scan enable"; exit 1; \
 	else grep -m1 "FAIL .*outside the chains" $(SPARES)/check_floorplan_fault.log; \
 	    echo "spares-floorplan-fault: the spare flip-flop on the scan enable was caught"; fi
+
+# Digests of each release's final DEF, netlist and GDS (the GDS without its dates), to compare two builds
+.PHONY: release-digests
+release-digests:
+	@sha256sum $(RESULTS)/10_final.def $(RESULTS)/10_final.v $(ECO_FLOW)/10_final.def $(ECO_FLOW)/10_final.v \
+	    $(SPARES_FLOW)/10_final.def $(SPARES_FLOW)/10_final.v | sed 's|$(CURDIR)/||'
+	@$(PYTHON) scripts/gds_digest.py $(RESULTS)/11_gds.gds $(ECO_FLOW)/11_gds.gds $(SPARES_FLOW)/11_gds.gds \
+	    | sed 's|$(CURDIR)/||'
