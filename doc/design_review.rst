@@ -316,8 +316,9 @@ that the plan must allow. It found the base-layer fill free of metal. It gave th
      - serious
      - The spare report lists, for each group, the nearest net of every reset root within 200 um with a load to
        spare, and each group holds a tie-high cell.
-     - ``views/release_1_3/spares.rst`` (reset rows of every group; one tie-high cell in each of the 48 groups),
-       compared by sign-off's ``rebuilt`` check; ``check-fourstate`` on the layout with spares
+     - ``views/release_1_3/spares.rst`` (54 reset rows in the 28 groups that have registers with a reset within
+       200 um; one tie-high cell in each of the 48 groups), compared by sign-off's ``rebuilt`` check;
+       ``check-fourstate`` on the layout with spares
    * - S2
      - "A clock leaf with a load to spare" ignored the domain, the gate and the slew: the nearest leaf can be
        another clock's or another gate's, and one more pin and 100 um of wire can pass the slew limit and move
@@ -325,7 +326,7 @@ that the plan must allow. It found the base-layer fill free of metal. It gave th
      - serious
      - The report lists the nearest leaf of every clock and clock gate whose registers lie within 200 um, keyed
        by both, with its slow-corner slew; a trial on a scratch copy prices one added pin and 100 um of wire.
-     - the report's clock rows; ``make spares-trial`` (run r54)
+     - the report's 253 clock rows (the worst leaf slew listed 0.106 ns); ``make spares-trial`` (run r54)
    * - S3
      - The group had no delay cell, so hold could not be mended in metal.
      - serious

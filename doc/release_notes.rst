@@ -1,6 +1,40 @@
 Pipit-PDET release notes
 ========================
 
+Release 1.3
+-----------
+
+Release 1.3 is commit RELEASE_COMMIT, which records run r55's figures in ``runs/signoff.csv``. It adds spare cells
+for metal-only changes to release 1.2's routed layout and changes nothing else: the function, RTL, bench, pinout,
+abstract, die, pad ring, placement, clock tree and every net of release 1.2 stand. Run r55 (``make signoff`` in a
+clean clone) ended in SIGNOFF PASS for ``signoff/pipit_spares.toml``, and every check of the project passed on its
+layout; ``signoff run signoff/pipit_spares.toml --release`` on the release commit RELEASE_RESULT.
+
+What changed
+~~~~~~~~~~~~
+
+* Layout: 48 spare groups (``doc/spec.rst``, section Release 1.3), 1,008 spare cells with 348 tie-low and 48
+  tie-high cells, in filler runs clear of other nets' low wiring; only the 348 tie nets are routed, on Metal1 and
+  Metal2, with every other wire held. Every logic cell has a group within 200 um and each lane's event-register
+  clock gate one within 100 um.
+* Views: ``views/release_1_3/`` holds the timing models and the spare report, ``spares.rst``, which a metal-only
+  change reads to choose its spares and their clock and reset nets.
+* Sign-off: ``signoff/pipit_spares.toml``, with a ``[frozen]`` table on release 1.2's final DEF that keeps the
+  netlist, placement, pins, pin order, outline and clock tree, and a bound on ``nets_rerouted`` at the tie nets.
+  ``make signoff`` now builds releases 1.1, 1.2 and 1.3 and signs off release 1.3; ``make signoff-1.1`` and ``make
+  eco-signoff`` sign off the earlier ones.
+* Checks: ``spares-check`` (ties, scan and clock nets, coverage, the bound) with its bad inputs, in CI on a small
+  case; ``spares-feol-check`` (the base-layer fill reads no metal); ``spares-trial`` (what one more clock pin and
+  100 um of wire cost a leaf); the floorplan check leaves out unused spare flip-flops.
+
+Figures
+~~~~~~~
+
+The README's table gives every figure of release 1.3 against release 1.2 and names the worse ones with their cause;
+``runs/r53_r57_spares.rst`` gives the runs. In short: SIGNOFF PASS with 1,260 cells added, none moved and 348 nets
+rerouted (the tie nets); standard-cell power 38.383 mW over the power virus (target 38.75); setup +0.321 ns and hold
++0.063 ns at sign-off, the setup figure 0.18 ps under release 1.2's from the new metal's capacitance.
+
 Release 1.2
 -----------
 

@@ -899,7 +899,7 @@ continuous integration runs.
 ``make spares-trial`` prices one use on a scratch copy of the final database: the spare flip-flop nearest to lane 0's
 event-register clock gate takes a ``clk_core`` leaf with a load to spare about 100 um away, the leaf is routed again
 and the layout extracted anew. The leaf's worst slew and its registers' worst hold slack, before and after, are its
-record (run r54 in ``runs/r53_r56_spares.rst``).
+record (run r54 in ``runs/r53_r57_spares.rst``).
 
 How a metal-only change uses a spare
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

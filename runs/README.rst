@@ -563,3 +563,36 @@ every run that decided something. Slack is in ns at the slow corner (setup) and 
      - deck: 0
      - 667,884
      - ``r47_r52_eco_min_count.rst``
+   * - x53
+     - 
+     - release 1.3's spare stage, four trials on release 1.2's database: the first left 281 router markers on the
+       tie nets (spares under other nets' Metal2); the kept one: 48 groups, 348 tie nets, 0 markers
+     - 
+     - 
+     - 
+     - 
+     - 0 (kept trial)
+     - 
+     - ``r53_r57_spares.rst``
+   * - r53
+     - 5802d55
+     - ``signoff run signoff/pipit_spares.toml`` on the working tree: 32 passed, ``record`` not yet written; the
+       project's checks: ``check-floorplan`` failed on the spare flip-flops outside the chains (fixed in 7cc181d)
+     - +0.321 (sign-off)
+     - 0.000
+     - +0.063 (sign-off, fast)
+     - 
+     - deck: 0
+     - 686,609
+     - ``r53_r57_spares.rst``
+   * - r54
+     - 5802d55
+     - ``make spares-trial``: one spare flip-flop on a ``clk_core`` leaf 96 um away: slew +4.2 ps, hold -2.0 ps on
+       the leaf's registers
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r53_r57_spares.rst``
