@@ -4,11 +4,11 @@ Pipit-PDET release notes
 Release 1.3
 -----------
 
-Release 1.3 is commit RELEASE_COMMIT, which records run r55's figures in ``runs/signoff.csv``. It adds spare cells
+Release 1.3 is the commit that records run r56's figures in ``runs/signoff.csv``. It adds spare cells
 for metal-only changes to release 1.2's routed layout and changes nothing else: the function, RTL, bench, pinout,
-abstract, die, pad ring, placement, clock tree and every net of release 1.2 stand. Run r55 (``make signoff`` in a
+abstract, die, pad ring, placement, clock tree and every net of release 1.2 stand. Run r56 (``make signoff`` in a
 clean clone) ended in SIGNOFF PASS for ``signoff/pipit_spares.toml``, and every check of the project passed on its
-layout; ``signoff run signoff/pipit_spares.toml --release`` on the release commit RELEASE_RESULT.
+layout; ``signoff run signoff/pipit_spares.toml --release`` on the release commit is run r57 (``runs/r53_r57_spares.rst``).
 
 What changed
 ~~~~~~~~~~~~

@@ -596,3 +596,25 @@ every run that decided something. Slack is in ns at the slow corner (setup) and 
      - 
      - 
      - ``r53_r57_spares.rst``
+   * - r55
+     - e6e709a
+     - ``make signoff`` on a clean clone, 7cc181d pulled during the build: SIGNOFF PASS (32 passed), every check,
+       the power map and the spare check passed; 64 minutes
+     - +0.321 (sign-off)
+     - 0.000
+     - +0.063 (sign-off, fast)
+     - 
+     - deck: 0
+     - 686,609
+     - ``r53_r57_spares.rst``
+   * - r56
+     - 0aa7841
+     - ``make signoff`` on a clean clone of one commit: SIGNOFF PASS (32 passed, record written), every check, the
+       power map and the spare check passed; 61 minutes; digests of all three releases equal r55's
+     - +0.321 (sign-off)
+     - 0.000
+     - +0.063 (sign-off, fast)
+     - 
+     - deck: 0; extra rules: 0 markers (``spares-drc-extra``)
+     - 686,609
+     - ``r53_r57_spares.rst``

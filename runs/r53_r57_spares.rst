@@ -74,3 +74,53 @@ corners with every mode:
 A change that joins a spare flip-flop to a leaf of the report should so budget about 4 ps of slew and 2 ps of hold
 for each pin with 100 um of wire; the report gives each leaf's slew against the 225 ps limit. The trial routes the
 leaf on the whole copy, so its neighbours may move there: its figures are for the leaf, not for the layout.
+
+Run r55: make signoff on a clean clone
+--------------------------------------
+
+``make signoff`` on a clean clone of e6e709a beside the workspace, 64 minutes from an empty build folder: synthesis,
+release 1.1's flow, GDS and views, release 1.2's ECO, GDS and views, the spare stage, its GDS, views and report,
+then ``signoff run signoff/pipit_spares.toml --record``, the project's checks, the power map and the spare check.
+While it built, 7cc181d (the floorplan check that leaves out unused spare flip-flops) was pulled into the clone;
+no layout stage reads that script, and the checks that ran after it used it. The run ended with status 0:
+
+.. code-block:: text
+
+   SIGNOFF PASS pipit_spares: 32 passed; not applicable: levels, record
+   checks: no check failed
+   power_map: pass
+   spare-check: PASS
+
+Every final DEF and netlist of the three releases equals the working tree's, and release 1.1's and release 1.2's
+equal run r51's; every GDS equals the working tree's and r51's in every record but its dates (``make
+release-digests``). The ``record`` check wrote the configuration's 21 figures to ``runs/signoff.csv`` on this
+first run. Since 7cc181d came in during the run, run r56 repeated it on a clean clone of one commit.
+
+The checks that this run does not make ran on the working tree's layout, equal to r55's: ``spares-workloads``
+(15 minutes), ``spares-power-table``, ``spares-hold-cells``, ``spares-latency`` (9 cycles in all eight runs),
+``spares-feol-check`` and its fault, ``spares-check-fault``, ``spares-floorplan-fault`` and ``spares-drc-extra``
+(48 minutes on six shared cores: SIGNOFF PARTIAL with ``drc`` passed, no marker from the extra rules, and the main
+deck's 910 Pad.fR markers in the kit's pads, as on release 1.2).
+
+Run r56: make signoff on a clean clone of one commit
+----------------------------------------------------
+
+``make signoff`` on a clean clone of 0aa7841, beside the workspace, 61 minutes from an empty build folder. It ended
+with status 0: SIGNOFF PASS for ``signoff/pipit_spares.toml`` (32 passed; levels and record not applicable, the
+record written on this first run), ``checks: no check failed``, ``power_map: pass`` and ``spare-check: PASS``. Its
+21 recorded figures equal r55's, every sign-off figure equals r53's and r55's but the bench's run time, and the final
+DEF, netlist and GDS digests of all three releases equal r55's and the working tree's (``make release-digests``).
+Its ``runs/signoff.csv`` is the one that the release commit holds.
+
+.. code-block:: text
+
+   PASS  rebuilt      7 of 7 items passed
+   PASS  frozen       7 of 7 items passed    (cells added 1,260, removed 0, resized 0, moved 0; nets rerouted 348)
+   PASS  goals        5 of 5 items passed    (cells_moved 0 of at most 0, nets_rerouted 348 of at most 348)
+   PASS  equiv        6 of 6 items passed
+   PASS  slack        57 of 57 items passed  (setup +0.321136 ns, hold +0.062637 ns)
+   PASS  lvs          26 of 26 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  faults       13 of 13 items passed
+   PASS  mutants      2 of 2 items passed    (28 of 30, 19 of 20)
+   SIGNOFF PASS pipit_spares: 32 passed; not applicable: levels, record

@@ -41,3 +41,24 @@ pipit_eco,setup_slack_ns,0.321315
 pipit_eco,synth_cells,29963
 pipit_eco,timed_endpoints,43221
 pipit_eco,wire_length_um,2.92988e+06
+pipit_spares,bench_idle_end_ns,70957.2
+pipit_spares,bench_idle_start_ns,50957.2
+pipit_spares,bench_sustained_end_ns,170845
+pipit_spares,bench_sustained_start_ns,27485.2
+pipit_spares,bench_throughput_msps,200
+pipit_spares,bench_workload_end_ns,78685.2
+pipit_spares,bench_workload_start_ns,37725.2
+pipit_spares,cell_area_um2,686609
+pipit_spares,core_area_um2,3.78999e+06
+pipit_spares,die_area_um2,7.11289e+06
+pipit_spares,excepted_endpoints,22992
+pipit_spares,exceptions,45
+pipit_spares,hold_slack_ns,0.062637
+pipit_spares,max_delays_ns,57.392
+pipit_spares,multicycles,3
+pipit_spares,period_ns,8.696
+pipit_spares,power_mw,115.586
+pipit_spares,setup_slack_ns,0.321136
+pipit_spares,synth_cells,29963
+pipit_spares,timed_endpoints,43221
+pipit_spares,wire_length_um,2.93517e+06
