@@ -4,11 +4,12 @@ Pipit-PDET release notes
 Release 1.3
 -----------
 
-Release 1.3 is the commit that records run r56's figures in ``runs/signoff.csv``. It adds spare cells
+Release 1.3 is commit 30277a8, which records run r56's figures in ``runs/signoff.csv``. It adds spare cells
 for metal-only changes to release 1.2's routed layout and changes nothing else: the function, RTL, bench, pinout,
 abstract, die, pad ring, placement, clock tree and every net of release 1.2 stand. Run r56 (``make signoff`` in a
 clean clone) ended in SIGNOFF PASS for ``signoff/pipit_spares.toml``, and every check of the project passed on its
-layout; ``signoff run signoff/pipit_spares.toml --release`` on the release commit is run r57 (``runs/r53_r57_spares.rst``).
+layout; ``signoff run signoff/pipit_spares.toml --release`` on 30277a8 passed (run r57: 33 passed, record 23 of
+23; its mutant bars count the locked bench alone, 28 of 30 and 16 of 20).
 
 What changed
 ~~~~~~~~~~~~

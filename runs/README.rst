@@ -618,3 +618,14 @@ every run that decided something. Slack is in ns at the slow corner (setup) and 
      - deck: 0; extra rules: 0 markers (``spares-drc-extra``)
      - 686,609
      - ``r53_r57_spares.rst``
+   * - r57
+     - 30277a8
+     - ``signoff run signoff/pipit_spares.toml --release`` on r56's build with the release commit checked out:
+       SIGNOFF PASS, 33 passed, record 23 of 23
+     - +0.321 (sign-off)
+     - 0.000
+     - +0.063 (sign-off, fast)
+     - 
+     - deck: 0
+     - 686,609
+     - ``r53_r57_spares.rst``

@@ -124,3 +124,12 @@ Its ``runs/signoff.csv`` is the one that the release commit holds.
    PASS  faults       13 of 13 items passed
    PASS  mutants      2 of 2 items passed    (28 of 30, 19 of 20)
    SIGNOFF PASS pipit_spares: 32 passed; not applicable: levels, record
+
+Run r57: the release check
+--------------------------
+
+``signoff run signoff/pipit_spares.toml --release`` on the release commit 30277a8, checked out in r56's build
+(25 minutes): SIGNOFF PASS, 33 passed (levels not applicable), ``record`` 23 of 23 items against the figures that
+r56 recorded. The release's bars count the locked bench alone: mutants 28 of 30 and control mutants 16 of 20, lines
+97.6% and branches 95.1%, as release 1.2's run r52 read; the kit's extra rules are left out of a release run of
+this size, and ran to the end in ``spares-drc-extra`` on the same GDS.
