@@ -176,7 +176,6 @@ def main():
         for inst, pin in pins:
             if inst == "PIN" or SPARE.match(inst):
                 continue
-            master = components[inst][0]
             if pin in ("SCD", "SCE"):
                 scan_nets.add(net)
             if pin in ("CLK", "GCLK", "GATE_N"):
@@ -216,9 +215,8 @@ def main():
 
     # Coverage of the logic cells, and the lanes' event-register clock gates
     cover = args.cover_um * units
-    group_cells = {group: cells for group, cells in groups.items()}
     boxes = {group: (min(x for x, _ in cells), min(y for _, y in cells), max(x for x, _ in cells),
-                     max(y for _, y in cells)) for group, cells in group_cells.items()}
+                     max(y for _, y in cells)) for group, cells in groups.items()}
 
     def nearest(x, y):
         best = None
@@ -226,7 +224,7 @@ def main():
             bound = max(0, x0 - x, x - x1) + max(0, y0 - y, y - y1)
             if best is not None and bound >= best[0]:
                 continue
-            d = min(abs(gx - x) + abs(gy - y) for gx, gy in group_cells[group])
+            d = min(abs(gx - x) + abs(gy - y) for gx, gy in groups[group])
             if best is None or d < best[0]:
                 best = (d, group)
         return best

@@ -186,7 +186,7 @@ proc add_group {blocks cx cy kind why} {
     set ties 0
     set lows 0
     set positions {}
-    set x0 ""
+    set outline ""
     foreach block $blocks {
         lassign $block row_y x order
         set insts {}
@@ -219,17 +219,10 @@ proc add_group {blocks cx cy kind why} {
         incr removed [commit_block $insts $row_y $x]
         foreach inst $insts {
             lappend positions [origin $inst]
-            set box [$inst getBBox]
-            if {$x0 eq ""} {
-                lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
-            } else {
-                set x0 [expr {min($x0, [$box xMin])}]
-                set y0 [expr {min($y0, [$box yMin])}]
-                set x1 [expr {max($x1, [$box xMax])}]
-                set y1 [expr {max($y1, [$box yMax])}]
-            }
+            set outline [box_union $outline [$inst getBBox]]
         }
     }
+    lassign $outline x0 y0 x1 y1
     incr ::spare_count $cells
     incr ::tie_count $ties
     set group [dict create name $name kind $kind cx $cx cy $cy positions $positions box [list $x0 $y0 $x1 $y1]]
@@ -290,20 +283,13 @@ foreach inst [$block getInsts] {
 }
 foreach name [lsort [dict keys $macros]] {
     set inst [dict get $macros $name]
-    set x0 ""
+    set row ""
     foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
-        set box [$iterm getBBox]
-        if {$x0 eq ""} {
-            lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
-        } else {
-            set x0 [expr {min($x0, [$box xMin])}]
-            set y0 [expr {min($y0, [$box yMin])}]
-            set x1 [expr {max($x1, [$box xMax])}]
-            set y1 [expr {max($y1, [$box yMax])}]
-        }
+        set row [box_union $row [$iterm getBBox]]
     }
-    lappend pin_rows [list $x0 $y0 $x1 $y1]
+    lassign $row x0 y0 x1 y1
+    lappend pin_rows $row
     set count [expr {max(1, int(ceil(double($x1 - $x0) / $row_step)))}]
     set y [expr {($y0 + $y1) / 2}]
     for {set k 0} {$k < $count} {incr k} {

@@ -1,21 +1,23 @@
 # Procedures of release 1.3's spare stages: logic cells, the spare group, coverage and the tie wiring's record
 #
-# Each stage sources this file after reading its database and opening its record as ::report.
-
-set block [ord::get_db_block]
-set db [ord::get_db]
-set dbu [$block getDbUnitsPerMicron]
-set filler_masters {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
-set fillers_removed 0
+# Each stage sources this file after reading its database and opening its record as ::report. It builds on release
+# 1.2's procedures (eco/eco_procs.tcl: the database handles, the fillers by row and their runs, center and loads),
+# which it sources first, and gives the records a prefix of their own.
+source [file join [file dirname [file normalize [info script]]] .. eco eco_procs.tcl]
 
 proc note {text} {
     puts "spares: $text"
     puts $::report $text
 }
 
-proc center {inst} {
-    set box [$inst getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+# A box {x0 y0 x1 y1} grown to hold a database box; an empty string is no box yet
+proc box_union {box dbbox} {
+    if {$box eq ""} {
+        return [list [$dbbox xMin] [$dbbox yMin] [$dbbox xMax] [$dbbox yMax]]
+    }
+    lassign $box x0 y0 x1 y1
+    return [list [expr {min($x0, [$dbbox xMin])}] [expr {min($y0, [$dbbox yMin])}] \
+        [expr {max($x1, [$dbbox xMax])}] [expr {max($y1, [$dbbox yMax])}]]
 }
 
 # The spare group of the plan: each cell and how many of it. Groups along a macro's pin row hold more delay cells.
@@ -39,21 +41,7 @@ set gate_cover_um 100
 # parts of the runs that are clear of such shapes, one site away from them, are taken.
 
 proc index_clear_runs {} {
-    set first_row [lindex [$::block getRows] 0]
-    set ::site_width [[$first_row getSite] getWidth]
-    set ::row_height [[$first_row getSite] getHeight]
-    set ::rows [dict create]
-    foreach row [$::block getRows] {
-        lassign [$row getOrigin] x y
-        dict set ::rows $y $row
-    }
-    # Fillers of each row, and their runs
-    set ::row_fillers [dict create]
-    foreach inst [$::block getInsts] {
-        if {[[$inst getMaster] getName] ni $::filler_masters} continue
-        set box [$inst getBBox]
-        dict lappend ::row_fillers [$box yMin] [list [$box xMin] [$box xMax] $inst]
-    }
+    index_fillers
     # Shapes of signal nets on the lower layers, by the rows that they meet
     set base [tcl::mathfunc::min {*}[dict keys $::rows]]
     set blocked [dict create]
@@ -81,21 +69,8 @@ proc index_clear_runs {} {
     set ::clear_runs [dict create]
     set total 0
     foreach y [dict keys $::row_fillers] {
-        set fillers [lsort -integer -index 0 [dict get $::row_fillers $y]]
-        dict set ::row_fillers $y $fillers
         set cuts [expr {[dict exists $blocked $y] ? [lsort -integer -index 0 [dict get $blocked $y]] : {}}]
-        set runs {}
-        set run ""
-        foreach filler $fillers {
-            lassign $filler x0 x1
-            if {$run ne "" && $x0 == [lindex $run 1]} {
-                lset run 1 $x1
-            } else {
-                if {$run ne ""} { lappend runs $run }
-                set run [list $x0 $x1]
-            }
-        }
-        if {$run ne ""} { lappend runs $run }
+        set runs [filler_runs $y]
         set clear {}
         foreach run $runs {
             lassign $run a b

@@ -16,7 +16,6 @@ read_spef $::env(SPARES_SPEF)
 set report [open $::env(SPARES_REPORT).log w]
 source $::env(SPARES_DIR)/procs.tcl
 set um $dbu
-set max_fanout 8
 set cover [expr {$cover_um * $um}]
 proc um {value} { return [format %.1f [expr {$value / double($::um)}]] }
 
@@ -37,20 +36,12 @@ set group_names [lsort [dict keys $groups]]
 set group_data [dict create]
 foreach name $group_names {
     set positions {}
-    set x0 ""
+    set outline ""
     foreach inst [dict get $groups $name] {
         lappend positions [origin $inst]
-        set box [$inst getBBox]
-        if {$x0 eq ""} {
-            lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
-        } else {
-            set x0 [expr {min($x0, [$box xMin])}]
-            set y0 [expr {min($y0, [$box yMin])}]
-            set x1 [expr {max($x1, [$box xMax])}]
-            set y1 [expr {max($y1, [$box yMax])}]
-        }
+        set outline [box_union $outline [$inst getBBox]]
     }
-    dict set group_data $name [dict create positions $positions box [list $x0 $y0 $x1 $y1]]
+    dict set group_data $name [dict create positions $positions box $outline]
 }
 
 proc nearest_group {x y} {
@@ -127,15 +118,7 @@ proc reset_root {net} {
     return [$net getName]
 }
 
-proc loads {net} {
-    set count 0
-    foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { incr count } }
-    return $count
-}
-
-set clock_keys [dict create]
 set clock_leaves [dict create]
-set reset_keys [dict create]
 set reset_leaves [dict create]
 set registers {}
 foreach inst [$block getInsts] {

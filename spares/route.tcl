@@ -24,14 +24,8 @@ foreach net [$block getNets] {
     if {![regexp {^spare_(g[0-9]+)_tie_[0-9]+$} [$net getName] -> group]} continue
     lappend tie_nets $net
     foreach iterm [$net getITerms] {
-        set box [[$iterm getInst] getBBox]
-        if {![dict exists $regions $group]} {
-            dict set regions $group [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        } else {
-            lassign [dict get $regions $group] x0 y0 x1 y1
-            dict set regions $group [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
-                [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
-        }
+        set box [expr {[dict exists $regions $group] ? [dict get $regions $group] : ""}]
+        dict set regions $group [box_union $box [[$iterm getInst] getBBox]]
     }
 }
 if {![llength $tie_nets]} {

@@ -8,7 +8,7 @@
 SPARES := $(BUILD)/spares
 SPARES_FLOW := $(SPARES)/flow
 SPARES_LAYOUT_ENV = SPARES_DIR=$(CURDIR)/spares RESULTS=$(CURDIR)/$(SPARES_FLOW) SDC_DIR=$(CURDIR)/$(ECO_SRC)/constraints
-SPARES_PROCS := spares/procs.tcl flow/setup.tcl
+SPARES_PROCS := spares/procs.tcl eco/eco_procs.tcl flow/setup.tcl
 .PHONY: spares spares-place spares-route spares-final spares-gds spares-handoff
 
 $(eval $(call stamp,spares_place,$(ECO_FLOW)/10_final.odb spares/place.tcl spares/settings.tcl $(SPARES_PROCS),\
@@ -57,7 +57,7 @@ spares-handoff: $(SPARES_FLOW)/11_gds.gds
 # database with the slow corner's parasitics of the hand-off views
 spares-report: $(SPARES_HANDOFF)/spares.rst
 $(SPARES_HANDOFF)/spares.rst: $(SPARES_FLOW)/10_final.odb $(SPARES_HANDOFF)/pipit_slow_1p08V_125C.spef \
-        spares/report.tcl spares/procs.tcl
+        spares/report.tcl $(SPARES_PROCS)
 	$(SPARES_LAYOUT_ENV) SPARES_REPORT=$(CURDIR)/$@ SPARES_SPEF=$(CURDIR)/$(SPARES_HANDOFF)/pipit_slow_1p08V_125C.spef \
 	    $(PNR_RUN) -log $(SPARES)/report.log spares/report.tcl
 

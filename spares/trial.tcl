@@ -31,12 +31,6 @@ set spare [lindex $spare 1]
 set spare_name [$spare getName]
 lassign [origin $spare] sx sy
 
-proc loads {net} {
-    set count 0
-    foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { incr count } }
-    return $count
-}
-
 # The clk_core leaves with a load to spare: nets on register clock pins, driven by a clock buffer or inverter
 set best ""
 set seen [dict create]
