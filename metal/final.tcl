@@ -58,6 +58,29 @@ proc worst {kind} {
 }
 note "timing: worst setup [worst max] ns, worst hold [worst min] ns"
 
+# Check the changed endpoints against the trial's floor: each gate's enable and each event_valid D pin
+set floor 0.1
+index_registers
+foreach lane {0 1} {
+    foreach pin [list u_core.u_lane$lane.u_decision.u_event_gate.u_cell/GATE \
+                     "[[register u_core.u_lane$lane.u_decision.event_valid] getName]/D"] {
+        foreach {kind delay} {setup max hold min} {
+            set worst ""
+            foreach path [sta::find_timing_paths -to [get_pins $pin] -path_delay $delay -group_path_count 10 \
+                              -endpoint_path_count 1] {
+                set slack [expr {[$path slack] * 1e9}]
+                if {$worst eq "" || $slack < $worst} { set worst $slack }
+            }
+            if {$worst eq ""} { error "metal: no $kind path to $pin" }
+            note [format "endpoint: %s %s slack %.3f ns" $pin $kind $worst]
+            if {$kind eq "setup" && $worst < $floor} {
+                error "metal: $pin has [format %.3f $worst] ns of setup slack, under the trial's floor of $floor ns"
+            }
+            if {$worst < 0} { error "metal: $pin misses $kind by [format %.3f [expr {-$worst}]] ns" }
+        }
+    }
+}
+
 # Check slew, capacitance and fanout on the changed nets, the only ones that the stage may mend
 with_output_to_variable violators { report_check_types -max_slew -max_capacitance -max_fanout -violators }
 set faults 0

@@ -1,6 +1,10 @@
 # Release 1.4 procedures
 source [file join [file dirname [file normalize [info script]]] .. spares procs.tcl]
 
+# The changed nets' layers, the lowest that meet timing: on Metal2 to Metal5 lane 0's enable had 25 ps more setup
+# slack (0.857 against 0.832 ns), and on Metal2 and Metal3 no via or metal above Via2 changes
+set signal_layers Metal2-Metal3
+
 proc note {text} {
     puts "metal: $text"
     puts $::report $text

@@ -109,8 +109,8 @@ foreach net [$block getNets] {
 }
 note "scratch: $obstructions obstructions from $held_nets nets on Metal1 to Metal5; $removed_nets signal nets taken out"
 
-# Route the changed nets alone, on the flow's signal layers
-set_routing_layers -signal Metal2-Metal5
+# Route the changed nets alone
+set_routing_layers -signal $signal_layers
 global_route -congestion_report_file $::env(RESULTS)/metal_route_congestion.rpt
 detailed_route -output_drc $::env(RESULTS)/metal_route_drc.rpt
 set stream [open $::env(RESULTS)/metal_route_drc.rpt]

@@ -68,6 +68,7 @@ foreach net [dict values $::touched_nets] {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 note "trial: [dict size $::touched_nets] changed nets: [lsort [dict keys $::touched_nets]]"
+set_routing_layers -signal $signal_layers
 global_route -end_incremental
 detailed_route -output_drc $::env(METAL_TRIAL)/route_drc.rpt
 extract after
