@@ -176,6 +176,7 @@ include spares/spares.mk
 include metal/metal.mk
 include metal/proof.mk
 include metal/masks.mk
+include metal/bench.mk
 include metal/picture.mk
 
 # Sign-off of release 1.3: release 1.1's layout built from synthesis to GDS, release 1.2's ECO on it, and the spare

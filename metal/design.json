@@ -54,7 +54,6 @@
     "top": "pipit_tb",
     "files": [
       "build/metal/src/tb/pipit_tb_pkg.sv",
-      "tests/event_clock_pkg.sv",
       "build/metal/src/tb/pipit_tb.sv"
     ],
     "inc": [],

@@ -29,6 +29,16 @@ files = ["build/metal/src/tb/pipit_tb_pkg.sv", "tests/clock_check_pkg.sv", "test
 plusargs = ["+test=fifo_overflow"]
 timescale = "1ns/1ps"
 
+# Release 1.4's copy of the locked bench with the event-register clock check bound, which the locked bench may not
+# hold since it may not reach inside the design: each lane's event register takes a clock edge exactly for each event
+# sent (tests/event_clock_check.sv)
+[[extra_bench]]
+top = "pipit_tb"
+files = ["build/metal/src/tb/pipit_tb_pkg.sv", "tests/clock_check_pkg.sv", "tests/event_clock_check.sv",
+         "build/metal/src/tb/pipit_tb.sv"]
+plusargs = ["+test=min_count_power +event_clock_check", "+test=workload +event_clock_check"]
+timescale = "1ns/1ps"
+
 # The stage changes metal alone: every cell of release 1.3, fillers and spares included, stays where it was, and only
 # the pins of spares and of the two event-register clock gates move between nets
 [frozen]
@@ -301,3 +311,12 @@ fails = "bench"
 patch = "tests/faults/eco_read_zero.patch"
 build = "make metal-sources"
 fails = "bench"
+
+# Fault of release 1.4, planted in release 1.4's RTL patch
+# The event register's clock enable stays on the offer alone, as in release 1.3. Nothing shows at the pins, and the
+# locked bench may not reach inside the design, so the copy of the bench with the clock check bound must catch it.
+[[fault]]
+patch = "tests/faults/metal_enable_on_offer.patch"
+build = "make metal-sources"
+command = "make metal-event-clock"
+says = "took a clock edge for no event sent"
