@@ -229,7 +229,9 @@ early: $(RESULTS)/6_place.odb
 # case with the bad inputs, and its configuration's lock, design and bench
 CI_STEPS := model-test ci-signoff extra-bench extra-bench-fault proof-interlock proof-interlock-fault proof-mutants \
     proof-mutants-fault ci-flow check-floorplan-fault equiv ci-early eco-patch-check eco-patch-check-fault \
-    eco-ci-signoff eco-proof-tied eco-proof-tied-fault spares-check-cases spares-ci-signoff
+    eco-ci-signoff eco-proof-tied eco-proof-tied-fault spares-check-cases spares-ci-signoff metal-ci-signoff \
+    metal-proof metal-proof-fault metal-mask-list-cases metal-bound-check-cases metal-cases-check \
+    metal-cases-check-fault metal-event-clock metal-event-clock-fault
 
 ci:
 	@passed=0; failed=0; \

@@ -151,7 +151,8 @@ metal-bound-check-fault: $(METAL_FLOW)/10_final.odb
 	    cat $(METAL)/bound-fault/bad_bound.log; echo "metal-bound-check-fault: FAIL the bound one over passed"; exit 1; \
 	else grep FAIL $(METAL)/bound-fault/bad_bound.log; echo "metal-bound-check-fault: the bound one over was caught"; fi
 
-# Sign-off of release 1.4: the command on its configuration, then the project's checks on its layout
+# Sign-off of release 1.4: the command on its configuration, then the project's checks on its layout, the spare and
+# bound checks, and the power that the change saves
 METAL_SIGNOFF_OUT := $(BUILD)/signoff/pipit_metal
 METAL_CHECK_VARS = CHECKS=$(METAL)/checks CHECK_NETLIST=$(METAL_FLOW)/10_final.v \
     CHECK_DEF=$(METAL_FLOW)/10_final.def CHECK_SPEF=$(METAL_FLOW)/10_final.spef \
@@ -166,6 +167,7 @@ metal-signoff: metal-handoff metal-synth
 	$(MAKE) --no-print-directory metal-power-map || status=1; \
 	$(MAKE) --no-print-directory metal-spare-check || status=1; \
 	$(MAKE) --no-print-directory metal-bound-check || status=1; \
+	$(MAKE) --no-print-directory metal-power-saving || status=1; \
 	exit $$status
 
 # The chains are release 1.2's, which neither later stage changes, so the scan check reads release 1.2's chain report
