@@ -355,6 +355,70 @@ Metal2 over a spare's pins leaves no way for a tie wire on Metal1 and Metal2 to 
 281 markers, run x53), so spares stand only in filler runs clear of other nets' low wiring, which makes the groups
 in the channels between the macros spread up to 269 um.
 
+Release 1.4 review
+------------------
+
+The review of release 1.4's plan (the event register's clock enable, by a metal-only change on release 1.3's final
+database) read the plan against release 1.3's stage, its spare check and sign-off's ``frozen`` check. It gave the
+cases M1 to M5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 33 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - The gate's enable leaves the offer's net, which gains no spare input, so the plan held its wire, whose end
+       still lands on the moved pin: a short between two nets, and once cut, one more rerouted net a lane.
+     - serious
+     - Every net that loses a pin is a changed net: its whole wire is taken off and routed again, and it is
+       counted.
+     - ``metal/change.tcl``'s record (8 changed nets, the old enable nets ``_05721_`` and ``net7442`` among them);
+       the splice check's router markers (0) and sign-off's ``routing`` and ``lvs``; ``nets_rerouted`` bounded
+       at 8
+   * - M2
+     - Release 1.3's scratch copy held only Metal1 to Metal3 near each group and took every other net out, so a
+       long run crosses places where nothing is held and lands on another net's track.
+     - serious
+     - Every other net's wires and vias on Metal1 to Metal5 become obstructions over each changed net's region
+       with a margin, and the spliced wiring is checked for shorts, spacing and antennas against the whole real
+       database before the final stage.
+     - ``metal/route.tcl`` (each net inside its region) and ``metal/splice.tcl`` (0 markers, 0 antenna
+       violations), run r58; sign-off's ``routing``
+   * - M3
+     - Release 1.3's spare check fails unless the configuration's ``nets_rerouted`` bound equals the tie nets
+       (348), and release 1.4's bound is its few changed nets.
+     - serious
+     - The spare check runs on release 1.4's layout with release 1.4's list of used spares and no configuration;
+       a check of release 1.4 compares the bound with the stage's record.
+     - ``metal-spare-check``; ``metal-bound-check``, its fault (a bound one over) and its cases (a record with one
+       net fewer)
+   * - M4
+     - A lane-level proof cannot pass: each lane's SRAM models hold unreset words, so the two copies differ after
+       reset.
+     - serious
+     - Prove the decision unit alone, the only module that the patch changes, on the same inputs from reset.
+     - ``metal-proof`` (SymbiYosys, ``abc pdr``) and ``metal-proof-fault`` (the comparison inverted in the
+       enable gives a counterexample on the event word)
+   * - M5
+     - The command's netlist leaves out unconnected cells, so a spare diode or tie-high cell that the change
+       connects counts as added, and the enable pin's antenna allowance is shorter than a long run.
+     - moderate
+     - Mend antennas first by a jump to a higher layer beside the gate; raise the ``cells_added`` bound only by
+       the record's count of connected diodes and tie-high cells.
+     - the splice check's antenna count (0, with the long runs on Metal4 and Metal5); ``cells_added`` bounded at
+       0, since the change connects two buffers whose inputs were tied in release 1.3
+
+Lesser points of the same review: the power saving needs a run with pulses and ``MIN_COUNT`` set, with its own
+power window, simulated on each netlist from the same stimulus (``+test=min_count_power`` and ``make
+metal-power-saving``); the new clock-edge check would be empty in the extra bench's only run, whose samples are all
+zero, so it is judged in that run with pulses, where it must count edges; and the timing trial also timed the
+``event_valid`` register's own D path, whose net gains a load (run x54).
+
 Planted faults
 --------------
 

@@ -222,6 +222,8 @@ about the pulse stays as above:
 
 * The pulse closes as before. Its record is cleared, and at a split the new pulse still opens with the
   sample that split it. Only the event is left out.
+* Inside the lane, the event register loads only an event that is sent (release 1.4; releases 1.2 and 1.3 load
+  every event offered). Between events it holds the last event sent. Nothing at the pins shows the difference.
 * A left-out event takes no place in its lane's queue and is not counted in ``EVENT_DROPS0`` or
   ``EVENT_DROPS1``, also when the queue is full. The events around it keep their order.
 * The width count of a split event is the count of the part before the splitting sample. A

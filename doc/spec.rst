@@ -932,3 +932,132 @@ DEF and keeps the netlist, placement, pins, pin order, outline and clock tree. I
 spares, their tie cells and the tie nets. Its goals bound ``cells_moved`` at 0 and ``nets_rerouted`` at the number of
 tie nets. ``make signoff`` builds release 1.1, release 1.2's ECO and the spares from a clean checkout and signs off
 release 1.3 with the project's checks and the spare check.
+
+Release 1.4: the event register's clock enable, by a metal-only change
+-----------------------------------------------------------------------
+
+Release 1.2 left one cost in the function: each lane's event register (``event_data`` in the decision unit) is
+clocked through ``u_event_gate`` on the event offer (``event_load``), so an event that ``MIN_COUNT`` leaves out still
+loads it. Release 1.4 enables the gate with ``event_load && long_enough``, so the register loads only an event that
+is offered to the queue, and between events it holds the last event sent. ``event_valid`` and the event word
+whenever ``event_valid`` is high are release 1.3's in every cycle, so nothing at the ports or in the queues changes.
+The change is made as after the base masks: on release 1.3's final database, with the cells already there, so that
+only metal and via masks change. Release 1.1's sources and scripts, release 1.2's patches and stages and release
+1.3's spare stage stay as they are, so that ``make`` rebuilds release 1.3's database. The RTL change is
+``eco/metal_rtl.patch``, applied after ``eco/rtl.patch`` to a copy of the sources in ``build/metal/src`` (``make
+metal-sources``), and the stage's scripts are in ``metal/``.
+
+The netlist change
+~~~~~~~~~~~~~~~~~~
+
+Release 1.2's stage already built the comparison: it joins the offer with the width-count comparison in an AND gate
+whose output is the D pin of the lane's ``event_valid`` register. That net carries ``event_load && long_enough``
+in the functional mode, so the gate's enable is taken from it. For each lane, ``metal/change.tcl`` finds by query:
+
+* the lane's clock gate (``u_core.u_laneN.u_decision.u_event_gate.u_cell``) and the net on its ``GATE`` pin;
+* the send net, the D net of ``event_valid``, followed back through any buffer or delay cell to its logic driver;
+* the spare ``sg13g2_buf_4`` nearest to that driver, from release 1.3's spare report, whose input is still on its
+  tie net and whose output is open.
+
+The spare's input leaves its tie net for the send net, and its output drives a new net,
+``metal_laneN_event_enable``, to which the gate's ``GATE`` pin moves. The buffer stands at the driving end, so the
+send net gains one input and a short wire, and the long run to the gate is the buffer's. No cell is placed,
+removed, resized or moved, no filler changes, and the spares' other inputs stay on their ties. Each lane changes
+four nets: the send net and the new enable net, which gain a pin, and the tie net and the gate's old enable net,
+which lose one. The used spares are listed in ``build/metal/flow/used.txt``, copied to
+``views/release_1_4/used.txt``; ``spares/used.txt`` stays empty, since it is release 1.3's.
+
+.. list-table:: The change of each lane (stage record of run r58)
+   :header-rows: 1
+
+   * - Lane
+     - Old enable net
+     - Send net
+     - Spare
+     - Spare to driver, to gate (um)
+   * - 0
+     - ``_05721_``
+     - ``eco_net_lane0_event_valid_next``
+     - ``spare_g27_buf_4_0`` (g27)
+     - 120.5, 285.3
+   * - 1
+     - ``net7442``
+     - ``eco_net_lane1_event_valid_next``
+     - ``spare_g15_buf_4_0`` (g15)
+     - 165.1, 230.0
+
+Routing
+~~~~~~~
+
+Only the eight changed nets are routed, and every net that loses a pin is among them: its whole wire is taken off
+and routed again, so that no stub stays on a moved pin. ``metal/route.tcl`` routes them in a scratch copy of the
+changed database. Each changed net gets a region, the box of its pins grown by 30 um. Every other net's wires and
+vias on Metal1 to Metal5 within 10 um more of any region become obstructions, and every other signal net is then
+taken out of the copy, so the router sees the changed nets alone, on Metal2 and Metal3. These are the lowest
+layers that meet timing: routed on Metal2 to Metal5, lane 0's enable had 25 ps more setup slack (0.857 against
+0.832 ns at the final stage's timing), and on Metal2 and Metal3 no new via or wire stands above Via2. Their wiring
+must stay in its region and leave no router marker; it is written to a record, with the layers that each net uses. ``metal/splice.tcl`` gives the real database's changed nets their wires from that record and checks
+the whole layout for shorts, spacing and antennas before the final stage; any marker or antenna violation stops
+it. Had an antenna failed, the first mend would have been a jump to a higher layer beside the gate; the 403 um
+enable run of lane 0 on Metal2 and Metal3 passed the antenna check as routed.
+
+``metal/final.tcl`` checks placement, antennas and the router's rules again, times every mode at both corners on
+extracted wires, and writes the database, netlist, parasitics and fill keep-out list. It mends only the changed
+nets and stops if one of their pins misses a slew, capacitance or fanout limit; none does.
+
+Masks and fill
+~~~~~~~~~~~~~~
+
+The GDS is built as for the earlier releases. The base-layer fill reads no metal (release 1.3's
+``spares-feol-check``), and no cell moves, so the base layers and their fill come out as release 1.3's. The metal
+fill keeps clear of release 1.3's keep-out list and of each changed net that release 1.2's rule lists (slack under
+1.0 ns), so it is redrawn only beside the new wiring. The nets on the changed paths whose slack fell under 1.0 ns
+keep release 1.3's fill, and the timing check with fill judges them.
+
+The mask list, ``views/release_1_4/masks.rst``, is written by ``make metal-mask-list`` (``scripts/mask_list.py``):
+it compares the flattened geometry of release 1.4's GDS with release 1.3's on every GDS layer, gives each layer
+that differs with its changed (XOR) area and extent, and fails if any base layer is among them. Metal and via layers
+are Metal1 to Metal5, TopMetal1 and 2, Via1 to Via4 and TopVia1 and 2, in every datatype; every other layer is a
+base layer. ``make metal-mask-list-fault`` moves one Activ fill shape of release 1.3's GDS by 2.5 um and requires
+the list to fail on it, and ``make metal-mask-list-cases`` runs the same on small layouts written by
+``tests/cases/metal/make_gds.py``, for continuous integration.
+
+Timing trial
+~~~~~~~~~~~~
+
+Before the stage was written, ``make metal-trial`` (``metal/trial.tcl``, ``metal/trial_fill.py``) connected the
+same nets on a scratch copy of release 1.3's database, routed them with the rest of the layout, and timed each
+lane's gate enable against the gate's own clock pin, the ``event_valid`` D path, hold at both, and the new nets'
+slew and capacitance, with and without release 1.3's metal fill (the tiles within 1 um of the new wiring left out).
+Its figures are in run x54. Every slack stayed above the trial's 0.1 ns floor, so the wiring plan stood.
+
+Checks of release 1.4
+~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/pipit_metal.toml`` includes the locked limits, takes the design with both patches (``metal/design.json``)
+and its synthesis (``make metal-synth``) as ``files.synth``, and holds a ``[frozen]`` table that starts from
+release 1.3's final DEF and keeps ``base_layers``, ``placement``, ``pins``, ``pin_order``, ``outline`` and
+``clock_tree``. Its goals bound ``cells_removed``, ``cells_resized``, ``cells_moved`` and ``cells_added`` at 0 and
+``nets_rerouted`` at the stage's eight changed nets. The spares that the change connects (two buffers) had their
+inputs tied in release 1.3, so sign-off's netlist already counted them, and no diode or tie-high cell is connected.
+
+* ``make metal-bound-check`` compares the ``nets_rerouted`` bound with the stage's record and fails when they
+  differ; ``make metal-bound-check-fault`` gives it a bound one over, and ``make metal-bound-check-cases`` a record
+  with one net fewer, for continuous integration.
+* ``make metal-spare-check`` runs release 1.3's spare check on release 1.4's layout with release 1.4's list of used
+  spares and without the configuration's bound, which that check compares with the tie nets.
+* ``make metal-proof`` proves with SymbiYosys (``abc pdr``) that the decision unit of release 1.3 and of release 1.4,
+  side by side on the same inputs from reset, give the same ``event_valid`` in every cycle and the same event word
+  whenever it is high. ``make metal-proof-fault`` inverts the comparison in release 1.4's enable and requires a
+  counterexample. A lane-level proof is not made, since each copy would read its own unreset SRAM words.
+* The bench run ``+test=min_count_power`` sends pulses with ``MIN_COUNT`` set, so that part of the events is left
+  out, and prints its own power window. In it ``tests/event_clock_check.sv`` checks that each lane's event register
+  takes a clock edge only for an event sent, and the configuration's fault
+  ``tests/faults/metal_enable_on_offer.patch`` (the enable on the offer alone) must fail the bench.
+* ``make metal-power-saving`` simulates that run on release 1.3's and on release 1.4's final netlists and gives the
+  standard-cell power of each and the saving, which must be positive.
+* The project's checks run on release 1.4's layout as on release 1.3's (``make metal-checks``, ``metal-power-map``,
+  ``metal-workloads``, ``metal-hold-cells``, ``metal-latency``, ``metal-drc-extra``).
+
+``make signoff`` builds releases 1.1 to 1.4 from a clean checkout and signs off release 1.4; ``make signoff-1.1``,
+``make eco-signoff`` and ``make spares-signoff`` sign off the earlier releases.
