@@ -223,6 +223,62 @@ any other scan enable counts as a flip-flop outside the chains. Release 1.3 adds
      - Every run measures its events at 9 core cycles
      - As for release 1.2 (``eco-latency-fault``)
 
+Checks of release 1.4
+---------------------
+
+``make metal-checks`` runs every check above on release 1.4's layout, with release 1.4's constraints and bench and
+release 1.2's chain report, since neither later stage changes the chains. Release 1.4 adds these checks of its own:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 20 20
+
+   * - Target
+     - What is measured
+     - Limit
+     - Bad input (target)
+   * - ``metal-proof``
+     - The decision units of releases 1.3 and 1.4 side by side from reset on the same inputs, in SymbiYosys with
+       ``abc pdr``
+     - The same ``event_valid`` in every cycle and the same event word whenever it is high, proved
+     - The comparison inverted in release 1.4's enable, which must give a counterexample (``metal-proof-fault``,
+       in CI)
+   * - ``metal-mask-list``
+     - ``scripts/mask_list.py``: the XOR of release 1.4's and release 1.3's GDS on every layer, in 500 um tiles
+     - No base layer differs
+     - One Activ fill shape moved by 2.5 um (``metal-mask-list-fault``); small layouts with a metal change, an Activ
+       shape moved and unreadable files (``metal-mask-list-cases``, in CI)
+   * - ``metal-bound-check``
+     - ``metal/bound_check.py``: the configuration's ``nets_rerouted`` bound against the stage's record
+     - Equal
+     - The bound one over (``metal-bound-check-fault``); a record with one changed net fewer
+       (``metal-bound-check-cases``, in CI)
+   * - ``metal-spare-check``
+     - Release 1.3's spare check on release 1.4's DEF with release 1.4's list of used spares, without a
+       configuration
+     - As for release 1.3
+     - As for release 1.3 (``spares-check-cases``)
+   * - ``metal-event-clock``
+     - A copy of the locked bench with ``tests/event_clock_check.sv`` bound to the clock-gate cells, on release
+       1.4's RTL: every lane clock cycle, whether the event register's gate passed an edge and ``event_valid`` was
+       loaded with 1
+     - An edge exactly with each event sent, and edges counted in every run
+     - Release 1.3's RTL (``metal-event-clock-fault``, in CI); the configuration's fault with the enable on the
+       offer alone
+   * - ``metal-cases-check``
+     - ``scripts/min_count_power_case.py`` writes the case of the run ``min_count_power`` again from the model
+     - Byte for byte the committed files
+     - One event word changed (``metal-cases-check-fault``, in CI)
+   * - ``metal-power-saving``
+     - ``scripts/power_saving.py``: sign-off's standard-cell power of the run ``min_count_power`` on release 1.3's
+       and release 1.4's final layouts
+     - A positive saving
+     - Release 1.3's run given as both (``metal-power-saving-fault``)
+   * - ``metal-picture``
+     - The detail picture, from the DEF and the stage's record of the changed shapes
+     - Every shape, spare and gate found
+     - Five bad inputs (``metal-picture-fault``)
+
 How each check works
 --------------------
 

@@ -629,3 +629,38 @@ every run that decided something. Slack is in ns at the slow corner (setup) and 
      - deck: 0
      - 686,609
      - ``r53_r57_spares.rst``
+   * - x54
+     - 
+     - release 1.4's timing trial on a scratch copy of release 1.3's database, the new nets routed on Metal2 to
+       Metal5 and on Metal2 and Metal3: lane 0's gate enable +0.846 ns (flow), +0.474 ns without and +0.139 ns with
+       release 1.3's fill (sign-off's rules), over the 0.1 ns floor
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``x54_r60_metal.rst``
+   * - x55
+     - 63e4331
+     - release 1.4's stage on Metal2 to Metal5: 8 changed nets, 0 markers, 0 antenna violations; partial sign-off
+       passed what it reached; replaced by the stage on Metal2 and Metal3 (0d94a76)
+     - +0.261 (flow)
+     - 
+     - +0.089 (flow)
+     - 
+     - 0
+     - 686,609
+     - ``x54_r60_metal.rst``
+   * - r58
+     - 0d94a76
+     - ``signoff run signoff/pipit_metal.toml`` on the working tree: 31 passed, ``rebuilt`` (views not yet
+       committed) and ``record`` (no row yet) failed; every project check, the spare, bound and mask checks, the
+       extra rules and the power saving (0.0456 mW) passed on its layout
+     - +0.321 (sign-off)
+     - 0.000
+     - +0.063 (sign-off, fast)
+     - 
+     - deck: 0; extra rules: 0 markers (``metal-drc-extra``)
+     - 686,609
+     - ``x54_r60_metal.rst``
