@@ -1,13 +1,4 @@
-# Release 1.4: the MIN_COUNT power run's case files, the event-register clock check, and the standard-cell power
-# that the mended enable saves
-#
-# scripts/min_count_power_case.py writes tests/cases/min_count_power from release 1.4's copy of the model.
-# metal-cases-check writes the case again and compares it with the committed files, byte for byte. metal-event-clock
-# runs a copy of the locked bench with tests/event_clock_check.sv bound, which the locked bench itself may not hold,
-# on release 1.4's RTL. metal-power-saving runs sign-off's power check on the bench run min_count_power, once on
-# release 1.3's final layout and once on release 1.4's, and scripts/power_saving.py compares their standard-cell
-# power. Each has a fault target that must fail: a committed event word changed by hand, release 1.3's RTL with the
-# enable on the offer alone, and release 1.3's power run given as both.
+# Release 1.4 bench run, event-register clock and power saving
 
 METAL_CASE_RUN := min_count_power
 METAL_CASES := $(METAL)/bench-cases

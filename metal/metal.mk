@@ -1,9 +1,6 @@
-# Release 1.4: a metal-only fix of each lane's event-register clock enable, on release 1.3's final database
-#
-# The design is release 1.2's patched copy with release 1.4's patches applied after release 1.2's, in $(METAL_SRC);
-# release 1.4's synthesis, layout stage, GDS and checks work on that copy. Release 1.2's copy stays as it is, since
-# release 1.3 is built from it.
+# Release 1.4 metal-only change
 
+# Release 1.2's copy stays as it is, since release 1.3 is built from it, so release 1.4's patches go on a copy of it
 METAL := $(BUILD)/metal
 METAL_SRC := $(METAL)/src
 METAL_SYNTH := $(METAL)/synth
@@ -13,7 +10,7 @@ METAL_PATCHES := eco/metal_rtl.patch $(wildcard eco/metal_bench.patch)
 METAL_RTL_FILES = $(addprefix $(METAL_SRC)/,$(RTL_FILES))
 METAL_TB_FILES = $(addprefix $(METAL_SRC)/,$(TB_FILES))
 
-.PHONY: metal-sources metal-synth metal-patch-check
+.PHONY: metal-sources metal-synth
 
 # Copy release 1.2's patched folders and apply release 1.4's patches, whenever a source or a patch changes
 $(eval $(call stamp,metal_sources,$(shell find $(ECO_COPIED) -type f | sort) $(ECO_PATCHES) $(METAL_PATCHES),\
