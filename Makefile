@@ -179,13 +179,14 @@ include metal/masks.mk
 include metal/bench.mk
 include metal/picture.mk
 
-# Sign-off of release 1.3: release 1.1's layout built from synthesis to GDS, release 1.2's ECO on it, and the spare
-# stage on that, each with its GDS and hand-off views; then the command's checks on release 1.3 with --record, the
-# project's own checks, the power map and the spare check. The earlier releases' configurations are signed off by
-# make signoff-1.1 (signoff/pipit.toml on release 1.1's layout) and make eco-signoff (signoff/pipit_eco.toml on
-# release 1.2's), each with its own checks.
+# Sign-off of release 1.4: release 1.1's layout built from synthesis to GDS, release 1.2's ECO on it, the spare stage
+# on that and release 1.4's metal-only change on the spares, each with its GDS and hand-off views; then the command's
+# checks on release 1.4 with --record, the project's own checks, the power map, the spare check, the check of the
+# rerouted-net bound and the power saving. The earlier releases' configurations are signed off by make signoff-1.1
+# (signoff/pipit.toml on release 1.1's layout), make eco-signoff (signoff/pipit_eco.toml on release 1.2's) and make
+# spares-signoff (signoff/pipit_spares.toml on release 1.3's), each with its own checks.
 SIGNOFF_OUT := $(BUILD)/signoff/pipit
-signoff: handoff eco-handoff spares-signoff
+signoff: handoff eco-handoff spares-handoff metal-signoff
 
 .PHONY: signoff-1.1
 signoff-1.1: handoff
