@@ -1,6 +1,50 @@
 Pipit-PDET release notes
 ========================
 
+Release 1.4
+-----------
+
+Release 1.4 is the commit that records run r59's figures in ``runs/signoff.csv``. It mends the event
+register's clock enable by a metal-only change on release 1.3's routed layout: each lane's event register now loads
+only an event that is sent, and between events it holds the last event sent. The pinout, abstract, die, pad ring,
+placement, clock tree, base layers and base-layer fill are release 1.3's; two spare buffers are connected, and 8
+nets are rerouted on Metal2 and Metal3. Run r59 (``make signoff`` in a clean clone) ended in SIGNOFF PASS for
+``signoff/pipit_metal.toml``, and every check of the project passed on its layout; run r60 is ``signoff run
+signoff/pipit_metal.toml --release`` on the release commit.
+
+What changed
+~~~~~~~~~~~~
+
+* Function (*Pipit-PDET interface*, section Minimum pulse length): nothing at the pins. Inside each lane the event
+  register's clock gate is enabled by ``event_load && long_enough`` (``eco/metal_rtl.patch``), so an event that
+  ``MIN_COUNT`` leaves out no longer loads it.
+* Layout (``doc/spec.rst``, section Release 1.4): in each lane a spare ``sg13g2_buf_4`` (g27 in lane 0, g15 in lane
+  1) takes the D net of the lane's ``event_valid`` register and drives the gate's enable on a new net. No cell is
+  placed, removed, resized or moved; the gate's old enable net, the send net and the spare's tie net are rerouted
+  whole, in a scratch copy with every other net's Metal1 to Metal5 held, and spliced with 0 router markers and 0
+  antenna violations.
+* Masks: 14 metal and via layers differ from release 1.3's GDS, no base layer (``views/release_1_4/masks.rst``).
+  The masks to remake are Metal1 to Metal5 and Via1 to Via4.
+* Bench: ``eco/metal_bench.patch`` adds the run ``min_count_power`` (the same frames at ``MIN_COUNT`` 0 and 4, 50.0%
+  of the events left out, with its own power window); ``tests/event_clock_check.sv`` checks that each lane's event
+  register takes a clock edge exactly for each event sent.
+* Sign-off: ``signoff/pipit_metal.toml``, with a ``[frozen]`` table on release 1.3's final DEF that keeps the base
+  layers, placement, pins, pin order, outline and clock tree, no cell added, removed, resized or moved, and the
+  bound of 8 rerouted nets that the stage's record gives. ``make signoff`` now builds releases 1.1 to 1.4 and signs
+  off release 1.4; ``make signoff-1.1``, ``make eco-signoff`` and ``make spares-signoff`` sign off the earlier ones.
+* Checks: ``metal-proof`` (the decision units of releases 1.3 and 1.4 give the same outputs), ``metal-mask-list``,
+  ``metal-bound-check``, ``metal-spare-check`` (release 1.3's check with the spares in use), ``metal-event-clock``
+  and ``metal-power-saving``, each with its bad input.
+
+Figures
+~~~~~~~
+
+The README's table gives every figure of release 1.4 against release 1.3 and names the worse ones with their cause;
+``runs/x54_r60_metal.rst`` gives the runs. In short: SIGNOFF PASS with no cell added, removed, resized or moved and
+8 nets rerouted; 0.0456 mW (0.170%) of standard-cell power saved on the run with ``MIN_COUNT`` set; 38.388 mW over
+the power virus (target 38.75); setup +0.321 ns and hold +0.063 ns at sign-off, as release 1.3; setup with the fill
++0.122 ns against +0.200 ns, on the new enable.
+
 Release 1.3
 -----------
 

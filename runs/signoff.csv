@@ -41,6 +41,29 @@ pipit_eco,setup_slack_ns,0.321315
 pipit_eco,synth_cells,29963
 pipit_eco,timed_endpoints,43221
 pipit_eco,wire_length_um,2.92988e+06
+pipit_metal,bench_idle_end_ns,70957.2
+pipit_metal,bench_idle_start_ns,50957.2
+pipit_metal,bench_min_count_power_end_ns,174685
+pipit_metal,bench_min_count_power_start_ns,133325
+pipit_metal,bench_sustained_end_ns,170845
+pipit_metal,bench_sustained_start_ns,27485.2
+pipit_metal,bench_throughput_msps,200
+pipit_metal,bench_workload_end_ns,78685.2
+pipit_metal,bench_workload_start_ns,37725.2
+pipit_metal,cell_area_um2,686609
+pipit_metal,core_area_um2,3.78999e+06
+pipit_metal,die_area_um2,7.11289e+06
+pipit_metal,excepted_endpoints,22992
+pipit_metal,exceptions,45
+pipit_metal,hold_slack_ns,0.062637
+pipit_metal,max_delays_ns,57.392
+pipit_metal,multicycles,3
+pipit_metal,period_ns,8.696
+pipit_metal,power_mw,115.591
+pipit_metal,setup_slack_ns,0.321136
+pipit_metal,synth_cells,29993
+pipit_metal,timed_endpoints,43221
+pipit_metal,wire_length_um,2.93568e+06
 pipit_spares,bench_idle_end_ns,70957.2
 pipit_spares,bench_idle_start_ns,50957.2
 pipit_spares,bench_sustained_end_ns,170845
