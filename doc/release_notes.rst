@@ -4,13 +4,14 @@ Pipit-PDET release notes
 Release 1.4
 -----------
 
-Release 1.4 is the commit that records run r59's figures in ``runs/signoff.csv``. It mends the event
+Release 1.4 is commit f268ef8, which records run r59's figures in ``runs/signoff.csv``. It mends the event
 register's clock enable by a metal-only change on release 1.3's routed layout: each lane's event register now loads
 only an event that is sent, and between events it holds the last event sent. The pinout, abstract, die, pad ring,
 placement, clock tree, base layers and base-layer fill are release 1.3's; two spare buffers are connected, and 8
 nets are rerouted on Metal2 and Metal3. Run r59 (``make signoff`` in a clean clone) ended in SIGNOFF PASS for
-``signoff/pipit_metal.toml``, and every check of the project passed on its layout; run r60 is ``signoff run
-signoff/pipit_metal.toml --release`` on the release commit.
+``signoff/pipit_metal.toml``, and every check of the project passed on its layout; ``signoff run
+signoff/pipit_metal.toml --release`` on f268ef8 passed (run r60: 33 passed, record 25 of 25; its mutant bars count
+the locked bench alone, 28 of 30 and 16 of 20).
 
 What changed
 ~~~~~~~~~~~~

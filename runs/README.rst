@@ -664,3 +664,26 @@ every run that decided something. Slack is in ns at the slow corner (setup) and 
      - deck: 0; extra rules: 0 markers (``metal-drc-extra``)
      - 686,609
      - ``x54_r60_metal.rst``
+   * - r59
+     - 1c82d72
+     - ``make signoff`` on a clean clone of one commit: SIGNOFF PASS for release 1.4 (32 passed, record written),
+       every check, the power map, the spare and bound checks and the power saving passed; 82 minutes; releases
+       1.1 to 1.3 equal r56's, release 1.4 r58's
+     - +0.321 (sign-off)
+     - 0.000
+     - +0.063 (sign-off, fast)
+     - 
+     - deck: 0
+     - 686,609
+     - ``x54_r60_metal.rst``
+   * - r60
+     - f268ef8
+     - ``signoff run signoff/pipit_metal.toml --release`` on r59's build with the release commit checked out:
+       SIGNOFF PASS, 33 passed, record 25 of 25
+     - +0.321 (sign-off)
+     - 0.000
+     - +0.063 (sign-off, fast)
+     - 
+     - deck: 0
+     - 686,609
+     - ``x54_r60_metal.rst``

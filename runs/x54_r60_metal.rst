@@ -123,3 +123,42 @@ sustained, IR drop 0.480% and 0.601% at 1.25 times), ``metal-power-map``, ``meta
 alone, as on release 1.3), the mask list (14 metal and via layers changed, no base layer) and its fault, and
 ``metal-power-saving`` on the run ``min_count_power``: 26.8376 mW on release 1.3's netlist and 26.7920 mW on release
 1.4's, a saving of 0.0456 mW (0.170%).
+
+Run r59: make signoff on a clean clone of one commit
+----------------------------------------------------
+
+``make signoff`` on a clean clone of 1c82d72, beside the workspace, 82 minutes from an empty build folder: the build
+of releases 1.1 to 1.4, release 1.4's sign-off with ``--record``, the project's checks on its layout, the power map,
+the spare check, the bound check and the power saving. It ended with status 0: SIGNOFF PASS for
+``signoff/pipit_metal.toml`` (32 passed; levels and record not applicable, the record written on this first run),
+``checks: no check failed``, ``power_map: pass``, ``spare-check: PASS``, ``bound-check: pass`` and ``power_saving:
+pass`` (0.0456 mW, 0.170%). Releases 1.1, 1.2 and 1.3 came out with the final DEF and netlist of run r56 byte for byte
+and their GDS equal in every record but the dates (``scripts/gds_digest.py``), and release 1.4 with the DEF,
+netlist, fill keep-out list and GDS of the working tree's run r58. Its ``runs/signoff.csv`` is the one that the
+release commit f268ef8 holds.
+
+An earlier clean clone of c89e5f0 was stopped 26 minutes in: its ``make signoff`` was still release 1.3's rule, since
+the rule's change had been left out of 63e4331, and it had begun release 1.3's sign-off. 1c82d72 adds the rule.
+
+.. code-block:: text
+
+   PASS  rebuilt      9 of 9 items passed
+   PASS  frozen       6 of 6 items passed    (cells added, removed, resized and moved 0; nets rerouted 8)
+   PASS  goals        8 of 8 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  slack        57 of 57 items passed  (setup +0.321136 ns, hold +0.062637 ns)
+   PASS  lvs          26 of 26 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  faults       14 of 14 items passed
+   PASS  mutants      2 of 2 items passed    (28 of 30, 19 of 20)
+   SIGNOFF PASS pipit_metal: 32 passed; not applicable: levels, record
+
+Run r60: the release check
+--------------------------
+
+``signoff run signoff/pipit_metal.toml --release -j 6`` on the release commit f268ef8, checked out in r59's build
+(34 minutes, while r59's own checks ran beside it): SIGNOFF PASS, 33 passed (levels not applicable), ``record`` 25
+of 25 items against the figures that r59 recorded. The release's bars count the locked bench alone (release 1.4's
+copy, with the run ``min_count_power``): mutants 28 of 30 and control mutants 16 of 20, the same six survivors as
+release 1.3's run r57, lines 97.6% and branches 95.1%. The kit's extra rules are left out of a release run of this
+size, and ran to the end in ``metal-drc-extra`` on the same GDS.
