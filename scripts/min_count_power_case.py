@@ -70,23 +70,14 @@ def build(cases, pm, num_widths):
     return words
 
 
-def write(cases, pm, folder, num_widths, words):
+def write(cases, folder, num_widths, words):
     """Write the program and the expected events, check the share left out in the second pass, and return the names."""
-    words = pm.compress(words)
-    model, completed = pm.run_program(words, num_widths)
+    # The project's case writer, with this generator's name in the header
+    cases.HEADER = HEADER
+    model = cases.write_case(folder, NAME, num_widths, words, cases.MODE_SUBSEQUENCE)
     program = folder / f"{NAME}_w{num_widths}.prog"
     events = folder / f"{NAME}_w{num_widths}.events"
-    with program.open("w") as handle:
-        print(HEADER, file=handle)
-        print(f"// case {NAME}, {num_widths} template widths, {len(completed)} words", file=handle)
-        for word in [len(completed), num_widths, cases.MODE_SUBSEQUENCE] + completed:
-            print(f"{word:08x}", file=handle)
-    with events.open("w") as handle:
-        print(HEADER, file=handle)
-        print(f"// case {NAME}, {num_widths} template widths, {len(model.closed)} events", file=handle)
-        print(f"{len(model.closed):016x}", file=handle)
-        for item in model.closed:
-            print(f"{item.event.pack():016x}", file=handle)
+    words_written = int(program.read_text().splitlines()[2], 16)
 
     # Compare the passes: the first sends every event that the second offers
     first = sum(1 for item in model.closed if item.frame < PASS_FRAMES)
@@ -94,7 +85,7 @@ def write(cases, pm, folder, num_widths, words):
     if len(model.left_out) != first - second:
         raise RuntimeError(f"{len(model.left_out)} events left out, {first - second} fewer sent in the second pass")
     share = 100.0 * (first - second) / first
-    print(f"{program.name}: {len(completed)} words, {first} events sent at MIN_COUNT 0, {second} at MIN_COUNT "
+    print(f"{program.name}: {words_written} words, {first} events sent at MIN_COUNT 0, {second} at MIN_COUNT "
           f"{MIN_COUNT} ({share:.1f}% left out)")
     if share != LEFT_OUT_PCT:
         raise RuntimeError(f"{share:.1f}% of the events are left out, the case states {LEFT_OUT_PCT:.1f}%")
@@ -115,7 +106,7 @@ def main():
     folder.mkdir(parents=True, exist_ok=True)
     written = []
     for num_widths in sorted(pm.WIDTH_SETS):
-        written += write(cases, pm, folder, num_widths, build(cases, pm, num_widths))
+        written += write(cases, folder, num_widths, build(cases, pm, num_widths))
     if arguments.compare:
         committed = Path(arguments.compare)
         faults = 0

@@ -7,7 +7,8 @@ import os
 import re
 import sys
 
-CELL_FIGURES = ("sequential_power_mw", "combinational_power_mw", "clock_power_mw")
+from workload_table import CELL_GROUPS as CELL_FIGURES
+
 TOTAL = re.compile(r"^(?P<mw>[\d.]+) mW on the run (?P<run>\S+), mode (?P<mode>\S+), corner (?P<corner>\S+)")
 
 
