@@ -664,6 +664,17 @@ every run that decided something. Slack is in ns at the slow corner (setup) and 
      - deck: 0; extra rules: 0 markers (``metal-drc-extra``)
      - 686,609
      - ``x54_r60_metal.rst``
+   * - x56
+     - c89e5f0
+     - ``make signoff`` on a clean clone, stopped after 26 minutes: the rule still signed off release 1.3 (its
+       change was left out of 63e4331); 1c82d72 adds it
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``x54_r60_metal.rst``
    * - r59
      - 1c82d72
      - ``make signoff`` on a clean clone of one commit: SIGNOFF PASS for release 1.4 (32 passed, record written),

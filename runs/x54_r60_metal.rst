@@ -137,7 +137,7 @@ and their GDS equal in every record but the dates (``scripts/gds_digest.py``), a
 netlist, fill keep-out list and GDS of the working tree's run r58. Its ``runs/signoff.csv`` is the one that the
 release commit f268ef8 holds.
 
-An earlier clean clone of c89e5f0 was stopped 26 minutes in: its ``make signoff`` was still release 1.3's rule, since
+Run x56, an earlier clean clone of c89e5f0, was stopped 26 minutes in: its ``make signoff`` was still release 1.3's rule, since
 the rule's change had been left out of 63e4331, and it had begun release 1.3's sign-off. 1c82d72 adds the rule.
 
 .. code-block:: text
