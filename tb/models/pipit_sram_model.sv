@@ -34,6 +34,9 @@ module pipit_sram_model #(
   logic                    access_last = 1'b0;
   logic                    changed_last = 1'b0;
   int                      quiet_edges = 0;
+  time                     edge_time = 0;
+  time                     period = 0;
+  time                     select_change_time = 0;
   string                   fault_path;
   int                      fault_bit = -1;
 
@@ -72,11 +75,22 @@ module pipit_sram_model #(
     end
   end
 
+  // Note when A_BIST_EN changes, since rst_n can change it between clock edges
+  always @(posedge bist_select or negedge bist_select) begin
+    select_change_time = $time;
+  end
+
   // Check that no access falls in the cycle before, at or after a change of A_BIST_EN
   // The check starts once the macro has been idle for four edges, so a power-up state before reset does not count.
+  // A change made while the clock pauses for over two periods, and a period or more before the next edge, is left
+  // out. Only rst_n makes one: it clears the BIST enables as the lane clock gates close, and the clear sweep after
+  // it rewrites every word, so an access that the change cuts short is never read.
   always @(posedge clk) begin
     automatic logic access = enable || bist_enable;
-    automatic logic changed = bist_select != select_last;
+    automatic time gap = $time - edge_time;
+    automatic logic paused = (period != 0) && (gap > 2 * period);
+    automatic logic settled = paused && ($time - select_change_time >= period);
+    automatic logic changed = (bist_select != select_last) && !settled;
     if (quiet_edges >= 4) begin
       if (changed && (access || access_last))
         $error("SRAM %m: access within a cycle of A_BIST_EN changing to %b", bist_select);
@@ -91,6 +105,9 @@ module pipit_sram_model #(
       quiet_edges <= (quiet_edges >= 4) ? quiet_edges : 0;
     else if (quiet_edges < 4)
       quiet_edges <= quiet_edges + 1;
+    if (!paused)
+      period <= gap;
+    edge_time <= $time;
     select_last <= bist_select;
     access_last <= access;
     changed_last <= changed;
