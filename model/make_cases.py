@@ -484,6 +484,200 @@ def case_sensor_stop(num_widths, rng):
     return settle(scene, build, num_widths, MODE_EXACT), MODE_EXACT
 
 
+# Shapes of the MIN_COUNT cases, as the largest score at each sample with unity gains, H = 100 and L = 50, and the
+# width counts that the pulse closes with at MERGE_WINDOW 1 and 2 (a split gives the count of the part before it).
+# At MERGE_WINDOW 1 the dip of "merged" closes its first hump, and the second is a pulse of its own.
+SHAPES = {
+    "one": ([200, 10, 10], {1: [2], 2: [3]}),
+    "two": ([200, 200, 10, 10], {1: [3], 2: [4]}),
+    "three": ([200, 200, 200, 10, 10], {1: [4], 2: [5]}),
+    "merged": ([200, 10, 200, 10, 10], {1: [2, 2], 2: [5]}),
+    "split2": ([120, 90, 130, 140, 150, 120, 100, 10, 10], {1: [2, 6], 2: [2, 7]}),
+    "split3": ([120, 150, 90, 130, 140, 150, 120, 100, 10, 10], {1: [3, 6], 2: [3, 7]}),
+    "split4": ([120, 150, 160, 90, 130, 140, 150, 120, 100, 10, 10], {1: [4, 6], 2: [4, 7]}),
+    "long": ([200, 200, 200, 200, 200, 10, 10], {1: [6], 2: [7]}),
+}
+
+
+class ShapePlan:
+    """Shapes placed in the wells of a quiet scene, and the width counts that each well closes with in the case."""
+
+    def __init__(self, frames, num_widths, counts):
+        self.scene = Scene(frames, random.Random(0), noise=0)
+        self.num_widths = num_widths
+        self.counts = counts
+        self.wells = set()
+
+    def add(self, well, name, merge_window, start=None, last=None):
+        """Place a shape that starts in frame start, or whose last sample falls in frame last."""
+        scores, counts = SHAPES[name]
+        samples = pm.samples_for_scores(scores, self.num_widths)
+        self.place(well, last - len(samples) + 1 if start is None else start, samples, counts[merge_window])
+
+    def place(self, well, start, samples, counts):
+        if well in self.wells:
+            raise RuntimeError(f"well {well} planned twice in one scene")
+        self.wells.add(well)
+        self.scene.add(well, start, samples)
+        self.counts.setdefault(well, []).extend(counts)
+
+
+def check_closes(model, counts):
+    """Every planned well closes with its planned counts, sent or left out, and no other well closes."""
+    closes = {}
+    for item in sorted(model.closed + model.left_out, key=lambda item: item.cycle):
+        closes.setdefault(item.event.well, []).append(item.event.count)
+    wrong = sorted(well for well in set(closes) | set(counts) if closes.get(well) != counts.get(well))
+    if wrong:
+        raise RuntimeError(f"wells {wrong[:8]} close with other counts than planned")
+
+
+def min_count_config(merge_window, num_widths):
+    return config_words(100, 50, merge_window, [0x80] * num_widths)
+
+
+def case_min_count(num_widths, rng):
+    """MIN_COUNT at 2, 3, 5 and 63, through a soft reset, and cleared by rst_n, on short, split, merged and long
+    pulses, with MERGE_WINDOW 1 and 2."""
+    # A block's shapes start in its frame 1 and end by frame 11, and seven quiet frames follow, which clear the
+    # history that the next block's scores are built on
+    block_frames = 19
+    blocks = [(1, 2), (1, 3), (2, 5), (2, 5), (2, 63), (2, 0)]
+    counts = {}
+    words = []
+    for index, (merge_window, min_count) in enumerate(blocks):
+        frames = 68 if min_count == 63 else block_frames
+        plan = ShapePlan(frames, num_widths, counts)
+
+        # Each shape once in each lane, 32 beats apart
+        for position, name in enumerate(sorted(SHAPES)):
+            for lane in (0, 1):
+                beat = 24 + 64 * position + 32 * lane
+                plan.add(2 * beat + lane, name, merge_window, start=1)
+        if min_count == 63:
+            # A pulse of 63 samples closes forced, one of 60 samples and a dip of two with the count 62
+            for lane in (0, 1):
+                plan.place(2 * (600 + 40 * lane) + lane, 1, [200] * 63 + [-2048] * 2, [63])
+                plan.place(2 * (680 + 40 * lane) + lane, 1, [200] * 60 + [-2048] * 2, [62])
+
+        if index == 0:
+            words += min_count_config(merge_window, num_widths)
+        elif index == 3:
+            # Soft reset keeps MIN_COUNT
+            words += [pm.program_word(pm.OP_SOFT_RESET), pm.program_word(pm.OP_WAIT_READY, 64 + 16 + 512 + 64)]
+        elif index == 5:
+            # rst_n clears MIN_COUNT; the other registers are set up again once the chip is ready
+            words += [pm.program_word(pm.OP_RESET, 100), pm.program_word(pm.OP_IDLE, 100)]
+            words += [pm.program_word(pm.OP_WAIT_READY, 1000)]
+            words += min_count_config(merge_window, num_widths)
+        elif merge_window != blocks[index - 1][0]:
+            words += [pm.write_word(pm.REG_MERGE_WINDOW, merge_window)]
+        if index not in (3, 5):
+            words += [pm.write_word(pm.REG_MIN_COUNT, min_count)]
+        words += [pm.expect_word(pm.REG_MIN_COUNT)]
+        for row in plan.scene.rendered():
+            words += frame_words(row)
+
+    found = problems(words, num_widths, MODE_EXACT)
+    if found:
+        raise RuntimeError(f"events of wells {sorted(found)[:8]} depend on timing")
+    check_closes(pm.run_program(words, num_widths)[0], counts)
+    return words, MODE_EXACT
+
+
+def shape_pairs(plan, beats, names, merge_window, last):
+    """Place a shape in both wells of each beat, the names taken in turn, all ending in frame last."""
+    for position, beat in enumerate(beats):
+        for lane in (0, 1):
+            plan.add(2 * beat + lane, names[position % len(names)], merge_window, last=last)
+
+
+def case_min_count_full(num_widths, rng):
+    """Short events closed at full queues, which no drop counter counts, and MIN_COUNT 5 with the bus free.
+
+    The bus is held from the frame in which the events close, so the first events fill the queues and every later
+    one that is sent is dropped and counted.
+    """
+    merge_window = 2
+    counts = {}
+    words = min_count_config(merge_window, num_widths) + [pm.write_word(pm.REG_MIN_COUNT, 5)]
+
+    # Events of count 7 fill the queues, then events of counts 3 and 4 are left out and those of count 5 dropped
+    close_frame = 7
+    plan = ShapePlan(close_frame + 8, num_widths, counts)
+    shape_pairs(plan, range(16, 176, 8), ["long"], merge_window, close_frame)
+    shape_pairs(plan, range(300, 700, 2), ["three"] + ["one", "two"] * 12, merge_window, close_frame)
+    rows = plan.scene.rendered()
+    for row in rows[:close_frame]:
+        words += frame_words(row)
+    words += [pm.program_word(pm.OP_HOLD, 1)]
+    words += frame_words(rows[close_frame])
+    words += [pm.program_word(pm.OP_HOLD, 0)]
+    for row in rows[close_frame + 1:]:
+        words += frame_words(row)
+
+    # With the bus free, events of counts 3 and 4 are left out and those of count 5 sent
+    plan = ShapePlan(13, num_widths, counts)
+    shape_pairs(plan, range(40, 1000, 24), ["one", "two", "three"], merge_window, 5)
+    for row in plan.scene.rendered():
+        words += frame_words(row)
+    words += [pm.expect_word(pm.REG_MIN_COUNT)]
+
+    check_frame_starts(words)
+    check_closes(pm.run_program(words, num_widths)[0], counts)
+    return words, MODE_SUBSEQUENCE
+
+
+def case_min_count_live(num_widths, rng):
+    """Writes of MIN_COUNT while beats stream, with the bus held and with the bus free.
+
+    While the bus is held the queues stay full, so every event that is sent is dropped and counted. A pair of events
+    in every beat around the write then shows in EVENT_DROPS0 and EVENT_DROPS1 at which beat each lane changed.
+    """
+    merge_window = 2
+    counts = {}
+    words = min_count_config(merge_window, num_widths) + [pm.write_word(pm.REG_MIN_COUNT, 3)]
+
+    # MIN_COUNT from 3 to 5 while the bus is held: events of count 7 fill the queues, then a pair of events of count 4
+    # closes in every beat from 400 to 639, and the write comes before beat 440
+    close_frame = 7
+    write_beat = 440
+    plan = ShapePlan(close_frame + 8, num_widths, counts)
+    shape_pairs(plan, range(16, 176, 8), ["long"], merge_window, close_frame)
+    shape_pairs(plan, range(400, 640), ["two"], merge_window, close_frame)
+    rows = plan.scene.rendered()
+    for row in rows[:close_frame]:
+        words += frame_words(row)
+    words += [pm.program_word(pm.OP_HOLD, 1)]
+    words += frame_words(rows[close_frame], last=write_beat)
+    words += pm.write_live_words(pm.REG_MIN_COUNT, 5)
+    words += frame_words(rows[close_frame], frame_start=False, first=write_beat)
+    words += [pm.program_word(pm.OP_HOLD, 0)]
+    for row in rows[close_frame + 1:]:
+        words += frame_words(row)
+    words += [pm.expect_word(pm.REG_MIN_COUNT)]
+
+    # MIN_COUNT from 5 to 2 with the bus free: a pair of events of count 3 or 4 in every twelfth beat from 300 to 799,
+    # which the bus carries without a drop, and the write before beat 400
+    close_frame = 5
+    write_beat = 400
+    plan = ShapePlan(close_frame + 8, num_widths, counts)
+    shape_pairs(plan, range(300, 800, 12), ["one", "two"], merge_window, close_frame)
+    rows = plan.scene.rendered()
+    for row in rows[:close_frame]:
+        words += frame_words(row)
+    words += frame_words(rows[close_frame], last=write_beat)
+    words += pm.write_live_words(pm.REG_MIN_COUNT, 2)
+    words += frame_words(rows[close_frame], frame_start=False, first=write_beat)
+    for row in rows[close_frame + 1:]:
+        words += frame_words(row)
+    words += [pm.expect_word(pm.REG_MIN_COUNT)]
+
+    check_frame_starts(words)
+    check_closes(pm.run_program(words, num_widths)[0], counts)
+    return words, MODE_SUBSEQUENCE
+
+
 CASES = {
     "detect": case_detect,
     "merge_split": case_merge_split,
@@ -495,6 +689,9 @@ CASES = {
     "resets": case_resets,
     "bist": case_bist,
     "sensor_stop": case_sensor_stop,
+    "min_count": case_min_count,
+    "min_count_full": case_min_count_full,
+    "min_count_live": case_min_count_live,
 }
 
 
@@ -517,23 +714,57 @@ def write_case(folder, name, num_widths, words, mode):
     return model
 
 
+def compare_cases(folder, committed, names, complete):
+    """Compare the written case files with the committed ones byte for byte; return the number of faults.
+
+    When every case was written, a committed case file that no case writes is a fault as well.
+    """
+    faults = 0
+    for name in names:
+        mine, theirs = folder / name, committed / name
+        if not theirs.is_file():
+            print(f"compare: {theirs} is missing")
+            faults += 1
+        elif mine.read_bytes() != theirs.read_bytes():
+            lines = zip(mine.read_text().splitlines(), theirs.read_text().splitlines())
+            line = next((number for number, (a, b) in enumerate(lines, 1) if a != b), None)
+            print(f"compare: {theirs} differs from the model's" + (f" from line {line}" if line else " in length"))
+            faults += 1
+    if complete:
+        for theirs in sorted(committed.glob("*_w[3-6].*")):
+            if theirs.suffix in (".prog", ".events") and theirs.name not in names:
+                print(f"compare: no case writes {theirs}")
+                faults += 1
+    print(f"compare: {len(names)} files written, {faults} faults against {committed}")
+    return faults
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench's programs and expected events")
     parser.add_argument("--out", default=str(Path(__file__).resolve().parent.parent / "tests" / "cases"))
     parser.add_argument("--widths", type=int, nargs="*", default=sorted(pm.WIDTH_SETS))
     parser.add_argument("--cases", nargs="*", default=list(CASES))
+    parser.add_argument("--compare", help="folder of committed case files that the written ones must equal")
     arguments = parser.parse_args()
 
     folder = Path(arguments.out)
+    if arguments.compare and folder.resolve() == Path(arguments.compare).resolve():
+        parser.error("--compare needs another folder than --out")
     folder.mkdir(parents=True, exist_ok=True)
+    written = []
     for num_widths in arguments.widths:
         for name in arguments.cases:
             rng = random.Random(f"{name}-{num_widths}")
             words, mode = CASES[name](num_widths, rng)
             model = write_case(folder, name, num_widths, words, mode)
+            written += [f"{name}_w{num_widths}.prog", f"{name}_w{num_widths}.events"]
             lanes = [len(model.lane_events(lane)) for lane in (0, 1)]
             print(f"{name}_w{num_widths}: {len(words)} words, events {lanes[0]} + {lanes[1]}, "
                   f"dropped {model.dropped}, frame errors {model.frame_errors}")
+    if arguments.compare:
+        complete = sorted(arguments.widths) == sorted(pm.WIDTH_SETS) and sorted(arguments.cases) == sorted(CASES)
+        if compare_cases(folder, Path(arguments.compare), written, complete):
+            sys.exit(1)
 
 
 if __name__ == "__main__":

@@ -24,6 +24,7 @@ REG_THRESH_HIGH = 0x03
 REG_THRESH_LOW = 0x04
 REG_MERGE_WINDOW = 0x05
 REG_WIDTHS = 0x06
+REG_MIN_COUNT = 0x07
 REG_GAIN = 0x08
 REG_DROPPED = 0x10
 REG_FRAME_ERRORS = 0x11
@@ -46,6 +47,8 @@ OP_EXPECT = 0x9
 OP_MARK = 0xA
 OP_PATTERN = 0xB
 OP_ZEROS = 0xC
+OP_WRITE_LIVE = 0xD
+OP_WINDOW = 0xE
 OP_END = 0xF
 
 # Markers of OP_MARK
@@ -57,6 +60,19 @@ MARK_IDLE_END = 4
 MARK_ALTERNATION_START = 5
 MARK_ALTERNATION_END = 6
 MARK_HOLD_BURST = 7
+
+# Bits of MIN_COUNT that a write sets
+MIN_COUNT_MASK = 0x3F
+
+# Link cycles from an OP_WRITE_LIVE to the first beat, and past the last beat, whose events may be judged by either
+# MIN_COUNT value. The testbench lowers chip select 2 ns after the link edge at which it drove the last beat before
+# the write, so edge 24 comes 942 ns after that edge, and the register takes the value at the fourth or fifth rising
+# edge of clk_core after edge 24 (968 to 986 ns). Beat j after the write is captured 20 + 10 j ns after that edge,
+# read from the input FIFO some core cycles later and judged eight core cycles after the read. A read 1 to 8 core
+# cycles after the capture puts the first beat judged by the new value between beats 81 and 89; the window reaches
+# 21 beats beyond each of them.
+LIVE_WINDOW_FIRST = 60
+LIVE_WINDOW_END = 110
 
 
 def to_signed(value, bits):
@@ -75,6 +91,7 @@ class Config:
     thresh_low: int = 0x0080
     merge_window: int = 2
     gains: list = field(default_factory=list)
+    min_count: int = 0
 
     def __post_init__(self):
         if not self.gains:
@@ -92,6 +109,8 @@ class Config:
             self.thresh_low = to_signed(data, 16)
         elif address == REG_MERGE_WINDOW:
             self.merge_window = data & 0xF
+        elif address == REG_MIN_COUNT:
+            self.min_count = data & MIN_COUNT_MASK
         elif REG_GAIN <= address < REG_GAIN + self.num_widths:
             self.gains[address - REG_GAIN] = data & 0xFF
 
@@ -178,8 +197,17 @@ def window_maxima(x0, record, config):
     return best, current.index(best), max(previous)
 
 
-def decide(well, x0, record, config):
-    """Apply one sample to one well's record; return the event it closes, or None."""
+def sends(event, min_count):
+    """The MIN_COUNT rule: an event is sent when its width count is at least MIN_COUNT."""
+    return event.count >= min_count
+
+
+def decide(well, x0, record, config, min_count=None):
+    """Apply one sample to one well's record; return the event it closes and sends, or None.
+
+    The pulse closes by the decision rules whether or not its event is sent. The event is left out when its width
+    count is below MIN_COUNT, taken from config unless min_count gives it.
+    """
     score, width_index, previous = window_maxima(x0, record, config)
     merge_window = max(config.merge_window, 1)
     event = None
@@ -246,6 +274,8 @@ def decide(well, x0, record, config):
             record.clear_pulse()
 
     record.samples = [x0] + record.samples[:6]
+    if event is not None and not sends(event, config.min_count if min_count is None else min_count):
+        return None
     return event
 
 
@@ -256,6 +286,7 @@ class Closed:
     beat: int
     cycle: int
     event: Event
+    window: int = -1
 
 
 class PipitModel:
@@ -272,8 +303,13 @@ class PipitModel:
         self.frame_errors = 0
         self.cycle = 0
         self.reset_cycles = []
+        self.left_out = []
+        self.live = None
+        self.windows = []
 
     def clear_lanes(self):
+        if self.live is not None:
+            raise ValueError("a reset within the window of a write while beats stream")
         self.records = [WellRecord() for _ in range(WELLS)]
         self.synced = False
         self.next_beat = 0
@@ -285,13 +321,50 @@ class PipitModel:
         self.config.reset()
         self.clear_lanes()
 
+    def write_live(self, address, data):
+        """Start a MIN_COUNT write that overlaps beats; it takes effect within the live window."""
+        if address != REG_MIN_COUNT:
+            raise ValueError(f"no model of a write to register {address:#x} while beats stream")
+        if self.live is not None:
+            raise ValueError("a write while beats stream overlaps the window of the one before")
+        new = data & MIN_COUNT_MASK
+        window = len(self.windows)
+        self.windows.append({"first": len(self.closed), "count": 0, "old": self.config.min_count, "new": new})
+        self.live = (self.cycle + 1 + LIVE_WINDOW_FIRST, self.cycle + 1 + LIVE_WINDOW_END, new, window)
+
+    def settle_live(self):
+        """Apply a live write once its window has passed."""
+        if self.live is not None and self.cycle >= self.live[1]:
+            self.config.min_count = self.live[2]
+            self.live = None
+
+    def judge(self, event):
+        """Return whether an event is sent, and the live window that it closes in (-1 for none).
+
+        In a window an event is listed when either value sends it, and the testbench finds the beat of the change.
+        """
+        if self.live is not None and self.live[0] <= self.cycle:
+            window = self.windows[self.live[3]]
+            return sends(event, window["old"]) or sends(event, window["new"]), self.live[3]
+        return sends(event, self.config.min_count), -1
+
     def issue(self, beat, data):
+        self.settle_live()
         for lane in (0, 1):
             sample = to_signed(data >> (12 * lane), 12)
             well = 2 * beat + lane
-            event = decide(well, sample, self.records[well], self.config)
+            event = decide(well, sample, self.records[well], self.config, min_count=0)
             if event is not None:
-                self.closed.append(Closed(len(self.closed), self.frame, beat, self.cycle, event))
+                sent, window = self.judge(event)
+                item = Closed(len(self.closed), self.frame, beat, self.cycle, event, window)
+                if not sent:
+                    self.left_out.append(item)
+                    continue
+                if window >= 0:
+                    if self.windows[window]["count"] == 0:
+                        self.windows[window]["first"] = len(self.closed)
+                    self.windows[window]["count"] += 1
+                self.closed.append(item)
         self.next_beat = beat + 1
 
     def beat(self, frame_start, data):
@@ -317,6 +390,8 @@ class PipitModel:
             return self.dropped
         if address == REG_FRAME_ERRORS:
             return self.frame_errors
+        if address == REG_MIN_COUNT:
+            return self.config.min_count
         raise ValueError(f"no model of register {address:#x}")
 
     def events(self):
@@ -353,12 +428,20 @@ def run_program(words, num_widths, reset_delay=0):
     OP_EXPECT words get their expected value filled in from the model; the
     returned list is the program with those values. reset_delay moves every
     reset and BIST start later by that many link cycles, which shows whether
-    the result depends on when the reset takes effect.
+    the result depends on when the reset takes effect. Each OP_WINDOW word,
+    which follows an OP_WRITE_LIVE, gets the first index and the number of
+    the listed events that close in that write's window.
     """
     model = PipitModel(num_widths)
     completed = []
     pending = []
     held = False
+    window_words = []
+
+    def quiet(op):
+        model.settle_live()
+        if model.live is not None:
+            raise ValueError(f"operation {op:#x} within the window of a write while beats stream")
 
     def hold_lanes():
         nonlocal held
@@ -398,17 +481,22 @@ def run_program(words, num_widths, reset_delay=0):
             for index, data in enumerate(pattern_frame(pattern, parity)):
                 beat(index == 0, data)
         elif op == OP_RESET:
+            quiet(op)
             pending.append((model.cycle + reset_delay, model.hard_reset))
         elif op == OP_SOFT_RESET:
+            quiet(op)
             pending.append((model.cycle + reset_delay, model.clear_lanes))
         elif op == OP_BIST:
+            quiet(op)
             pending.append((model.cycle + reset_delay, hold_lanes))
         elif op == OP_WAIT_READY:
+            quiet(op)
             while pending:
                 pending.pop(0)[1]()
             model.clear_lanes()
             held = False
         elif op == OP_WRITE:
+            quiet(op)
             while pending:
                 pending.pop(0)[1]()
             address = (word >> 16) & 0x7F
@@ -419,13 +507,30 @@ def run_program(words, num_widths, reset_delay=0):
                 model.frame_errors = 0
             advance(ACCESS_CYCLES)
         elif op == OP_EXPECT:
+            quiet(op)
             address = (word >> 16) & 0x7F
-            if address in (REG_DROPPED, REG_FRAME_ERRORS):
+            if address in (REG_DROPPED, REG_FRAME_ERRORS, REG_MIN_COUNT):
                 word = (word & ~0xFFFF) | model.counter(address)
             advance(ACCESS_CYCLES)
+        elif op == OP_WRITE_LIVE:
+            apply_due()
+            model.write_live((word >> 16) & 0x7F, word & 0xFFFF)
+        elif op == OP_WINDOW:
+            if len(window_words) >= len(model.windows):
+                raise ValueError("OP_WINDOW without an OP_WRITE_LIVE before it")
+            window_words.append(len(completed))
+        elif op == OP_SENSOR_CLOCK:
+            quiet(op)
         completed.append(word)
     while pending:
         pending.pop(0)[1]()
+    model.settle_live()
+    if len(window_words) != len(model.windows):
+        raise ValueError("an OP_WRITE_LIVE without its OP_WINDOW")
+    for position, window in zip(window_words, model.windows):
+        if window["first"] >= 1 << 14 or window["count"] >= 1 << 14:
+            raise ValueError("window out of the OP_WINDOW fields")
+        completed[position] = program_word(OP_WINDOW, window["first"] << 14 | window["count"])
     return model, completed
 
 
@@ -462,6 +567,11 @@ def write_word(address, data):
 
 def expect_word(address, data=0):
     return program_word(OP_EXPECT, ((address & 0x7F) << 16) | (data & 0xFFFF))
+
+
+def write_live_words(address, data):
+    """A register write that overlaps beats, and the window word that the model fills in."""
+    return [program_word(OP_WRITE_LIVE, ((address & 0x7F) << 16) | (data & 0xFFFF)), program_word(OP_WINDOW)]
 
 
 def samples_for_scores(scores, num_widths, history=None):

@@ -197,6 +197,112 @@ def test_reset_restores_register_defaults():
     assert model.config.thresh_high == 0x100 and model.config.gains == [0x80] * 4
 
 
+def test_min_count_leaves_out_short_events():
+    # A one-sample pulse closes with the count 1 + M: sent at MIN_COUNT 3, left out at 4
+    scores = [0, 300, 10, 10, 0, 0]
+    for num_widths in pm.WIDTH_SETS:
+        samples = pm.samples_for_scores(scores, num_widths)
+        for min_count, sent in ((0, True), (2, True), (3, True), (4, False), (63, False)):
+            config = pm.Config(num_widths, thresh_high=256, thresh_low=128, merge_window=2, min_count=min_count)
+            events, record = run_well(samples, config)
+            assert [(position, event.count) for position, event in events] == ([(3, 3)] if sent else [])
+            assert record.state == pm.IDLE and record.count == 0
+
+
+def test_min_count_keeps_the_pulse_after_a_short_split():
+    # The part before the split has the count 2; the new pulse opens with the splitting sample and goes on
+    scores = [20, 120, 90, 130, 140, 150, 120, 100, 10, 10]
+    samples = pm.samples_for_scores(scores, 4)
+    every = run_well(samples, pm.Config(4, thresh_high=100, thresh_low=50, merge_window=2))[0]
+    assert [(position, event.count, event.split) for position, event in every] == [(3, 2, True), (9, 7, False)]
+    for min_count in (3, 7):
+        config = pm.Config(4, thresh_high=100, thresh_low=50, merge_window=2, min_count=min_count)
+        assert run_well(samples, config)[0] == every[1:]
+    config = pm.Config(4, thresh_high=100, thresh_low=50, merge_window=2, min_count=8)
+    assert run_well(samples, config)[0] == []
+
+
+def test_min_count_judges_a_merged_pulse_by_its_whole_count():
+    # Two one-sample humps with a merged dip between them close with the count 5
+    scores = [0, 200, 10, 200, 10, 10]
+    samples = pm.samples_for_scores(scores, 4)
+    for min_count, count in ((5, 1), (6, 0)):
+        config = pm.Config(4, thresh_high=100, thresh_low=50, merge_window=2, min_count=min_count)
+        events = run_well(samples, config)[0]
+        assert [(event.count, event.merged) for _, event in events] == [(5, True)] * count
+
+
+def test_min_count_63_sends_only_forced_closes():
+    # A pulse of 63 samples closes forced; one of 60 samples and a dip of two closes with the count 62
+    for min_count, counts in ((0, [63, 62]), (62, [63, 62]), (63, [63])):
+        config = pm.Config(4, thresh_high=100, thresh_low=50, merge_window=2, min_count=min_count)
+        events = run_well([200] * 63 + [-2048] * 2 + [200] * 60 + [-2048] * 2 + [0] * 8, config)[0]
+        assert [event.count for _, event in events] == counts
+        assert [event.forced for _, event in events] == [count == 63 for count in counts]
+
+
+def test_min_count_register():
+    config = pm.Config(4)
+    assert config.min_count == 0
+    config.write(pm.REG_MIN_COUNT, 0xFFC5)
+    assert config.min_count == 5
+    words = [pm.write_word(pm.REG_MIN_COUNT, 9), pm.program_word(pm.OP_SOFT_RESET),
+             pm.program_word(pm.OP_WAIT_READY), pm.expect_word(pm.REG_MIN_COUNT)]
+    model, completed = pm.run_program(words, 4)
+    assert model.config.min_count == 9 and completed[-1] & 0xFFFF == 9
+    words += [pm.program_word(pm.OP_RESET), pm.program_word(pm.OP_WAIT_READY), pm.expect_word(pm.REG_MIN_COUNT)]
+    model, completed = pm.run_program(words, 4)
+    assert model.config.min_count == 0 and completed[-1] & 0xFFFF == 0
+
+
+def short_pulse_frames(beats, frames=3):
+    """Frames in which each given beat carries a one-sample pulse in both lanes, closed in frame 1 at MERGE_WINDOW 1.
+
+    At the reset thresholds and gains the pulse scores 300 and then 10, so it closes with the count 2.
+    """
+    pulse = pm.samples_for_scores([300, 10], 4) + [0] * frames
+    words = []
+    for frame in range(frames):
+        for beat in range(pm.BEATS_PER_FRAME):
+            sample = pm.to_unsigned(pulse[frame], 12) if beat in beats else 0
+            words.append(pm.beat_word((sample << 12) | sample, beat == 0))
+    return words
+
+
+def test_program_leaves_out_short_events():
+    beats = [10, 500]
+    words = [pm.write_word(pm.REG_MERGE_WINDOW, 1), pm.write_word(pm.REG_MIN_COUNT, 3)]
+    model, _ = pm.run_program(words + short_pulse_frames(beats), 4)
+    assert model.closed == [] and len(model.left_out) == 4
+    assert all(item.event.count == 2 for item in model.left_out)
+    words[1] = pm.write_word(pm.REG_MIN_COUNT, 2)
+    model, _ = pm.run_program(words + short_pulse_frames(beats), 4)
+    assert [item.event.well for item in model.closed] == [20, 21, 1000, 1001] and model.left_out == []
+
+
+def test_live_write_window():
+    # Each beat from 300 to 599 closes a pair of count-2 events in frame 1; the write of MIN_COUNT 3 comes before
+    # beat 400
+    beats = set(range(300, 600))
+    frames = short_pulse_frames(beats)
+    split = pm.BEATS_PER_FRAME + 400
+    words = [pm.write_word(pm.REG_MERGE_WINDOW, 1)] + frames[:split]
+    words += pm.write_live_words(pm.REG_MIN_COUNT, 3) + frames[split:]
+    model, completed = pm.run_program(words, 4)
+    window_word = completed[split + 2]
+    assert window_word >> 28 == pm.OP_WINDOW
+    first, count = (window_word >> 14) & 0x3FFF, window_word & 0x3FFF
+    window_beats = range(400 + pm.LIVE_WINDOW_FIRST, 400 + pm.LIVE_WINDOW_END)
+    assert first == 2 * (400 + pm.LIVE_WINDOW_FIRST - 300) and count == 2 * len(window_beats)
+    assert [item.beat for item in model.closed[first:first + count]] == [beat for beat in window_beats for _ in (0, 1)]
+    assert all(item.window == 0 for item in model.closed[first:first + count])
+    assert [item.beat for item in model.closed[:first]] == [beat for beat in range(300, window_beats[0])
+                                                             for _ in (0, 1)]
+    assert len(model.closed) == first + count and model.config.min_count == 3
+    assert [item.beat for item in model.left_out] == [beat for beat in range(window_beats[-1] + 1, 600)
+                                                      for _ in (0, 1)]
+
+
 def main():
     tests = [(name, value) for name, value in globals().items()
              if name.startswith("test_") and callable(value)]

@@ -67,6 +67,7 @@ module pipit_core
   logic [15:0] thresh_high;
   logic [15:0] thresh_low;
   logic [3:0]  merge_window;
+  logic [5:0]  min_count;
   logic [7:0]  gain [NUM_WIDTHS];
   logic [15:0] dropped;
   logic [15:0] frame_errors;
@@ -165,6 +166,7 @@ module pipit_core
     .thresh_high  (thresh_high),
     .thresh_low   (thresh_low),
     .merge_window (merge_window),
+    .min_count    (min_count),
     .gain         (gain),
     .well_base    (11'd0),
     .bist_en      (bist_en),
@@ -193,6 +195,7 @@ module pipit_core
     .thresh_high  (thresh_high),
     .thresh_low   (thresh_low),
     .merge_window (merge_window),
+    .min_count    (min_count),
     .gain         (gain),
     .well_base    (11'd1),
     .bist_en      (bist_en),
@@ -265,6 +268,7 @@ module pipit_core
     .thresh_high           (thresh_high),
     .thresh_low            (thresh_low),
     .merge_window          (merge_window),
+    .min_count             (min_count),
     .gain                  (gain),
     .sweep_active          (sweep_active),
     .synced                (synced),

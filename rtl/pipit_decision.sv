@@ -15,6 +15,7 @@ module pipit_decision
   input  logic          count_full,
   input  logic          gap_reached,
   input  logic          gap_entry_close,
+  input  logic [5:0]    min_count,
   input  logic [2:0]    best_index,
   input  logic          above_high,
   input  logic          below_low,
@@ -39,6 +40,7 @@ module pipit_decision
   pulse_record_t continued;
   event_t        closed;
   logic          event_load;
+  logic          long_enough;
   logic          clk_event;
 
   // Tabulate the width values
@@ -128,23 +130,25 @@ module pipit_decision
   assign closed.area = split_pulse ? record.area : area_sum;
   assign closed.moment = split_pulse ? record.moment : moment_sum;
 
-  // Offer the event to the lane queue
+  // Offer the event to the lane queue, unless its width count is below MIN_COUNT
+  // A forced close has the count 63, which no MIN_COUNT exceeds, so it always passes.
   assign event_load = valid && (close_pulse || split_pulse);
+  assign long_enough = closed.count >= min_count;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       event_valid <= 1'b0;
     end else begin
-      event_valid <= event_load;
+      event_valid <= event_load && long_enough;
     end
   end
 
-  // Load the event register only for an event
-  // The queue takes the register only with event_valid, so between events it holds the last event instead of the
-  // closing record of every beat.
+  // Load the event register only for an event that is sent
+  // The queue takes the register only with event_valid, so between events it holds the last event sent, not the
+  // closing record of every beat or an event that MIN_COUNT leaves out.
   pipit_clock_gate u_event_gate (
     .clk         (clk),
-    .enable      (event_load),
+    .enable      (event_load && long_enough),
     .test_enable (test_mode),
     .gated_clk   (clk_event)
   );

@@ -17,6 +17,7 @@ module pipit_regs
   output logic [15:0] thresh_high,
   output logic [15:0] thresh_low,
   output logic [3:0]  merge_window,
+  output logic [5:0]  min_count,
   output logic [7:0]  gain [NUM_WIDTHS],
 
   input  logic        sweep_active,
@@ -46,6 +47,7 @@ module pipit_regs
   localparam logic [6:0] ADDR_THRESH_LOW    = 7'h04;
   localparam logic [6:0] ADDR_MERGE_WINDOW  = 7'h05;
   localparam logic [6:0] ADDR_WIDTHS        = 7'h06;
+  localparam logic [6:0] ADDR_MIN_COUNT     = 7'h07;
   localparam logic [6:0] ADDR_GAIN          = 7'h08;
   localparam logic [6:0] ADDR_DROPPED       = 7'h10;
   localparam logic [6:0] ADDR_FRAME_ERRORS  = 7'h11;
@@ -101,6 +103,7 @@ module pipit_regs
       thresh_high <= 16'h0100;
       thresh_low <= 16'h0080;
       merge_window <= 4'd2;
+      min_count <= 6'd0;
       for (int i = 0; i < NUM_WIDTHS; i++) begin
         gain[i] <= 8'h80;
       end
@@ -110,6 +113,7 @@ module pipit_regs
         ADDR_THRESH_HIGH: thresh_high <= held_data;
         ADDR_THRESH_LOW: thresh_low <= held_data;
         ADDR_MERGE_WINDOW: merge_window <= held_data[3:0];
+        ADDR_MIN_COUNT: min_count <= held_data[5:0];
         default: begin
         end
       endcase
@@ -206,6 +210,7 @@ module pipit_regs
       ADDR_THRESH_LOW: read_value = thresh_low;
       ADDR_MERGE_WINDOW: read_value = {12'd0, merge_window};
       ADDR_WIDTHS: read_value = 16'(NUM_WIDTHS);
+      ADDR_MIN_COUNT: read_value = {10'd0, min_count};
       ADDR_DROPPED: read_value = dropped;
       ADDR_FRAME_ERRORS: read_value = frame_errors;
       ADDR_EVENT_DROPS0: read_value = event_drops0;
