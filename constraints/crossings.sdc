@@ -40,7 +40,8 @@ set_false_path -hold -from [get_cells {u_core.u_input.u_fifo.rd_gray*}] \
 set input_word_loads [get_pins {u_core.u_input.issue_sample0*/D u_core.u_input.issue_sample1*/D
                                 u_core.u_input.issue_beat*/D u_core.u_input.issue_valid*/D u_core.u_input.next_beat*/D
                                 u_core.u_input.state*/D u_core.u_input.drop_samples*/D
-                                u_core.u_input.frame_error_pulse*/D u_core.u_input.u_fifo.empty*/D
+                                u_core.u_input.frame_error_count*/D u_core.u_input.lost_taken*/D
+                                u_core.u_input.u_fifo.empty*/D
                                 u_core.u_input.u_fifo.rd_bin*/D u_core.u_input.u_fifo.rd_gray*/D
                                 u_core.u_clocks.lane0_enable*/D u_core.u_clocks.lane1_enable*/D}]
 # Bound the FIFO words to the read-side registers that decode them: a word is read two core cycles after its pointer
