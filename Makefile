@@ -57,6 +57,11 @@ export SDC_DIR := $(CURDIR)/constraints
 export FLOW_MODES := func shift bist
 SDC_FILES := $(wildcard constraints/*.sdc)
 
+# Bench: a copy of the locked testbench with the bench patches, in the order they apply
+BENCH_SRC := $(BUILD)/src
+BENCH_PATCHES := eco/bench.patch eco/metal_bench.patch
+BENCH_FILES := $(BENCH_SRC)/tb/pipit_tb_pkg.sv $(BENCH_SRC)/tb/pipit_tb.sv
+
 .PHONY: ci ci-signoff ci-early all synth floorplan power_grid scan_swap global_place scan_stitch place cts grt route final gds handoff signoff picture ci ci-flow equiv \
         check-floorplan check-floorplan-fault early clean FORCE
 .DEFAULT_GOAL := all
@@ -81,6 +86,7 @@ $(eval $(call stamp,cts,$(RESULTS)/6_place.odb flow/setup.tcl flow/cts.tcl $(SDC
 $(eval $(call stamp,grt,$(RESULTS)/7_cts.odb flow/setup.tcl flow/global_route.tcl $(SDC_FILES),$(RESULTS)/7_cts.odb))
 $(eval $(call stamp,route,$(RESULTS)/8_grt.odb flow/setup.tcl flow/route.tcl,$(RESULTS)/8_grt.odb))
 $(eval $(call stamp,final,$(RESULTS)/9_route.odb flow/setup.tcl flow/final.tcl tools/route_hooks.tcl $(SDC_FILES),$(RESULTS)/9_route.odb))
+$(eval $(call stamp,bench_sources,$(shell find tb -type f | sort) $(BENCH_PATCHES)))
 $(eval $(call stamp,gds,$(RESULTS)/10_final.def $(RESULTS)/10_final_fill_keepout.txt flow/gds.py flow/fill_keepout.py flow/fill.py,$(RESULTS)/10_final.odb))
 
 # Synthesis
@@ -90,6 +96,19 @@ $(SYNTH_DIR)/pipit.v: $(STAMPS)/synth.sha256
 	@printf '%s\n' $(RTL_FILES) > $(SYNTH_DIR)/files.f
 	$(SYNTHESIZE) $(SYNTH_DIR) $(SYNTH_DIR)/files.f constraints/func.sdc $(LIBS_SLOW) 2>&1 | tee $(SYNTH_DIR)/synth.log
 	$(PYTHON) flow/count_cells.py $@ --top $(DESIGN_TOP) | tee $(SYNTH_DIR)/cell_count.txt
+
+# Bench copy, remade whenever the locked bench or a patch changes
+.PHONY: bench-sources
+bench-sources: $(BENCH_FILES)
+$(BENCH_FILES) &: $(STAMPS)/bench_sources.sha256
+	rm -rf $(BENCH_SRC) && mkdir -p $(BENCH_SRC)
+	cp -r tb $(BENCH_SRC)/
+	for patch in $(BENCH_PATCHES); do \
+	    echo "bench: applying $$patch"; \
+	    patch -p1 -F 0 -d $(BENCH_SRC) --no-backup-if-mismatch -s < $$patch || exit 1; \
+	done
+	@find $(BENCH_SRC) -name '*.rej' | grep . && { echo "bench: a patch left rejects"; exit 1; } || true
+	touch $(BENCH_FILES)
 
 # Layout stages, each from the database of the one before
 floorplan: $(RESULTS)/1_floorplan.odb
@@ -169,32 +188,33 @@ $(RESULTS)/11_gds.gds: $(STAMPS)/gds.sha256
 
 include flow/handoff.mk
 include flow/workloads.mk
-include eco/eco.mk
-include eco/bench.mk
-include tools/eco_proofs.mk
+include tests/bench.mk
 include spares/spares.mk
-include metal/metal.mk
-include metal/proof.mk
-include metal/masks.mk
-include metal/bench.mk
-include metal/picture.mk
 
-# Sign-off of release 1.4: release 1.1's layout built from synthesis to GDS, release 1.2's ECO on it, the spare stage
-# on that and release 1.4's metal-only change on the spares, each with its GDS and hand-off views; then the command's
-# checks on release 1.4 with --record, the project's own checks, the power map, the spare check, the check of the
-# rerouted-net bound and the power saving. The earlier releases' configurations are signed off by make signoff-1.1
-# (signoff/pipit.toml on release 1.1's layout), make eco-signoff (signoff/pipit_eco.toml on release 1.2's) and make
-# spares-signoff (signoff/pipit_spares.toml on release 1.3's), each with its own checks.
+# Sign-off: the flow from synthesis to the final database, the spare stage on it, the GDS and the hand-off views;
+# then the command's checks with --record, the project's own checks, the power map, the spare check and the
+# event-register clock check, all on the layout with spares
 SIGNOFF_OUT := $(BUILD)/signoff/pipit
-signoff: handoff eco-handoff spares-handoff metal-signoff
-
-.PHONY: signoff-1.1
-signoff-1.1: handoff
+SIGNOFF_CHECK_VARS = CHECKS=$(SPARES)/checks CHECK_NETLIST=$(SPARES_FLOW)/10_final.v \
+    CHECK_DEF=$(SPARES_FLOW)/10_final.def CHECK_SPEF=$(SPARES_FLOW)/10_final.spef \
+    CHECK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics SIGNOFF_OUT=$(SIGNOFF_OUT) FILL_GDS=$(SPARES_FLOW)/11_gds.gds \
+    CHECK_TB=$(BENCH_SRC)/tb FLOORPLAN_DB=$(CURDIR)/$(SPARES_FLOW)/10_final.odb
+.PHONY: signoff-checks signoff-power-map
+signoff: spares-handoff synth bench-sources
 	status=0; \
 	signoff run signoff/pipit.toml -j 8 --record --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) --no-print-directory checks CHECK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
-	$(MAKE) --no-print-directory power-map || status=1; \
+	$(MAKE) --no-print-directory signoff-checks || status=1; \
+	$(MAKE) --no-print-directory signoff-power-map || status=1; \
+	$(MAKE) --no-print-directory spares-check || status=1; \
+	$(MAKE) --no-print-directory event-clock || status=1; \
 	exit $$status
+
+signoff-checks: bench-sources
+	$(MAKE) --no-print-directory checks $(SIGNOFF_CHECK_VARS)
+
+signoff-power-map:
+	$(MAKE) --no-print-directory power-map ANALYSIS=$(SPARES)/analysis ANALYSIS_FLOW=$(SPARES_FLOW) \
+	    ANALYSIS_RAILS=$(SPARES)/checks/current/rails.tsv
 
 # The continuous-integration flow ends at the stitched global placement
 ci-flow: $(RESULTS)/5_scan_stitch.odb check-floorplan
@@ -219,20 +239,16 @@ equiv: $(RESULTS)/5_scan_stitch.odb
 	$(EQUIV_RUN) $(RESULTS)/5_scan_stitch.v $(RTL_FILES)
 
 # Early sign-off on the placed design
-early: $(RESULTS)/6_place.odb
+early: $(RESULTS)/6_place.odb bench-sources
 	signoff run signoff/pipit.toml --early $(RESULTS)/6_place.def --out $(BUILD)/signoff-early
 
-# Continuous integration: the model, the sources and bench with coverage and mutants, the second bench with its bad
-# input, the proofs of surviving mutants with their bad inputs, the flow through global placement with its floorplan
-# check, its equivalence with the RTL, and the early sign-off on its placed design; then release 1.2's ECO: its
-# patches apply exactly, its configuration's lock, design and bench on the patched copy, and the proof of the copy
-# with MIN_COUNT tied to 0 against the frozen RTL, with its bad inputs; then release 1.3's spare check on its small
-# case with the bad inputs, and its configuration's lock, design and bench
-CI_STEPS := model-test ci-signoff extra-bench extra-bench-fault proof-interlock proof-interlock-fault proof-mutants \
-    proof-mutants-fault ci-flow check-floorplan-fault equiv ci-early eco-patch-check eco-patch-check-fault \
-    eco-ci-signoff eco-proof-tied eco-proof-tied-fault spares-check-cases spares-ci-signoff metal-ci-signoff \
-    metal-proof metal-proof-fault metal-mask-list-cases metal-bound-check-cases metal-cases-check \
-    metal-cases-check-fault metal-event-clock metal-event-clock-fault
+# Continuous integration: the model and its case files, the sources and bench with coverage and mutants, the second
+# bench with its bad inputs, the proofs of surviving mutants with their bad inputs, the flow through global placement
+# with its floorplan check, its equivalence with the RTL and the early sign-off on its placed design, the spare check
+# on its small case with its bad inputs, and the event-register clock check with its bad input
+CI_STEPS := model-test cases-check cases-check-fault ci-signoff extra-bench extra-bench-fault proof-interlock \
+    proof-interlock-fault proof-mutants proof-mutants-fault ci-flow check-floorplan-fault equiv ci-early \
+    spares-check-cases event-clock event-clock-fault
 
 ci:
 	@passed=0; failed=0; \
@@ -244,10 +260,10 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-ci-signoff:
+ci-signoff: bench-sources
 	signoff run signoff/pipit.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
 
-ci-early: $(RESULTS)/5_scan_stitch.odb
+ci-early: $(RESULTS)/5_scan_stitch.odb bench-sources
 	signoff run signoff/pipit.toml --early $(RESULTS)/5_scan_stitch.def --out $(BUILD)/signoff-ci-early
 
 clean:
@@ -359,7 +375,7 @@ drc-markers-fault:
 # The kit's extra rules through sign-off's own drc, with the main rules and density, in a folder of their own
 # Sign-off decides, and the markers are then sorted by rule and owner. On release 1.0's layout the run took 34 minutes
 # on six cores, most of it in one deck part that runs on a single core.
-# DRC_EXTRA_CONFIG and DRC_EXTRA_LAYOUT name another layout, such as the ECO's (make eco-drc-extra).
+# DRC_EXTRA_CONFIG and DRC_EXTRA_LAYOUT name another layout, such as the one with spares (make spares-drc-extra).
 DRC_EXTRA_OUT ?= $(BUILD)/drc-extra
 DRC_EXTRA_CONFIG ?= signoff/pipit.toml
 DRC_EXTRA_LAYOUT ?= $(RESULTS)

@@ -53,8 +53,8 @@
   "bench": {
     "top": "pipit_tb",
     "files": [
-      "tb/pipit_tb_pkg.sv",
-      "tb/pipit_tb.sv"
+      "build/src/tb/pipit_tb_pkg.sv",
+      "build/src/tb/pipit_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -65,16 +65,16 @@
     "plusargs": [
       "+test=workload",
       "+test=sustained",
-      "+test=idle",
-      "+test=detect",
+      "+test=idle+detect",
       "+test=merge_split",
-      "+test=frames",
+      "+test=frames+bist",
       "+test=hold_overflow",
       "+test=registers_spi",
       "+test=resets",
-      "+test=bist",
       "+test=sensor_stop",
-      "+test=bist_fault +sram_fault=u_lane1.u_bank_odd.u_sram_hi +sram_fault_bit=37 +bist_fault_index=10"
+      "+test=bist_fault +sram_fault=u_lane1.u_bank_odd.u_sram_hi +sram_fault_bit=37 +bist_fault_index=10",
+      "+test=min_count+min_count_full+min_count_live",
+      "+test=min_count_power"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1,22 +1,22 @@
-# Release 1.3: spare cells for metal-only changes, added by a stage on release 1.2's final database
+# Spare cells for metal-only changes, added by a stage on the flow's final database
 #
-# The design, its patched sources and constraints are release 1.2's (eco/design.json, $(ECO_SRC)). The stage has three
-# parts, each redone when the content of its inputs changes: the groups placed and tied (10_spares_place.odb), the tie
-# nets routed in a scratch session with every other wire held (10_spares_tie_wires.txt), and the real database with
-# that wiring, checked and timed (10_final.*). The GDS, hand-off views and checks follow as for release 1.2.
+# The stage has three parts, each redone when the content of its inputs changes: the groups placed and tied
+# (10_spares_place.odb), the tie nets routed in a scratch session with every other wire held
+# (10_spares_tie_wires.txt), and the real database with that wiring, checked and timed (10_final.*). The GDS,
+# hand-off views and checks are made from this layout.
 
 SPARES := $(BUILD)/spares
 SPARES_FLOW := $(SPARES)/flow
-SPARES_LAYOUT_ENV = SPARES_DIR=$(CURDIR)/spares RESULTS=$(CURDIR)/$(SPARES_FLOW) SDC_DIR=$(CURDIR)/$(ECO_SRC)/constraints
+SPARES_LAYOUT_ENV = SPARES_DIR=$(CURDIR)/spares RESULTS=$(CURDIR)/$(SPARES_FLOW) SDC_DIR=$(CURDIR)/constraints
 SPARES_PROCS := spares/procs.tcl eco/eco_procs.tcl flow/setup.tcl
 .PHONY: spares spares-place spares-route spares-final spares-gds spares-handoff
 
-$(eval $(call stamp,spares_place,$(ECO_FLOW)/10_final.odb spares/place.tcl spares/settings.tcl $(SPARES_PROCS),\
-    $(ECO_FLOW)/10_final.odb))
+$(eval $(call stamp,spares_place,$(RESULTS)/10_final.odb spares/place.tcl spares/settings.tcl $(SPARES_PROCS),\
+    $(RESULTS)/10_final.odb))
 spares-place: $(SPARES_FLOW)/10_spares_place.odb
 $(SPARES_FLOW)/10_spares_place.odb: $(STAMPS)/spares_place.sha256
 	@mkdir -p $(SPARES_FLOW)
-	$(SPARES_LAYOUT_ENV) SPARES_START=$(CURDIR)/$(ECO_FLOW)/10_final.odb $(PNR_RUN) \
+	$(SPARES_LAYOUT_ENV) SPARES_START=$(RESULTS)/10_final.odb $(PNR_RUN) \
 	    -log $(SPARES_FLOW)/10_spares_place.log spares/place.tcl
 
 $(eval $(call stamp,spares_route,$(SPARES_FLOW)/10_spares_place.odb spares/route.tcl $(SPARES_PROCS),\
@@ -26,13 +26,13 @@ $(SPARES_FLOW)/10_spares_tie_wires.txt: $(STAMPS)/spares_route.sha256
 	$(SPARES_LAYOUT_ENV) $(PNR_RUN) -log $(SPARES_FLOW)/10_spares_route.log spares/route.tcl
 
 $(eval $(call stamp,spares_final,$(SPARES_FLOW)/10_spares_place.odb $(SPARES_FLOW)/10_spares_tie_wires.txt \
-    spares/final.tcl $(ECO_SRC)/constraints/*.sdc $(SPARES_PROCS),$(SPARES_FLOW)/10_spares_tie_wires.txt))
+    spares/final.tcl $(SDC_FILES) $(SPARES_PROCS),$(SPARES_FLOW)/10_spares_tie_wires.txt))
 spares-final: $(SPARES_FLOW)/10_final.odb
 $(SPARES_FLOW)/10_final.odb: $(STAMPS)/spares_final.sha256
 	$(SPARES_LAYOUT_ENV) $(PNR_RUN) -log $(SPARES_FLOW)/10_final.log spares/final.tcl
 	cp $(RESULTS)/outline.txt $(SPARES_FLOW)/outline.txt
 
-# The GDS, as for releases 1.1 and 1.2
+# The GDS
 $(eval $(call stamp,spares_gds,$(SPARES_FLOW)/10_final.def $(SPARES_FLOW)/10_final_fill_keepout.txt flow/gds.py \
     flow/fill_keepout.py flow/fill.py,$(SPARES_FLOW)/10_final.odb))
 spares-gds: $(SPARES_FLOW)/11_gds.gds
@@ -41,15 +41,10 @@ $(SPARES_FLOW)/11_gds.gds: $(STAMPS)/spares_gds.sha256
 
 spares: $(SPARES_FLOW)/11_gds.gds
 
-# Hand-off views of the layout with spares, with release 1.2's constraints, and the spare report
+# Hand-off views of the layout with spares, and the spare report
 SPARES_HANDOFF := $(SPARES)/handoff
 .PHONY: spares-report
 spares-handoff: $(SPARES_FLOW)/11_gds.gds
-	$(MAKE) --no-print-directory HANDOFF_SOURCE=$(SPARES_FLOW) HANDOFF=$(SPARES_HANDOFF) \
-	    $(SPARES_HANDOFF)/work/model_sdc/func.sdc
-	cp $(ECO_SRC)/constraints/*.sdc $(SPARES_HANDOFF)/work/model_sdc/
-	sed -i '/^set_driving_cell/d' $(SPARES_HANDOFF)/work/model_sdc/board.sdc
-	mkdir -p $(SPARES_HANDOFF)/sdc && cp $(ECO_SRC)/constraints/*.sdc $(SPARES_HANDOFF)/sdc/
 	$(MAKE) --no-print-directory HANDOFF_SOURCE=$(SPARES_FLOW) HANDOFF=$(SPARES_HANDOFF) handoff
 	$(MAKE) --no-print-directory spares-report
 
@@ -61,16 +56,15 @@ $(SPARES_HANDOFF)/spares.rst: $(SPARES_FLOW)/10_final.odb $(SPARES_HANDOFF)/pipi
 	$(SPARES_LAYOUT_ENV) SPARES_REPORT=$(CURDIR)/$@ SPARES_SPEF=$(CURDIR)/$(SPARES_HANDOFF)/pipit_slow_1p08V_125C.spef \
 	    $(PNR_RUN) -log $(SPARES)/report.log spares/report.tcl
 
-# The spare check on the layout, with the list of spares in use and the configuration's bound on rerouted nets
+# The spare check on the layout, with the list of spares in use
 SPARE_CHECK = $(PYTHON) scripts/spare_check.py --lef $(LAYOUT_LEFS) --used spares/used.txt
 SPARE_FAULTS := tie clock scan cover gate
 .PHONY: spares-check spares-check-fault spares-check-cases
 spares-check: $(SPARES_FLOW)/10_final.odb
-	$(SPARE_CHECK) --def $(SPARES_FLOW)/10_final.def --config signoff/pipit_spares.toml | tee $(SPARES)/spare_check.txt
+	$(SPARE_CHECK) --def $(SPARES_FLOW)/10_final.def | tee $(SPARES)/spare_check.txt
 
-# Each bad copy must fail the check with its own fault: on the layout's DEF (spares-check-fault, which also tries a
-# configuration whose bound is one over the tie nets), and on the small case of tests/cases/spares, which continuous
-# integration runs, since it needs no layout (spares-check-cases)
+# Each bad copy must fail the check with its own fault: on the layout's DEF (spares-check-fault), and on the small
+# case of tests/cases/spares, which continuous integration runs, since it needs no layout (spares-check-cases)
 define spare_faults
 	@mkdir -p $(2)
 	@for kind in $(SPARE_FAULTS); do \
@@ -86,13 +80,6 @@ endef
 
 spares-check-fault: $(SPARES_FLOW)/10_final.odb
 	$(call spare_faults,$(SPARES_FLOW)/10_final.def,$(SPARES)/check-fault)
-	@sed -E '/figure = "nets_rerouted"/{n;s/max = ([0-9]+)/echo "max = $$((\1 + 1))"/e}' signoff/pipit_spares.toml \
-	    > $(SPARES)/check-fault/bad_bound.toml
-	@! cmp -s signoff/pipit_spares.toml $(SPARES)/check-fault/bad_bound.toml
-	@if $(SPARE_CHECK) --def $(SPARES_FLOW)/10_final.def --config $(SPARES)/check-fault/bad_bound.toml \
-	    > $(SPARES)/check-fault/bad_bound.log 2>&1; then cat $(SPARES)/check-fault/bad_bound.log; \
-	    echo "spare-check-fault: FAIL the check passed a bound one over the tie nets"; exit 1; fi
-	@grep -m1 "FAIL bound:" $(SPARES)/check-fault/bad_bound.log
 
 spares-check-cases:
 	$(SPARE_CHECK) --def tests/cases/spares/small.def
@@ -104,59 +91,27 @@ spares-trial: $(SPARES_FLOW)/10_final.odb
 	$(SPARES_LAYOUT_ENV) SPARES_TRIAL=$(CURDIR)/$(SPARES)/trial.txt $(PNR_RUN) -log $(SPARES)/trial.log spares/trial.tcl
 	cat $(SPARES)/trial.txt
 
-# Continuous integration of release 1.3: its configuration's lock, design and bench on release 1.2's patched copy
-.PHONY: spares-ci-signoff
-spares-ci-signoff: eco-sources
-	signoff run signoff/pipit_spares.toml --only lock,design,bench --out $(SPARES)/signoff-ci
-
-# Sign-off of release 1.3: the command on its configuration, then the project's checks on its layout
-SPARES_SIGNOFF_OUT := $(BUILD)/signoff/pipit_spares
-SPARES_CHECK_VARS = CHECKS=$(SPARES)/checks CHECK_NETLIST=$(SPARES_FLOW)/10_final.v \
-    CHECK_DEF=$(SPARES_FLOW)/10_final.def CHECK_SPEF=$(SPARES_FLOW)/10_final.spef \
-    CHECK_SPEF_DIR=$(SPARES_SIGNOFF_OUT)/parasitics SCAN_REPORT=$(ECO_FLOW)/eco_changes.txt \
-    SIGNOFF_OUT=$(SPARES_SIGNOFF_OUT) FILL_GDS=$(SPARES_FLOW)/11_gds.gds CHECK_CONFIG=signoff/pipit_spares.toml \
-    CHECK_SDC_DIR=$(ECO_SRC)/constraints CHECK_TB=$(ECO_SRC)/tb FLOORPLAN_DB=$(CURDIR)/$(SPARES_FLOW)/10_final.odb
-.PHONY: spares-signoff spares-checks spares-power-map
-spares-signoff: spares-handoff eco-synth
-	status=0; \
-	signoff run signoff/pipit_spares.toml -j 8 --record --out $(SPARES_SIGNOFF_OUT) || status=1; \
-	$(MAKE) --no-print-directory spares-checks || status=1; \
-	$(MAKE) --no-print-directory spares-power-map || status=1; \
-	$(MAKE) --no-print-directory spares-check || status=1; \
-	exit $$status
-
-# The chains are release 1.2's, which the stage leaves alone, so the scan check reads release 1.2's chain report
-spares-checks: eco-sources
-	$(MAKE) --no-print-directory checks $(SPARES_CHECK_VARS)
-
-spares-power-map:
-	$(MAKE) --no-print-directory power-map ANALYSIS=$(SPARES)/analysis ANALYSIS_SIGNOFF=$(SPARES_SIGNOFF_OUT) \
-	    ANALYSIS_FLOW=$(SPARES_FLOW) ANALYSIS_RAILS=$(SPARES)/checks/current/rails.tsv
-
-# The kit's extra rules on the GDS with spares, as make drc-extra runs them on release 1.1's
+# The kit's extra rules on the GDS with spares
 .PHONY: spares-drc-extra
 spares-drc-extra:
-	$(MAKE) --no-print-directory drc-extra DRC_EXTRA_CONFIG=signoff/pipit_spares.toml DRC_EXTRA_LAYOUT=$(SPARES_FLOW) \
+	$(MAKE) --no-print-directory drc-extra DRC_EXTRA_LAYOUT=$(SPARES_FLOW) \
 	    DRC_EXTRA_OUT=$(SPARES)/drc-extra
 
 # Power and supply figures of both workloads, the power table and the hold cells on the layout with spares
 .PHONY: spares-workloads spares-power-table spares-hold-cells spares-latency
-SPARES_WORKLOAD_VARS = WORKLOAD_LAYOUT=$(SPARES_FLOW) WORKLOAD_CONFIG=signoff/pipit_spares.toml \
-    WORKLOAD_OUT=$(SPARES)/workloads CHECK_TB=$(ECO_SRC)/tb
-spares-workloads: eco-sources
+SPARES_WORKLOAD_VARS = WORKLOAD_LAYOUT=$(SPARES_FLOW) WORKLOAD_OUT=$(SPARES)/workloads CHECK_TB=$(BENCH_SRC)/tb
+spares-workloads: bench-sources
 	$(MAKE) --no-print-directory workloads $(SPARES_WORKLOAD_VARS)
 
-spares-power-table:
+spares-power-table: bench-sources
 	$(MAKE) --no-print-directory power-table $(SPARES_WORKLOAD_VARS)
 
 spares-hold-cells:
-	$(MAKE) --no-print-directory hold-cells ANALYSIS=$(SPARES)/analysis ANALYSIS_SIGNOFF=$(SPARES_SIGNOFF_OUT) \
-	    HOLD_SDC_DIR=$(ECO_SRC)/constraints
+	$(MAKE) --no-print-directory hold-cells ANALYSIS=$(SPARES)/analysis
 
-# Latency on the final netlist with spares, as release 1.2's check measures it
-spares-latency:
-	$(MAKE) --no-print-directory eco-latency ECO_LATENCY_NETLIST=$(SPARES_FLOW)/10_final.v \
-	    ECO_LATENCY_OUT=$(SPARES)/latency
+# Latency from the input FIFO's read to the event's entry, on the RTL and on the final netlist with spares
+spares-latency: bench-sources
+	$(MAKE) --no-print-directory latency LATENCY_NETLIST=$(SPARES_FLOW)/10_final.v LATENCY_OUT=$(SPARES)/latency
 
 # Detail picture with the spare groups marked
 .PHONY: spares-picture
@@ -206,10 +161,10 @@ spares-floorplan-fault: $(SPARES_FLOW)/10_final.odb
 	else grep -m1 "FAIL .*outside the chains" $(SPARES)/check_floorplan_fault.log; \
 	    echo "spares-floorplan-fault: the spare flip-flop on the scan enable was caught"; fi
 
-# Digests of each release's final DEF, netlist and GDS (the GDS without its dates), to compare two builds
+# Digests of the final DEF, netlist and GDS (the GDS without its dates) of the flow and of the layout with spares, to
+# compare two builds
 .PHONY: release-digests
 release-digests:
-	@sha256sum $(RESULTS)/10_final.def $(RESULTS)/10_final.v $(ECO_FLOW)/10_final.def $(ECO_FLOW)/10_final.v \
-	    $(SPARES_FLOW)/10_final.def $(SPARES_FLOW)/10_final.v | sed 's|$(CURDIR)/||'
-	@$(PYTHON) scripts/gds_digest.py $(RESULTS)/11_gds.gds $(ECO_FLOW)/11_gds.gds $(SPARES_FLOW)/11_gds.gds \
+	@sha256sum $(RESULTS)/10_final.def $(RESULTS)/10_final.v $(SPARES_FLOW)/10_final.def $(SPARES_FLOW)/10_final.v \
 	    | sed 's|$(CURDIR)/||'
+	@$(PYTHON) scripts/gds_digest.py $(SPARES_FLOW)/11_gds.gds | sed 's|$(CURDIR)/||'
