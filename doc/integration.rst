@@ -133,8 +133,9 @@ as follows.
      - Effect
    * - ``rst_n`` low
      - 100 ns
-     - The whole chip, SPI slave included. Asserts asynchronously and is released in each clock domain by a
-       synchronizer. The clear sweep follows.
+     - The whole chip, SPI slave included. Asserts asynchronously and is released in the core and link domains
+       by a synchronizer. The SPI slave takes it directly and takes no transfer until it has seen ``spi_cs_n``
+       high. The clear sweep follows.
    * - ``SOFT_RESET``
      - self-timed
      - Input, lanes and output, not the registers or the SPI slave. Waits at most 64 core cycles for the event on
@@ -218,8 +219,8 @@ differs only in register state.
    * - func, bist
      - ``rst_n``, ``event_hold`` in
      - none
-     - Asynchronous. Each passes a two-stage synchronizer. After ``event_hold`` rises, at most six beats with
-       ``event_valid`` high appear.
+     - Asynchronous. ``event_hold`` and ``rst_n`` pass a two-stage synchronizer, ``rst_n`` in the core and link
+       domains only. After ``event_hold`` rises, at most six beats with ``event_valid`` high appear.
    * - shift
      - ``test_scan_en``, ``sensor_valid``, ``sensor_frame``, ``sensor_data[23:0]``, ``event_hold``, ``spi_mosi``
        in

@@ -128,6 +128,10 @@ lies on both sides of it.
 
 The chip keeps up with a continuous bus at 100 MHz, so in normal operation nothing is dropped.
 
+The chip judges a beat as it leaves the input FIFO, on the third rising edge of ``clk_core`` after the rising edge
+of ``sensor_clk`` that follows the beat's capture edge. That is three to four core cycles (27 to 37 ns) after the
+capture edge, so a frame start captured up to that long before ``BUSY`` falls is taken.
+
 Detection
 ---------
 
@@ -203,7 +207,7 @@ applies.
      - otherwise
      - Accumulate and add one to the gap count.
 
-A pulse closes, and its event is sent, when its gap count reaches M. The closing sample belongs to the
+A pulse closes, and its event is sent, when its gap count reaches M or more. The closing sample belongs to the
 event. A pulse whose count reaches 63 is closed as well, with the forced flag. A dip below L is governed by
 the merge window alone, so the rise that ends a merged dip never splits a pulse. The chosen width is the
 width of the largest score at the last sample of the pulse's last rise. Every well closes at most one event
@@ -284,10 +288,13 @@ launches the outputs on the rising edge of its link clock and forwards that cloc
 capture them on the rising edge of ``event_clk``. They are valid from 5.0 ns after a rising edge of
 ``event_clk`` until the next one. The bus carries 25 million events per second.
 
-Each lane holds a queue of four events. When a lane closes an event while its queue is full, the event is
-dropped and counted in ``EVENT_DROPS0`` or ``EVENT_DROPS1``. Events of one lane leave in the order they
-closed. When both lanes' queues hold an event, the bus takes them alternately, lane 0 first after a reset.
-When both lanes close an event in the same cycle, both enter their queues. Which event is dropped under
+Each lane holds a queue of four events, and both queues feed an output FIFO of four events. The FIFO takes one
+event per core cycle while it has room, from the lane that it did not take from last when both queues hold one,
+lane 0 first after a reset. The bus sends events in the FIFO's order, so a lane alone can keep eight events while
+``event_hold`` is high, and up to four events that entered the FIFO while the other lane's queue was empty leave
+before that lane's. When a lane closes an event while its queue is full, the event is dropped and counted in
+``EVENT_DROPS0`` or ``EVENT_DROPS1``. Events of one lane leave in the order they closed. When both lanes close an
+event in the same cycle, both enter their queues. Which event is dropped under
 overflow depends on the phase of the two clocks and cannot be predicted from the samples alone.
 
 While ``event_hold`` is high, no new event starts, and an event already started completes. At most six beats
@@ -359,13 +366,15 @@ because both lanes read one copy.
      - 0
      - Bit 0 ``SOFT_RESET`` and bit 1 ``BIST_START``. Writing 1 starts the action, and the bits read 0.
        A write is ignored while a soft reset or BIST is waiting, resetting or testing. A write during the
-       clear sweep starts a new soft reset.
+       clear sweep starts the action written, as from idle. With both bits set, ``BIST_START`` applies.
    * - 0x02
      - ``STATUS``
      - read
      -
      - Bit 0 ``BUSY`` (soft reset, sweep or BIST), bit 1 ``BIST_DONE``, bit 2 ``BIST_FAIL``, bit 3 ``SYNCED``
-       (a frame start was taken since the last sweep)
+       (a frame start was taken since the last sweep). ``BIST_DONE``, ``BIST_FAIL`` and ``BIST_FAIL_MAP``
+       hold the last BIST's result through soft resets. A new BIST clears them as it starts, and ``rst_n``
+       clears them.
    * - 0x03
      - ``THRESH_HIGH``
      - read, write
@@ -391,7 +400,6 @@ because both lanes read one copy.
      - read, write
      - 0
      - Bits 5:0, the smallest width count of an event that is sent (release 1.2; see Minimum pulse length).
-       Bits 15:6 read 0 and ignore writes.
    * - 0x08 + i
      - ``GAIN_i``
      - read, write
@@ -423,7 +431,7 @@ because both lanes read one copy.
      - 0
      - Bit i is set when macro i failed the last BIST
 
-Other addresses read 0 and ignore writes. A counter read includes every drop or error up to eight core
+Other addresses read 0 and ignore writes. Bits outside a register's field read 0 and ignore writes. A counter read includes every drop or error up to eight core
 cycles before the read. The macros of ``BIST_FAIL_MAP`` are numbered lane 0 even bank (two 512x64 and one
 512x32), lane 0 odd bank, lane 1 even bank, lane 1 odd bank, in that order.
 
@@ -440,20 +448,24 @@ Resets
    * - ``rst_n`` low
      - 100 ns
      - Resets the whole chip, the SPI slave and its held write included. Assertion is asynchronous, and
-       release is synchronized in each clock domain. The clear sweep follows, then the chip waits for a
+       release is synchronized in the core and link domains. The SPI slave takes ``rst_n`` directly and takes
+       no transfer until it has seen ``spi_cs_n`` high. The clear sweep follows, then the chip waits for a
        frame start. A transfer that overlaps ``rst_n`` is ignored whole.
    * - ``SOFT_RESET``
      - none, self-timed
      - Resets the input, both lanes and the output, but not the registers (``MIN_COUNT`` included) or the
        SPI slave. The chip first waits for the event in progress to finish, at most 64 core cycles, so a
        stopped ``sensor_clk`` never stalls it. The reset then lasts 16 core cycles, and the clear sweep
-       follows. Counters are cleared.
+       follows. Counters are cleared. ``BUSY`` stays set for 534 or 535 core cycles after the write reaches
+       the register file while ``sensor_clk`` runs and no event is in progress, and for 593 cycles with
+       ``sensor_clk`` stopped.
    * - ``spi_cs_n`` high
      - 100 ns
      - Resets the SPI shift register and bit counter only. A write already received is still applied.
 
-A soft reset or BIST started in the middle of a frame abandons it. The event on the bus completes, events
-still queued are discarded, and every well's record is cleared by the sweep, so the next frame start begins
+A soft reset or BIST started in the middle of a frame abandons it. The event on the bus completes while
+``sensor_clk`` runs. One that a stopped ``sensor_clk`` holds is cut short, and you discard it as after ``rst_n``.
+Events still queued are discarded, and every well's record is cleared by the sweep, so the next frame start begins
 a fresh history.
 
 No port accepts a transfer while the logic behind it is in reset. Sensor beats are discarded, SPI transfers
@@ -470,8 +482,9 @@ so with the guard cycles around the change of the macros' BIST enable, ``BUSY`` 
 core cycles (53.7 us) after the write reaches the register file while ``sensor_clk`` runs and no event is in
 progress. Five or six of those cycles wait for the serializer's answer, depending on the phase of the two clocks.
 With ``sensor_clk`` stopped that wait runs to its bound of 64 cycles, and ``BUSY`` stays set for exactly 6,236
-cycles. ``BIST_DONE`` is then set 5,722 cycles after the write reaches the register file, while the sequence
-still runs.
+cycles. ``BIST_DONE`` is set 5,663 or 5,664 cycles after the write reaches the register file while
+``sensor_clk`` runs and no event is in progress, and 5,722 cycles after it with ``sensor_clk`` stopped, while
+the sequence still runs.
 
 Integration notes
 -----------------
@@ -482,7 +495,8 @@ Integration notes
 * Start ``sensor_clk`` before the first frame, but note that soft reset and BIST complete without it.
 * A soft reset or BIST that completes while ``sensor_clk`` is stopped leaves the link side in reset until two
   rising edges of ``sensor_clk`` have released its synchronizer. Beats on those two edges are discarded, so
-  send the next frame start on the third edge or later.
+  send the next frame start on the third edge or later. An event that the stopped clock held on the bus is cut
+  short, so discard it.
 * Size the event merger's buffers for an event entry at most 14 core cycles after the input FIFO read.
 * The sensor bus needs 200 million samples per second, two per beat at 100 MHz, and the chip keeps up with
   it.

@@ -105,7 +105,7 @@ reason = "spi_sclk runs only during a transfer, so no synchronizer can release t
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func", "bist"]
-reason = "rst_n asserts asynchronously and is released by a two-stage synchronizer in each clock"
+reason = "rst_n asserts asynchronously and is released by a two-stage synchronizer in clk_core and in clk_link; the SPI slave takes it directly, as the entry above says"
 
 [[crossing]]
 scheme = "synchroniser"
