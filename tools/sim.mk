@@ -78,9 +78,11 @@ cases:
 	$(PYTHON) model/make_cases.py
 
 # Second bench in Poppy, with the drop-counter and lane clock checks
-# The files and runs are those that sign-off's configuration gives the bench. The bad inputs are sign-off's mutants
-# 107, the drop counters' gate held open, and 99, lane 1's sweep flag stuck at 0, written as patches of the RTL.
-# Neither changes an output, so only the clock checks can fail them.
+# The files and runs are those that sign-off's configuration gives the bench. A run passes only with its verdict and
+# a zero exit status, since the simulator reports a model's $error and runs on. The bad inputs are sign-off's mutants
+# 107, the drop counters' gate held open, and 99, lane 1's sweep flag stuck at 0, written as patches of the RTL, which
+# change no output, so only the clock checks can fail them; and the input unit's two faults of refused beats, each
+# against the run that covers it.
 EXTRA_OUT ?= $(TB_BUILD)/extra
 EXTRA_CONFIG = $(PYTHON) -c 'import sys, tomllib; \
     value = tomllib.load(open("signoff/pipit.toml", "rb"))["extra_bench"][0][sys.argv[1]]; \
@@ -90,15 +92,18 @@ EXTRA_FILES = $(shell $(EXTRA_CONFIG) files)
 
 .PHONY: extra-bench extra-bench-fault
 
-# Run the second bench on the given RTL folder, into a log per run: folder, log prefix
+# Run the second bench on the given RTL folder, into a log per run: folder, log prefix, and the runs to make if not
+# every one
 define run_extra
 	@printf '%s\n' $(addprefix +define+,$(KIT_DEFINES)) $(KIT_MODELS) $(addprefix $(1)/,$(RTL_FILES)) \
 	    $(EXTRA_FILES) > $(EXTRA_OUT)/$(2).f
 	@$(EXTRA_CONFIG) plusargs | while read -r plusargs; do \
 	    run=$$(echo "$$plusargs" | sed 's/^+test=//; s/ .*//'); \
+	    if [ -n "$(3)" ] && ! echo " $(3) " | grep -q " $$run "; then continue; fi; \
 	    echo "extra-bench: running $$run on $(2)"; \
 	    poppy sim -f $(EXTRA_OUT)/$(2).f --top $(EXTRA_BENCH) --seed $(SEED) $$plusargs +seed=$(SEED) \
 	        +period_ns=$(PERIOD_NS) > $(EXTRA_OUT)/$(2)_$$run.log 2>&1; \
+	    echo "extra-bench: exit status $$?" >> $(EXTRA_OUT)/$(2)_$$run.log; \
 	done
 endef
 
@@ -110,17 +115,19 @@ extra-bench:
 	    grep -m 1 'drop-counter clock:' $$log; \
 	    grep -m 1 'lane clocks:' $$log; \
 	    verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -n 1); \
-	    echo "extra-bench: $$(basename $$log .log) $${verdict:-ended without a verdict}"; \
-	    [ "$$verdict" = "BENCH PASS" ] || failed=1; \
+	    status=$$(grep -E '^extra-bench: exit status' $$log | tail -n 1 | awk '{print $$4}'); \
+	    echo "extra-bench: $$(basename $$log .log) $${verdict:-ended without a verdict}, exit status $${status:-unknown}"; \
+	    [ "$$verdict" = "BENCH PASS" ] && [ "$$status" = "0" ] || failed=1; \
 	done; \
 	exit $$failed
 
-# Run the second bench on a patched copy of the RTL, which must fail with a message: name, patch, message
+# Run the second bench on a patched copy of the RTL, which must fail with a message: name, patch, message, and the
+# runs to make if not every one
 define run_extra_fault
 	@rm -rf $(EXTRA_OUT)/$(1) $(EXTRA_OUT)/$(1)_*.log && mkdir -p $(EXTRA_OUT)/$(1)
 	@cp -r rtl $(EXTRA_OUT)/$(1)/
 	patch -s -d $(EXTRA_OUT)/$(1) -p1 < $(2)
-	$(call run_extra,$(EXTRA_OUT)/$(1),$(1))
+	$(call run_extra,$(EXTRA_OUT)/$(1),$(1),$(4))
 	@failed=0; \
 	for log in $(EXTRA_OUT)/$(1)_*.log; do \
 	    verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -n 1); \
@@ -135,6 +142,8 @@ endef
 extra-bench-fault:
 	$(call run_extra_fault,fault_m107,tests/cases/mutants/m107_drops_gate_open.patch,drop-counter clock ran)
 	$(call run_extra_fault,fault_m099,tests/cases/mutants/m099_lane1_sweep_flag_stuck.patch,lane clocks differ)
+	$(call run_extra_fault,fault_short,tests/faults/refused_beats_numbered_short.patch,wells wrong,refused_beat_wells)
+	$(call run_extra_fault,fault_frame,tests/faults/refused_frame_start_lost.patch,FRAME_ERRORS,refused_frame_start)
 
 model-test:
 	$(PYTHON) model/test_model.py
