@@ -18,14 +18,15 @@ def = "$layout/10_final.def"
 gds = "$layout/11_gds.gds"
 
 # A second bench of the chip beside the locked one, for mutants and coverage; a release counts only the locked bench
-# It fills the input FIFO by stopping clk_core while the sensor sends, and checks the lost-beat count. It also checks
-# that the drop counters' clock runs only for a drop or a clear (tests/drops_clock_check.sv), and that the two lanes'
-# clock gates pass the same edges (tests/lane_clock_check.sv).
+# It fills the input FIFO by stopping clk_core while the sensor sends, and checks the lost-beat count; it refuses a
+# beat and a frame start while the chip waits for the lanes after a frame error, and checks every well's event; and it
+# pulls rst_n during BIST. It also checks that the drop counters' clock runs only for a drop or a clear
+# (tests/drops_clock_check.sv), and that the two lanes' clock gates pass the same edges (tests/lane_clock_check.sv).
 [[extra_bench]]
 top = "pipit_extra_tb"
 files = ["tb/pipit_tb_pkg.sv", "tests/clock_check_pkg.sv", "tests/drops_clock_check.sv", "tests/lane_clock_check.sv",
          "tests/pipit_extra_tb.sv"]
-plusargs = ["+test=fifo_overflow"]
+plusargs = ["+test=fifo_overflow", "+test=refused_beat_wells", "+test=refused_frame_start", "+test=reset_during_bist"]
 timescale = "1ns/1ps"
 
 # The copy of the locked bench with the event-register clock check bound, which the locked bench may not hold since it
@@ -266,3 +267,16 @@ fails = "bench"
 patch = "tests/faults/metal_enable_on_offer.patch"
 command = "make event-clock"
 says = "took a clock edge for no event sent"
+
+# Faults of the input unit's refused beats, which only the second bench's runs with a full input FIFO can show
+# A word after refused beats is numbered as the next expected beat, without its refused count
+[[fault]]
+patch = "tests/faults/refused_beats_numbered_short.patch"
+command = "make extra-bench"
+says = "rtl_refused_beat_wells BENCH FAIL"
+
+# A refused frame start counts as a refused beat alone
+[[fault]]
+patch = "tests/faults/refused_frame_start_lost.patch"
+command = "make extra-bench"
+says = "rtl_refused_frame_start BENCH FAIL"

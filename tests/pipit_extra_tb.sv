@@ -1,4 +1,4 @@
-// Pipit-PDET input overflow bench
+// Pipit-PDET input and reset bench
 `timescale 1ns / 1ps
 
 module pipit_extra_tb;
@@ -9,12 +9,26 @@ module pipit_extra_tb;
   localparam real CS_HIGH_MIN = 100.0;
   localparam real RESET_LOW_MIN = 100.0;
   localparam real WATCHDOG_NS = 1.0e6;
+  localparam real SEARCH_WATCHDOG_NS = 6.0e6;
 
   // Input FIFO words, and beats offered in each stall of clk_core
   localparam int FIFO_WORDS = 16;
   localparam int STALL_BEATS = 40;
   localparam int STALLS = 16;
   localparam int LEAD_BEATS = 64;
+
+  // Beat labels, samples and frame lengths of the frame-rule runs
+  localparam int LABEL_FRAME = 4096;
+  localparam int RAMP_BASE = 100;
+  localparam int CLOSING_SAMPLE = -2000;
+  localparam int CLOSING_PACE = 10;
+  localparam int SHIFTED_BEATS = 300;
+  localparam int RESTARTED_BEATS = 200;
+  localparam int WELLS = 2 * BEATS_PER_FRAME;
+  localparam int PHASE_STEPS = 12;
+
+  // March state of the BIST sequencer
+  localparam int BIST_STATE_MARCH = 2;
 
   // Chip ports
   logic        clk_core = 1'b0;
@@ -86,9 +100,14 @@ module pipit_extra_tb;
     end
   end
 
-  // Watchdog
+  // Watchdog, longer for the runs that search for a clock phase or run BIST twice
   initial begin
-    #(WATCHDOG_NS);
+    string run_name;
+    realtime limit;
+    run_name = "fifo_overflow";
+    void'($value$plusargs("test=%s", run_name));
+    limit = (run_name == "fifo_overflow") ? WATCHDOG_NS : SEARCH_WATCHDOG_NS;
+    #(limit);
     fail("watchdog: the run did not finish");
     finish_run();
   end
@@ -302,6 +321,415 @@ module pipit_extra_tb;
                      pipit_lane_clock_pkg::edges[1]));
   endtask
 
+  // Label of the beat on the sensor bus, frame * LABEL_FRAME + beat
+  int bus_label = -1;
+
+  // Mirror the link capture register and note each beat that meets a full input FIFO
+  // The FIFO's full flag after a rising edge of sensor_clk is what the write of the captured beat sees at the next
+  // rising edge, so the check samples it at the falling edge between them.
+  bit refusal_watch = 1'b0;
+  logic captured_valid = 1'b0;
+  int captured_label = -1;
+  int refused_labels [$];
+  realtime refused_times [$];
+
+  always @(posedge sensor_clk) begin
+    captured_valid <= sensor_valid;
+    captured_label <= bus_label;
+  end
+
+  always @(negedge sensor_clk) begin
+    if (refusal_watch && captured_valid === 1'b1 && dut.u_core.u_input.u_fifo.full === 1'b1) begin
+      refused_labels.push_back(captured_label);
+      refused_times.push_back($realtime);
+    end
+  end
+
+  // Capture the event bus one nanosecond before each rising edge of event_clk, as the board does
+  bit event_watch = 1'b0;
+  int event_beats = 0;
+  logic [63:0] event_word = '0;
+  logic [63:0] event_words [$];
+
+  always @(negedge sensor_clk) begin
+    #(LINK_HALF - 1.0);
+    if (event_watch)
+      capture_event_beat();
+  end
+
+  always @(negedge rst_n)
+    event_beats = 0;
+
+  function automatic void capture_event_beat();
+    if ($isunknown({event_valid, event_first})) begin
+      fail($sformatf("event_valid or event_first unknown (%b%b)", event_valid, event_first));
+      return;
+    end
+    if (event_valid) begin
+      if (event_first) begin
+        event_beats = 1;
+        event_word = {48'b0, event_data};
+      end else if (event_beats >= 1 && event_beats < 4) begin
+        event_beats++;
+        event_word = {event_word[47:0], event_data};
+      end else begin
+        fail("event beat without event_first");
+      end
+      if (event_beats == 4)
+        event_words.push_back(event_word);
+    end else begin
+      if (event_beats != 0 && event_beats < 4)
+        fail($sformatf("event cut short after %0d beats", event_beats));
+      event_beats = 0;
+    end
+  endfunction
+
+  // Drive one beat with both halves holding the same sample
+  task automatic drive_beat(int label, bit frame_start, int sample);
+    @(link_rise);
+    #2.0;
+    sensor_valid = 1'b1;
+    sensor_frame = frame_start;
+    sensor_data = {12'(sample), 12'(sample)};
+    bus_label = label;
+  endtask
+
+  task automatic drive_frame(int frame, int beats, int sample, bit ramp);
+    for (int beat = 0; beat < beats; beat++)
+      drive_beat(frame * LABEL_FRAME + beat, beat == 0, ramp ? sample + beat : sample);
+  endtask
+
+  // Send the paced frame that closes every open pulse, then let the bus drain
+  task automatic closing_frame(int frame, int beats);
+    $display("[%0.1f ns] closing frame of %0d beats of %0d, one every %0d sensor_clk cycles", $realtime, beats,
+             CLOSING_SAMPLE, CLOSING_PACE);
+    idle_cycles(40);
+    for (int beat = 0; beat < beats; beat++) begin
+      drive_beat(frame * LABEL_FRAME + beat, beat == 0, CLOSING_SAMPLE);
+      idle_cycles(CLOSING_PACE - 1);
+    end
+    idle_cycles(400);
+  endtask
+
+  task automatic soft_reset();
+    spi_write(REG_CONTROL, 16'h0001);
+    wait_ready(1000);
+  endtask
+
+  task automatic read_counters(output logic [15:0] dropped, output logic [15:0] frame_errors);
+    spi_read(REG_DROPPED, dropped);
+    spi_read(REG_FRAME_ERRORS, frame_errors);
+  endtask
+
+  // Set the thresholds that open a pulse on the ramp and close it on the closing sample
+  task automatic configure_frame_rules(output int first_width);
+    logic [15:0] widths;
+    spi_write(REG_THRESH_HIGH, 16'd60);
+    spi_write(REG_THRESH_LOW, 16'd20);
+    spi_write(REG_MERGE_WINDOW, 16'd1);
+    expect_register(REG_THRESH_HIGH, 16'd60, "(written)");
+    expect_register(REG_THRESH_LOW, 16'd20, "(written)");
+    expect_register(REG_MERGE_WINDOW, 16'd1, "(written)");
+    spi_read(REG_WIDTHS, widths);
+    first_width = (widths[2:0] == 3'd3) ? 2 : 1;
+    $display("[%0.1f ns] THRESH_HIGH 60, THRESH_LOW 20, MERGE_WINDOW 1, %0d template widths", $realtime,
+             widths[2:0]);
+  endtask
+
+  function automatic string describe_label(int label);
+    return $sformatf("frame %0d beat %0d", label / LABEL_FRAME, label % LABEL_FRAME);
+  endfunction
+
+  function automatic string describe_refusals();
+    string text;
+    if (refused_labels.size() == 0)
+      return "none";
+    text = $sformatf("%s at %0.1f ns", describe_label(refused_labels[0]), refused_times[0]);
+    for (int index = 1; index < refused_labels.size(); index++)
+      text = {text, $sformatf(", %s at %0.1f ns", describe_label(refused_labels[index]), refused_times[index])};
+    return text;
+  endfunction
+
+  // Expected area of each well, or no event
+  bit expect_event [WELLS];
+  int expect_area [WELLS];
+
+  // Mark the wells that a ramp frame fills, leaving out the beats refused at the FIFO
+  function automatic int expect_ramp(int frame, int beats);
+    int refused;
+    refused = 0;
+    foreach (expect_event[well])
+      expect_event[well] = 1'b0;
+    for (int beat = 0; beat < beats; beat++) begin
+      if (frame * LABEL_FRAME + beat inside {refused_labels}) begin
+        refused++;
+        continue;
+      end
+      for (int parity = 0; parity < 2; parity++) begin
+        expect_event[2 * beat + parity] = 1'b1;
+        expect_area[2 * beat + parity] = CLOSING_SAMPLE + RAMP_BASE + beat;
+      end
+    end
+    return refused;
+  endfunction
+
+  // Compare every well with its expected event
+  // A ramp sample opens the pulse over a zero history, so every width scores alike and the shortest is chosen, and
+  // the closing sample ends it at once with the count 2 and the moment of the closing sample.
+  task automatic check_wells(int first_width);
+    int seen [WELLS];
+    logic [63:0] first_word [WELLS];
+    int missing;
+    int unexpected;
+    int repeated;
+    int wrong_area;
+    int wrong_fields;
+    int wrong;
+    int expected;
+    int well;
+    string problem;
+    missing = 0;
+    unexpected = 0;
+    repeated = 0;
+    wrong_area = 0;
+    wrong_fields = 0;
+    expected = 0;
+    foreach (seen[index])
+      seen[index] = 0;
+    foreach (event_words[index]) begin
+      well = int'(event_words[index][63:53]);
+      if (seen[well] == 0)
+        first_word[well] = event_words[index];
+      seen[well]++;
+    end
+    for (int index = 0; index < WELLS; index++) begin
+      problem = "";
+      if (expect_event[index])
+        expected++;
+      if (expect_event[index] && seen[index] == 0) begin
+        missing++;
+        problem = $sformatf("no event, area %0d expected", expect_area[index]);
+      end else if (!expect_event[index] && seen[index] != 0) begin
+        unexpected++;
+        problem = $sformatf("no event expected, got %s", describe(first_word[index]));
+      end else if (seen[index] > 1) begin
+        repeated++;
+        problem = $sformatf("%0d events, the first %s", seen[index], describe(first_word[index]));
+      end else if (expect_event[index] && ($signed(first_word[index][40:23]) != expect_area[index])) begin
+        wrong_area++;
+        problem = $sformatf("area %0d expected (beat %0d), got %s (the sample of beat %0d)", expect_area[index],
+                            index / 2, describe(first_word[index]),
+                            $signed(first_word[index][40:23]) - CLOSING_SAMPLE - RAMP_BASE);
+      end else if (expect_event[index] && (first_word[index][52:50] != 3'(first_width) ||
+                                           first_word[index][49:44] != 6'd2 || first_word[index][43:41] != 3'b000 ||
+                                           $signed(first_word[index][22:0]) != CLOSING_SAMPLE)) begin
+        wrong_fields++;
+        problem = $sformatf("width %0d, count 2, no flags and moment %0d expected, got %s", first_width,
+                            CLOSING_SAMPLE, describe(first_word[index]));
+      end
+      if (problem != "" && missing + unexpected + repeated + wrong_area + wrong_fields <= 5)
+        fail($sformatf("well %0d: %s", index, problem));
+    end
+    wrong = missing + unexpected + repeated + wrong_area + wrong_fields;
+    $display("[%0.1f ns] %0d events captured, %0d wells expected to close, %0d wells wrong", $realtime,
+             event_words.size(), expected, wrong);
+    if (wrong != 0)
+      fail({$sformatf("%0d of %0d wells wrong: %0d without their event, %0d with an unexpected event, ", wrong,
+                      WELLS, missing, unexpected),
+            $sformatf("%0d with more than one, %0d with the wrong area, %0d with other fields wrong", repeated,
+                      wrong_area, wrong_fields)});
+  endtask
+
+  task automatic expect_no_event_drops();
+    expect_register(REG_EVENT_DROPS0, 16'h0000, "(paced closing frame)");
+    expect_register(REG_EVENT_DROPS1, 16'h0000, "(paced closing frame)");
+  endtask
+
+  // Refused beat after a frame error, with the beats behind it in their own wells
+  // The lengths of the first frame are tried in turn until exactly one beat of the next frame meets a full FIFO
+  // while the unit waits for the lanes, since whether one does depends on the clocks' phase.
+  task automatic run_refused_beat_wells();
+    int first_width;
+    int lead;
+    int found_lead;
+    logic [15:0] dropped;
+    logic [15:0] frame_errors;
+    configure_frame_rules(first_width);
+    found_lead = -1;
+    for (lead = 59; lead <= 139; lead++) begin
+      if (lead != 59)
+        soft_reset();
+      refused_labels.delete();
+      refused_times.delete();
+      event_words.delete();
+      event_watch = 1'b1;
+      refusal_watch = 1'b1;
+
+      // Send the first frame, then at once a frame start that is a frame error, and the ramp
+      idle_cycles(4);
+      drive_frame(1, lead + 1, 0, 1'b0);
+      drive_frame(2, SHIFTED_BEATS, RAMP_BASE, 1'b1);
+      idle_cycles(20);
+      refusal_watch = 1'b0;
+      read_counters(dropped, frame_errors);
+      $display("[%0.1f ns] first frame of 1 + %0d beats: refused %s, DROPPED %0d, FRAME_ERRORS %0d", $realtime,
+               lead, describe_refusals(), dropped, frame_errors);
+      if (refused_labels.size() == 1 && refused_labels[0] / LABEL_FRAME == 2 &&
+          refused_labels[0] % LABEL_FRAME != 0) begin
+        found_lead = lead;
+        break;
+      end
+    end
+    if (found_lead < 0) begin
+      fail("no first-frame length from 59 to 139 beats gave exactly one refused beat after the frame error");
+      return;
+    end
+    $display("[%0.1f ns] precondition met: first frame of 1 + %0d beats, %s refused", $realtime, found_lead,
+             describe_label(refused_labels[0]));
+    if (dropped !== 16'd2 || frame_errors !== 16'd1)
+      fail($sformatf("DROPPED %0d and FRAME_ERRORS %0d after one refused beat, 2 and 1 expected", dropped,
+                     frame_errors));
+
+    // Close every pulse and check each well's area
+    closing_frame(3, SHIFTED_BEATS);
+    void'(expect_ramp(2, SHIFTED_BEATS));
+    check_wells(first_width);
+    expect_register(REG_DROPPED, 16'd2, "(one refused beat, then a paced frame)");
+    expect_register(REG_FRAME_ERRORS, 16'd2, "(the frame error and the closing frame's start)");
+    expect_no_event_drops();
+  endtask
+
+  // Frame start refused at a full FIFO while the unit waits for the lanes after a frame error
+  // Each try starts the frames after a longer idle lead-in, which moves clk_core's phase against the frames by
+  // 1.3 ns a sensor_clk cycle, and the middle frame takes 15 or 16 beats, until the third frame start is refused.
+  task automatic run_refused_frame_start();
+    int first_width;
+    int found_middle;
+    int middle;
+    int lead_in;
+    int refused;
+    bit clean;
+    logic [15:0] dropped;
+    logic [15:0] frame_errors;
+    configure_frame_rules(first_width);
+    found_middle = -1;
+    for (int attempt = 0; attempt < 2 * PHASE_STEPS; attempt++) begin
+      middle = 15 + attempt % 2;
+      lead_in = 4 + attempt / 2;
+      if (attempt != 0)
+        soft_reset();
+      refused_labels.delete();
+      refused_times.delete();
+      event_words.delete();
+      event_watch = 1'b1;
+      refusal_watch = 1'b1;
+
+      // Send a frame, a short frame that starts with a frame error, and the ramp frame whose start meets the FIFO full
+      idle_cycles(lead_in);
+      drive_frame(1, 100, 0, 1'b0);
+      drive_frame(2, middle + 1, 0, 1'b0);
+      drive_frame(3, RESTARTED_BEATS, RAMP_BASE, 1'b1);
+      idle_cycles(20);
+      refusal_watch = 1'b0;
+      read_counters(dropped, frame_errors);
+      $display("[%0.1f ns] lead-in %0d, middle frame of 1 + %0d beats: refused %s, DROPPED %0d, FRAME_ERRORS %0d",
+               $realtime, lead_in, middle, describe_refusals(), dropped, frame_errors);
+      clean = 1'b1;
+      foreach (refused_labels[position])
+        if (refused_labels[position] / LABEL_FRAME != 3)
+          clean = 1'b0;
+      if (clean && (3 * LABEL_FRAME inside {refused_labels})) begin
+        found_middle = middle;
+        break;
+      end
+    end
+    if (found_middle < 0) begin
+      fail($sformatf("no try of %0d gave a refused third frame start with no earlier beat refused", 2 * PHASE_STEPS));
+      return;
+    end
+    $display("[%0.1f ns] precondition met: middle frame of 1 + %0d beats, the third frame start refused", $realtime,
+             found_middle);
+    if (frame_errors !== 16'd2)
+      fail($sformatf("FRAME_ERRORS %0d after two frame errors, the second refused at a full FIFO", frame_errors));
+    if (int'(dropped) != 2 * refused_labels.size())
+      fail($sformatf("DROPPED %0d for %0d refused beats", dropped, refused_labels.size()));
+
+    // Close every pulse and check each well's area
+    closing_frame(4, RESTARTED_BEATS);
+    refused = expect_ramp(3, RESTARTED_BEATS);
+    check_wells(first_width);
+    expect_register(REG_DROPPED, 16'(2 * refused), "(refused beats, then a paced frame)");
+    expect_register(REG_FRAME_ERRORS, 16'd3, "(two frame errors and the closing frame's start)");
+    expect_no_event_drops();
+  endtask
+
+  // rst_n pulse inside the March C- test, then a complete BIST
+  task automatic run_reset_during_bist();
+    logic [15:0] status;
+    realtime write_end;
+    realtime reset_at;
+    realtime low_ns;
+    int bist_state;
+
+    // Leave a register away from its reset value, so that the reset shows in it
+    spi_write(REG_THRESH_HIGH, 16'h0123);
+    expect_register(REG_THRESH_HIGH, 16'h0123, "(written)");
+
+    // Start BIST and pick a point in the march
+    spi_write(REG_CONTROL, 16'h0002);
+    write_end = $realtime;
+    reset_at = write_end + real'($urandom_range(2000, 46000));
+    low_ns = real'($urandom_range(100000, 200000)) / 1000.0;
+    $display("[%0.1f ns] BIST started, rst_n low at %0.1f ns for %0.3f ns", $realtime, reset_at, low_ns);
+    spi_read(REG_STATUS, status);
+    if (status !== 16'h0001)
+      fail($sformatf("STATUS %04h during BIST, only BUSY expected", status));
+    #(reset_at - $realtime);
+    bist_state = int'(dut.u_core.u_bist.state);
+    if (bist_state != BIST_STATE_MARCH || dut.u_core.u_bist.bist_en !== 1'b1) begin
+      fail($sformatf("rst_n falls in BIST state %0d, outside the march", bist_state));
+      return;
+    end
+    $display("[%0.1f ns] precondition met: march at address %0d of element %0d", $realtime,
+             dut.u_core.u_bist.address, dut.u_core.u_bist.element);
+
+    // Pulse rst_n
+    rst_n = 1'b0;
+    #(low_ns);
+    rst_n = 1'b1;
+    cs_rise_time = $realtime;
+    $display("[%0.1f ns] rst_n released", $realtime);
+
+    // Check that the chip comes up as after any rst_n
+    spi_read(REG_STATUS, status);
+    if (status !== 16'h0001)
+      fail($sformatf("STATUS %04h right after rst_n, BUSY for the clear sweep expected", status));
+    wait_ready(1000);
+    expect_register(REG_STATUS, 16'h0000, "(after rst_n and the sweep)");
+    expect_register(REG_ID, ID_VALUE, "(after rst_n)");
+    expect_register(REG_THRESH_HIGH, 16'h0100, "(reset value after rst_n)");
+    expect_register(REG_BIST_FAIL_MAP, 16'h0000, "(after rst_n)");
+    $display("[%0.1f ns] chip ready after rst_n", $realtime);
+
+    // Run a complete BIST
+    spi_write(REG_CONTROL, 16'h0002);
+    spi_read(REG_STATUS, status);
+    if (!status[STATUS_BUSY])
+      fail($sformatf("STATUS %04h after BIST_START, BUSY expected", status));
+    wait_ready(7000);
+    expect_register(REG_STATUS, 16'(1 << STATUS_BIST_DONE), "(BIST_DONE and no BIST_FAIL after a complete BIST)");
+    expect_register(REG_BIST_FAIL_MAP, 16'h0000, "(after a complete BIST)");
+    $display("[%0.1f ns] complete BIST ended", $realtime);
+
+    // Take a frame start after the BIST
+    idle_cycles(4);
+    drive_frame(1, 64, 0, 1'b0);
+    idle_cycles(20);
+    expect_register(REG_STATUS, 16'(1 << STATUS_BIST_DONE | 1 << STATUS_SYNCED), "(frame start after BIST)");
+    expect_register(REG_DROPPED, 16'h0000, "(frame after BIST)");
+    expect_register(REG_FRAME_ERRORS, 16'h0000, "(frame after BIST)");
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -311,6 +739,9 @@ module pipit_extra_tb;
     pipit_drops_clock_pkg::armed = 1'b1;
     case (test_name)
       "fifo_overflow": run_fifo_overflow();
+      "refused_beat_wells": run_refused_beat_wells();
+      "refused_frame_start": run_refused_frame_start();
+      "reset_during_bist": run_reset_during_bist();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     check_drops_clock();
