@@ -28,7 +28,7 @@ module pipit_input (
 
   localparam int LOST_BITS = 6;
   localparam int FRAME_COUNT_BITS = 2;
-  localparam int WORD_BITS = 2 + 24 + 3 * LOST_BITS + FRAME_COUNT_BITS;
+  localparam int WORD_BITS = 2 + 24 + 2 * LOST_BITS + FRAME_COUNT_BITS;
 
   typedef enum logic [1:0] {
     HUNT  = 2'd0,
@@ -41,7 +41,7 @@ module pipit_input (
   logic [23:0]          capture_data;
   logic [LOST_BITS-1:0] lost_before;
   logic [FRAME_COUNT_BITS-1:0] lost_frames;
-  logic [LOST_BITS-1:0] lost_after;
+  logic [LOST_BITS:0]   lost_folded;
   logic [LOST_BITS-1:0] lost_tail;
   logic                 lost_pending;
   logic                 fifo_full;
@@ -57,14 +57,13 @@ module pipit_input (
   logic [23:0]          word_data;
   logic [LOST_BITS-1:0] word_before;
   logic [FRAME_COUNT_BITS-1:0] word_frames;
-  logic [LOST_BITS-1:0] word_after;
   logic [LOST_BITS-1:0] word_tail;
   logic                 lost_taken;
   logic                 keep_lost;
   logic                 take_word;
   logic [LOST_BITS-1:0] refused_before;
   logic [FRAME_COUNT_BITS-1:0] refused_frames;
-  logic [LOST_BITS-1:0] refused_after;
+  logic [LOST_BITS-1:0] refused_tail;
   logic                 frame_refused;
   logic [10:0]          advanced_beat;
   logic [9:0]           expected_beat;
@@ -106,29 +105,29 @@ module pipit_input (
 
   // Count beats refused at a full FIFO and send the counts with the next word
   // A refused frame start still starts a frame, so the word also carries how many frame starts were refused and the
-  // refused beats before the first of them, from the first of them on, and from the last of them on.
+  // refused beats from the last of them on. A later refused frame start moves the beats counted since the one before
+  // it into the count ahead of the first, which then no longer decides whether the first was a frame error.
   assign lost_pending = (lost_before != '0) || (lost_frames != '0);
   assign fifo_write = capture_valid || lost_pending;
   assign fifo_write_word = {capture_valid, capture_frame && capture_valid, capture_data, lost_before, lost_frames,
-                            lost_after, lost_tail};
+                            lost_tail};
+  assign lost_folded = {1'b0, lost_before} + {1'b0, lost_tail};
 
   always_ff @(posedge clk_link_root or negedge rst_block_link_n) begin
     if (!rst_block_link_n) begin
       lost_before <= '0;
       lost_frames <= '0;
-      lost_after <= '0;
       lost_tail <= '0;
     end else if (!fifo_full) begin
       lost_before <= '0;
       lost_frames <= '0;
-      lost_after <= '0;
       lost_tail <= '0;
     end else if (capture_valid && capture_frame) begin
       if (lost_frames != '1) begin
         lost_frames <= lost_frames + 1'b1;
       end
-      if (lost_after != '1) begin
-        lost_after <= lost_after + 1'b1;
+      if (lost_frames != '0) begin
+        lost_before <= lost_folded[LOST_BITS] ? '1 : lost_folded[LOST_BITS-1:0];
       end
       lost_tail <= LOST_BITS'(1);
     end else if (capture_valid && (lost_frames == '0)) begin
@@ -136,9 +135,6 @@ module pipit_input (
         lost_before <= lost_before + 1'b1;
       end
     end else if (capture_valid) begin
-      if (lost_after != '1) begin
-        lost_after <= lost_after + 1'b1;
-      end
       if (lost_tail != '1) begin
         lost_tail <= lost_tail + 1'b1;
       end
@@ -174,9 +170,8 @@ module pipit_input (
   assign word_beat = fifo_read_word[WORD_BITS-1];
   assign word_frame = fifo_read_word[WORD_BITS-2];
   assign word_data = fifo_read_word[WORD_BITS-3:WORD_BITS-26];
-  assign word_before = fifo_read_word[3*LOST_BITS+FRAME_COUNT_BITS-1:2*LOST_BITS+FRAME_COUNT_BITS];
-  assign word_frames = fifo_read_word[2*LOST_BITS+FRAME_COUNT_BITS-1:2*LOST_BITS];
-  assign word_after = fifo_read_word[2*LOST_BITS-1:LOST_BITS];
+  assign word_before = fifo_read_word[2*LOST_BITS+FRAME_COUNT_BITS-1:LOST_BITS+FRAME_COUNT_BITS];
+  assign word_frames = fifo_read_word[LOST_BITS+FRAME_COUNT_BITS-1:LOST_BITS];
   assign word_tail = fifo_read_word[LOST_BITS-1:0];
   assign lanes_empty = !issue_valid && !lane0_busy && !lane1_busy;
 
@@ -184,7 +179,7 @@ module pipit_input (
   // A word that waits at the head for the lanes has its refused beats counted already.
   assign refused_before = lost_taken ? '0 : word_before;
   assign refused_frames = lost_taken ? '0 : word_frames;
-  assign refused_after = lost_taken ? '0 : word_after;
+  assign refused_tail = lost_taken ? '0 : word_tail;
   assign frame_refused = (refused_frames != '0);
 
   // Number the refused beats on from the next expected beat; past beat 1023 the frame has ended
@@ -203,7 +198,7 @@ module pipit_input (
     end
   end
 
-  assign refused_count = (synced ? {1'b0, refused_before} : 7'd0) + {1'b0, refused_after};
+  assign refused_count = (synced ? {1'b0, refused_before} : 7'd0) + (frame_refused ? {1'b0, refused_tail} : 7'd0);
   assign word_number = frame_refused ? {4'd0, word_tail} : expected_beat;
 
   // Apply the frame rules to the word at the FIFO head
