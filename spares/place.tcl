@@ -97,6 +97,7 @@ proc cover_group {group} {
 # its own, down to single cells. A centre where even a single cell finds no such run takes no group.
 
 set groups {}
+set cover_search 0
 set spare_count 0
 set tie_count 0
 set tie_nets {}
@@ -176,6 +177,30 @@ proc plan_group {cx cy kind} {
     set ::plan_runs [take_block $::plan_runs $row_y $x [expr {$x + $width}]]
     lappend blocks [list $row_y $x $order]
     return $blocks
+}
+
+# Count the uncovered logic cells within the cover distance of a planned group's blocks
+proc blocks_reach {blocks} {
+    set reached 0
+    set seen [dict create]
+    foreach block $blocks {
+        lassign $block row_y x
+        for {set bx [expr {($x - $::cover) / $::bin}]} {$bx <= ($x + $::cover) / $::bin} {incr bx} {
+            for {set by [expr {($row_y - $::cover) / $::bin}]} {$by <= ($row_y + $::cover) / $::bin} {incr by} {
+                set key "$bx,$by"
+                if {![dict exists $::bins $key]} continue
+                foreach index [dict get $::bins $key] {
+                    if {[dict exists $seen $index]} continue
+                    lassign [lindex $::logic_xy $index] cx cy
+                    if {abs($cx - $x) + abs($cy - $row_y) <= $::cover} {
+                        dict set seen $index 1
+                        incr reached
+                    }
+                }
+            }
+        }
+    }
+    return $reached
 }
 
 # Build a planned group: its cells, tie cells and tie nets, in their places
@@ -265,7 +290,10 @@ proc group_near {x y within kind why} {
         foreach point [lsort -integer -index 0 $points] {
             lassign $point - px py
             set blocks [plan_group $px $py $kind]
-            if {[llength $blocks]} { return [add_group $blocks $px $py $kind "$why, blocks within $reach um"] }
+            if {![llength $blocks]} continue
+            # A coverage group whose room lies out of reach of every uncovered cell would only take that room
+            if {$::cover_search && [blocks_reach $blocks] == 0} continue
+            return [add_group $blocks $px $py $kind "$why, blocks within $reach um"]
         }
     }
     return ""
@@ -342,6 +370,8 @@ foreach lane {0 1} {
 # Coverage: a group at the centre that reaches the most uncovered logic cells, until none is left; a centre with no
 # room for a group within 20 um is dropped
 
+set idle_groups 0
+set cover_search 1
 while {$uncovered > 0} {
     set best ""
     foreach key $candidates {
@@ -351,7 +381,12 @@ while {$uncovered > 0} {
         }
     }
     if {$best eq ""} {
-        error "spares: $uncovered logic cells are uncovered, and no centre with room reaches them"
+        set left {}
+        dict for {key cells} $bins {
+            if {[llength $cells]} { lappend left "$key: [llength $cells]" }
+        }
+        error "spares: $uncovered logic cells are uncovered, and no centre with room reaches them (bins of\
+            [expr {$bin / $um}] um: [join $left {, }])"
     }
     lassign $best key gain
     lassign [split $key ,] bx by
@@ -362,11 +397,14 @@ while {$uncovered > 0} {
         dict set dropped $key 1
         continue
     }
+    # A centre whose group landed too far from the cells that it planned to reach is dropped as well
     if {$uncovered == $before} {
-        error "spares: the group at bin $key covered no logic cell"
+        note "coverage: the group at bin $key covered no new logic cell, so the centre is dropped"
+        dict set dropped $key 1
+        incr idle_groups
     }
 }
-note "coverage: [dict size $dropped] centres had no room for a group"
+note "coverage: [dict size $dropped] centres had no room for a group or covered no new cell, $idle_groups groups of them"
 
 # Every logic cell, measured again from the placed groups
 set worst 0
