@@ -81,7 +81,7 @@ cases:
 # The files and runs are those that sign-off's configuration gives the bench. A run passes only with its verdict and
 # a zero exit status, since the simulator reports a model's $error and runs on. The bad inputs are sign-off's mutants
 # 107, the drop counters' gate held open, and 99, lane 1's sweep flag stuck at 0, written as patches of the RTL, which
-# change no output, so only the clock checks can fail them; and the input unit's two faults of refused beats, each
+# change no output, so only the clock checks can fail them; and the input unit's three faults of refused beats, each
 # against the run that covers it.
 EXTRA_OUT ?= $(TB_BUILD)/extra
 EXTRA_CONFIG = $(PYTHON) -c 'import sys, tomllib; \
@@ -144,6 +144,7 @@ extra-bench-fault:
 	$(call run_extra_fault,fault_m099,tests/cases/mutants/m099_lane1_sweep_flag_stuck.patch,lane clocks differ)
 	$(call run_extra_fault,fault_short,tests/faults/refused_beats_numbered_short.patch,wells wrong,refused_beat_wells)
 	$(call run_extra_fault,fault_frame,tests/faults/refused_frame_start_lost.patch,FRAME_ERRORS,refused_frame_start)
+	$(call run_extra_fault,fault_fold,tests/faults/refused_beats_between_starts.patch,DROPPED rose,refused_frame_starts)
 
 model-test:
 	$(PYTHON) model/test_model.py
