@@ -19,14 +19,16 @@ gds = "$layout/11_gds.gds"
 
 # A second bench of the chip beside the locked one, for mutants and coverage; a release counts only the locked bench
 # It fills the input FIFO by stopping clk_core while the sensor sends, and checks the lost-beat count; it refuses a
-# beat and a frame start while the chip waits for the lanes after a frame error, and checks every well's event; and it
-# pulls rst_n during BIST. It also checks that the drop counters' clock runs only for a drop or a clear
-# (tests/drops_clock_check.sv), and that the two lanes' clock gates pass the same edges (tests/lane_clock_check.sv).
+# beat and a frame start while the chip waits for the lanes after a frame error, and two or three frame starts in one
+# run while clk_core stops, and checks every well's event; and it pulls rst_n during BIST. It also checks that the
+# drop counters' clock runs only for a drop or a clear (tests/drops_clock_check.sv), and that the two lanes' clock
+# gates pass the same edges (tests/lane_clock_check.sv).
 [[extra_bench]]
 top = "pipit_extra_tb"
 files = ["tb/pipit_tb_pkg.sv", "tests/clock_check_pkg.sv", "tests/drops_clock_check.sv", "tests/lane_clock_check.sv",
          "tests/pipit_extra_tb.sv"]
-plusargs = ["+test=fifo_overflow", "+test=refused_beat_wells", "+test=refused_frame_start", "+test=reset_during_bist"]
+plusargs = ["+test=fifo_overflow", "+test=refused_beat_wells", "+test=refused_frame_start", "+test=refused_frame_starts",
+            "+test=reset_during_bist"]
 timescale = "1ns/1ps"
 
 # The copy of the locked bench with the event-register clock check bound, which the locked bench may not hold since it
@@ -280,3 +282,9 @@ says = "rtl_refused_beat_wells BENCH FAIL"
 patch = "tests/faults/refused_frame_start_lost.patch"
 command = "make extra-bench"
 says = "rtl_refused_frame_start BENCH FAIL"
+
+# The beats between two refused frame starts of one run are not counted
+[[fault]]
+patch = "tests/faults/refused_beats_between_starts.patch"
+command = "make extra-bench"
+says = "rtl_refused_frame_starts BENCH FAIL"

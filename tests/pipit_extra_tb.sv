@@ -27,6 +27,14 @@ module pipit_extra_tb;
   localparam int WELLS = 2 * BEATS_PER_FRAME;
   localparam int PHASE_STEPS = 12;
 
+  // Beats of the runs with clk_core stopped across several frame starts
+  localparam int RUNNING_BEATS = 64;
+  localparam int REFUSED_LEAD = 3;
+  localparam int GAP_BEATS = 3;
+  localparam int REFUSED_LAST = 5;
+  localparam int STOPPED_FRAME_BEATS = 300;
+  localparam int LOST_COUNT_MAX = 63;
+
   // March state of the BIST sequencer
   localparam int BIST_STATE_MARCH = 2;
 
@@ -663,6 +671,121 @@ module pipit_extra_tb;
     expect_no_event_drops();
   endtask
 
+  // Give a label's place among the refused beats, or their number if it is not there
+  function automatic int refused_position(int label);
+    foreach (refused_labels[index])
+      if (refused_labels[index] == label)
+        return index;
+    return refused_labels.size();
+  endfunction
+
+  // Frame starts refused in one run at a full FIFO while clk_core stands still
+  // With the core clock stopped the FIFO takes FIFO_WORDS beats and refuses the rest, so one run holds the end of the
+  // running frame, every frame start with the beats behind it, and beats 0 to REFUSED_LAST of the last frame. Where
+  // the core clock's restart ends the run varies with the clocks' phase, so the probe gives the refused beats.
+  task automatic check_refused_starts(int starts, int first_width);
+    int last_frame;
+    int first_run;
+    int runs;
+    int last_start;
+    int refused;
+    bit complete;
+    logic [15:0] dropped_before;
+    logic [15:0] errors_before;
+    logic [15:0] dropped;
+    logic [15:0] frame_errors;
+    last_frame = starts + 1;
+    read_counters(dropped_before, errors_before);
+    refused_labels.delete();
+    refused_times.delete();
+    event_words.delete();
+    event_watch = 1'b1;
+    refusal_watch = 1'b1;
+
+    // Start the running frame and let the FIFO empty, then stop the core clock low
+    $display("[%0.1f ns] %0d frame starts in one refused run: DROPPED %0d, FRAME_ERRORS %0d", $realtime, starts,
+             dropped_before, errors_before);
+    idle_cycles(4);
+    drive_frame(1, RUNNING_BEATS, 0, 1'b0);
+    idle_cycles(12);
+    @(negedge clk_core);
+    core_running = 1'b0;
+
+    // Fill the FIFO with the running frame, then offer more of it and the short frames
+    for (int beat = RUNNING_BEATS; beat < RUNNING_BEATS + FIFO_WORDS + REFUSED_LEAD; beat++)
+      drive_beat(LABEL_FRAME + beat, 1'b0, 0);
+    for (int frame = 2; frame < last_frame; frame++)
+      drive_frame(frame, 1 + GAP_BEATS, 0, 1'b0);
+
+    // Restart the core clock after beat REFUSED_LAST of the last frame, and send the rest of it without a pause
+    for (int beat = 0; beat < STOPPED_FRAME_BEATS; beat++) begin
+      drive_beat(last_frame * LABEL_FRAME + beat, beat == 0, RAMP_BASE + beat);
+      if (beat == REFUSED_LAST)
+        core_running = 1'b1;
+    end
+    idle_cycles(20);
+    refusal_watch = 1'b0;
+    read_counters(dropped, frame_errors);
+
+    // Split the refused beats into runs of consecutive sensor_clk cycles
+    runs = (refused_labels.size() != 0);
+    first_run = refused_labels.size();
+    for (int index = 1; index < refused_labels.size(); index++)
+      if (refused_times[index] - refused_times[index - 1] > 2.0 * LINK_HALF + 0.5) begin
+        if (runs == 1)
+          first_run = index;
+        runs++;
+      end
+    $display("[%0.1f ns] refused %s in %0d runs, DROPPED %0d, FRAME_ERRORS %0d", $realtime, describe_refusals(), runs,
+             dropped, frame_errors);
+
+    // Require the first run to open in the running frame and to hold each frame start and the last frame's head
+    complete = (runs >= 1) && (refused_labels[0] / LABEL_FRAME == 1) && (first_run <= LOST_COUNT_MAX);
+    last_start = -1;
+    for (int frame = 2; frame <= last_frame; frame++)
+      for (int beat = 0; beat <= ((frame == last_frame) ? REFUSED_LAST : 0); beat++)
+        if (refused_position(frame * LABEL_FRAME + beat) >= first_run)
+          complete = 1'b0;
+    if (!complete) begin
+      fail($sformatf("the probe did not see %0d frame starts and beats 1 to %0d of frame %0d in one refused run",
+                     starts, REFUSED_LAST, last_frame));
+      return;
+    end
+    last_start = refused_position(last_frame * LABEL_FRAME);
+    $display("[%0.1f ns] precondition met: %0d frame starts in a run of %0d refused beats, %0d before the last start",
+             $realtime, starts, first_run, last_start);
+
+    // Check the counters, in which each refused frame start is a frame error after the short running frame
+    if (int'(frame_errors) - int'(errors_before) != starts)
+      fail($sformatf("FRAME_ERRORS rose from %0d to %0d, by %0d expected for the refused frame starts", errors_before,
+                     frame_errors, starts));
+    if (int'(dropped) - int'(dropped_before) != 2 * refused_labels.size())
+      fail($sformatf("DROPPED rose from %0d to %0d, by %0d expected for %0d refused beats", dropped_before, dropped,
+                     2 * refused_labels.size(), refused_labels.size()));
+
+    // Close every pulse and check each well's area
+    closing_frame(last_frame + 1, STOPPED_FRAME_BEATS);
+    refused = expect_ramp(last_frame, STOPPED_FRAME_BEATS);
+    $display("[%0.1f ns] %0d beats of frame %0d refused, their wells silent", $realtime, refused, last_frame);
+    check_wells(first_width);
+    expect_register(REG_DROPPED, 16'(int'(dropped_before) + 2 * refused_labels.size()),
+                    "(refused beats, then a paced frame)");
+    expect_register(REG_FRAME_ERRORS, 16'(int'(errors_before) + starts + 1),
+                    "(refused frame starts and the closing frame's start)");
+    expect_no_event_drops();
+  endtask
+
+  // Two and then three frame starts in one refused run, after a soft reset between them
+  task automatic run_refused_frame_starts();
+    int first_width;
+    configure_frame_rules(first_width);
+    for (int starts = 2; starts <= 3; starts++) begin
+      if (starts != 2)
+        soft_reset();
+      check_refused_starts(starts, first_width);
+    end
+  endtask
+
   // rst_n pulse inside the March C- test, then a complete BIST
   task automatic run_reset_during_bist();
     logic [15:0] status;
@@ -741,6 +864,7 @@ module pipit_extra_tb;
       "fifo_overflow": run_fifo_overflow();
       "refused_beat_wells": run_refused_beat_wells();
       "refused_frame_start": run_refused_frame_start();
+      "refused_frame_starts": run_refused_frame_starts();
       "reset_during_bist": run_reset_during_bist();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
