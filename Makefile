@@ -269,10 +269,10 @@ ci-early: $(RESULTS)/5_scan_stitch.odb bench-sources
 clean:
 	rm -rf $(SYNTH_DIR) $(RESULTS) $(STAMPS)
 
-# Picture of the final layout, for the README
-picture: $(RESULTS)/10_final.odb
-	$(PYTHON) scripts/layout_picture.py --def $(RESULTS)/10_final.def --lef $(LAYOUT_LEFS) --out doc/layout.png \
-	    > $(RESULTS)/picture.log 2>&1
+# Picture of the final layout with the spare groups marked, for the README
+picture: $(SPARES_FLOW)/10_final.odb
+	$(PYTHON) scripts/layout_picture.py --def $(SPARES_FLOW)/10_final.def --lef $(LAYOUT_LEFS) --out doc/layout.png \
+	    --pixels 900 --mark 'spare_*' --mark-size 16 --mark-label "spare groups" > $(SPARES)/picture.log 2>&1
 	ls -l doc/layout.png
 
 # Power density of the standard cells and the hold repair cells, from a sign-off run
