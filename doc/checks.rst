@@ -115,13 +115,15 @@ Checks
      - A twin of each that shows at the module's outputs: lane 0's drops no longer open the gate, and
        ``bist_request`` set in the drain state (``proof-mutants-fault``, which must find both unequal)
    * - ``extra-bench``
-     - The second bench (``tests/pipit_extra_tb.sv``) on the RTL in the simulator, with its count of the drop
+     - The second bench (``tests/pipit_extra_tb.sv``) on the RTL in the simulator, in its runs ``fifo_overflow``,
+       ``refused_beat_wells``, ``refused_frame_start`` and ``reset_during_bist``, with its count of the drop
        counters' gated clock edges (``tests/drops_clock_check.sv``) and of each lane gate's edges from the last
        reset on (``tests/lane_clock_check.sv``)
-     - BENCH PASS, no more drop-counter clock edges than drops and clears, and as many edges from one lane gate as
-       from the other
+     - BENCH PASS with a zero exit status, no more drop-counter clock edges than drops and clears, and as many edges
+       from one lane gate as from the other
      - Sign-off's mutants 107, the drop counters' gate held open, and 99, lane 1's sweep flag stuck at 0, each as a
-       patch of the RTL (``extra-bench-fault``)
+       patch of the RTL; the input unit's faults ``refused_beats_numbered_short`` and ``refused_frame_start_lost``
+       against the run that covers each (``extra-bench-fault``)
    * - ``check-floorplan``
      - Utilization, outline, macro strips, pin sides and chains of the placed design (the flow's own check)
      - The floorplan settings
@@ -148,50 +150,13 @@ Checks
      - The lines add up to sign-off's three standard-cell figures
      - The table with its last 1,000 instances cut off
 
-Checks of release 1.2
----------------------
+Checks of the layout with spares
+--------------------------------
 
-``make eco-checks`` runs every check above on the ECO's layout, with its configuration (``CHECK_CONFIG``), its
-patched constraints (``CHECK_SDC_DIR``) and bench (``CHECK_TB``), and ``check-floorplan`` on its routed database,
-where the chains must hold 671 and 672 flip-flops. The ECO adds these checks of its own:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 44 20 20
-
-   * - Target
-     - What is measured
-     - Limit
-     - Bad input (target)
-   * - ``eco-patch-check``
-     - Each patch of ``eco/`` applied to a copy of the frozen sources
-     - Every hunk applies with no offset and no fuzz
-     - A copy with one line added above the register file (``eco-patch-check-fault``)
-   * - ``eco-cases-check``
-     - Every case file written again by the patched model, the frozen ones with ``MIN_COUNT`` at 0
-     - Byte for byte equal to the committed files, none missing
-     - A model whose register comes out of reset at 4 (``eco-cases-check-fault``)
-   * - ``eco-model-test``
-     - The patched model's unit tests
-     - All pass
-     - A model that sends only counts above ``MIN_COUNT`` (``eco-model-test-fault``)
-   * - ``eco-proof-tied``
-     - The patched RTL with the register read as 0 against the frozen RTL, with ``test_mode`` and
-       ``test_scan_en`` at 0, in the equivalence tool; and the six register bits counted in the tied copy
-     - Equal (exit 0), six more stores
-     - Copies tied to 3, and to 3 in the lanes alone; a copy that lost the register (``eco-proof-tied-fault``)
-   * - ``eco-latency``
-     - The latency monitor on the patched RTL and the ECO's netlist, both workloads, both simulators
-     - Every run measures its events at 9 core cycles
-     - Each lane's offer one cycle late (``eco-latency-fault``)
-
-Checks of release 1.3
----------------------
-
-``make spares-checks`` runs every check above on the layout with spares, with release 1.2's constraints and bench
-and release 1.2's chain report, since the stage leaves the chains alone. ``check-floorplan`` leaves out an unused
-spare flip-flop (``spare_*``) whose scan enable is on a tie-low cell, and counts it on a line of its own; a spare on
-any other scan enable counts as a flip-flop outside the chains. Release 1.3 adds these checks of its own:
+``make signoff-checks`` runs every check above on the layout with spares (``build/spares/flow``), with the bench copy
+(``CHECK_TB``) and the flow's chain report. ``check-floorplan`` leaves out an unused spare flip-flop (``spare_*``)
+whose scan enable is on a tie-low cell, and counts it on a line of its own; a spare on any other scan enable counts
+as a flip-flop outside the chains. These checks cover the spares, the bench copy and the event register:
 
 .. list-table::
    :header-rows: 1
@@ -202,82 +167,44 @@ any other scan enable counts as a flip-flop outside the chains. Release 1.3 adds
      - Limit
      - Bad input (target)
    * - ``spares-check``
-     - ``scripts/spare_check.py`` on the final DEF with the list of spares in use (``spares/used.txt``): each
-       unused spare's inputs, pins and outputs; each logic cell's distance to a group; each lane's
-       event-register clock gate's; the configuration's bound on ``nets_rerouted``
-     - Inputs on a tie-low cell of the group, no pin on a scan chain or clock net, outputs open; 200 um; 100 um;
-       the bound equal to the tie nets
+     - ``scripts/spare_check.py`` on the final DEF with the list of spares in use (``spares/used.txt``, empty): each
+       unused spare's inputs, pins and outputs; each logic cell's distance to a group; each lane's event-register
+       clock gate's
+     - Inputs on a tie-low cell of the group, no pin on a scan chain or clock net, outputs open; 200 um; 100 um
      - Five copies of the DEF (an input moved off its tie, a clock pin on a clock net, a scan enable on the scan
-       enable's net, a logic cell and the lane 1 gate moved far from every group) and the bound one over
-       (``spares-check-fault``); the same five on ``tests/cases/spares/small.def`` (``spares-check-cases``, in CI)
+       enable's net, a logic cell and the lane 1 gate moved far from every group) (``spares-check-fault``); the
+       same five on ``tests/cases/spares/small.def`` (``spares-check-cases``, in CI)
    * - ``spares-feol-check``
      - The fill step run again on its input with the kit's metal fill stripped from every metal layer
      - The same Activ and GatPoly fill as the layout's GDS
      - The input with NWell stripped (``spares-feol-check-fault``)
    * - ``check-floorplan``
      - As above, on the final database with spares
-     - Chains of 671 and 672; every scan flip-flop in a chain but the unused spares
+     - Every scan flip-flop in a chain but the unused spares
      - One spare's scan enable moved onto the scan enable's net (``spares-floorplan-fault``)
    * - ``spares-latency``
-     - Release 1.2's latency check on the final netlist with spares
-     - Every run measures its events at 9 core cycles
-     - As for release 1.2 (``eco-latency-fault``)
-
-Checks of release 1.4
----------------------
-
-``make metal-checks`` runs every check above on release 1.4's layout, with release 1.4's constraints and bench and
-release 1.2's chain report, since neither later stage changes the chains. Release 1.4 adds these checks of its own:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 44 20 20
-
-   * - Target
-     - What is measured
-     - Limit
-     - Bad input (target)
-   * - ``metal-proof``
-     - The decision units of releases 1.3 and 1.4 side by side from reset on the same inputs, in SymbiYosys with
-       ``abc pdr``
-     - The same ``event_valid`` in every cycle and the same event word whenever it is high, proved
-     - The comparison inverted in release 1.4's enable, which must give a counterexample (``metal-proof-fault``,
-       in CI)
-   * - ``metal-mask-list``
-     - ``scripts/mask_list.py``: the XOR of release 1.4's and release 1.3's GDS on every layer, in 500 um tiles
-     - No base layer differs
-     - One Activ fill shape moved by 2.5 um (``metal-mask-list-fault``); small layouts with a metal change, an Activ
-       shape moved and unreadable files (``metal-mask-list-cases``, in CI)
-   * - ``metal-bound-check``
-     - ``metal/bound_check.py``: the configuration's ``nets_rerouted`` bound against the stage's record
-     - Equal
-     - The bound one over (``metal-bound-check-fault``); a record with one changed net fewer
-       (``metal-bound-check-cases``, in CI)
-   * - ``metal-spare-check``
-     - Release 1.3's spare check on release 1.4's DEF with release 1.4's list of used spares, without a
-       configuration
-     - As for release 1.3
-     - As for release 1.3 (``spares-check-cases``)
-   * - ``metal-event-clock``
-     - A copy of the locked bench with ``tests/event_clock_check.sv`` bound to the clock-gate cells, on release
-       1.4's RTL: every lane clock cycle, whether the event register's gate passed an edge and ``event_valid`` was
-       loaded with 1
+     - The latency monitor on the RTL and the final netlist with spares
+     - At most 14 core cycles
+     - As for ``latency``
+   * - ``cases-check``
+     - Every case file written again by the model (``model/make_cases.py``), and the case of the run
+       ``min_count_power`` (``scripts/min_count_power_case.py``)
+     - Byte for byte equal to the committed files, none missing
+     - A model whose ``MIN_COUNT`` comes out of reset at 4, and one event word of the power case changed
+       (``cases-check-fault``, in CI)
+   * - ``event-clock``
+     - A copy of the locked bench with ``tests/event_clock_check.sv`` bound to the clock-gate cells, in the runs
+       ``min_count_power``, ``min_count+min_count_full+min_count_live`` and ``workload``: every lane clock cycle,
+       whether the event register's gate passed an edge and ``event_valid`` was loaded with 1
      - An edge exactly with each event sent, and edges counted in every run
-     - Release 1.3's RTL (``metal-event-clock-fault``, in CI); the configuration's fault with the enable on the
-       offer alone
-   * - ``metal-cases-check``
-     - ``scripts/min_count_power_case.py`` writes the case of the run ``min_count_power`` again from the model
-     - Byte for byte the committed files
-     - One event word changed (``metal-cases-check-fault``, in CI)
-   * - ``metal-power-saving``
-     - ``scripts/power_saving.py``: sign-off's standard-cell power of the run ``min_count_power`` on release 1.3's
-       and release 1.4's final layouts
-     - A positive saving
-     - Release 1.3's run given as both (``metal-power-saving-fault``)
-   * - ``metal-picture``
-     - The detail picture, from the DEF and the stage's record of the changed shapes
-     - Every shape, spare and gate found
-     - Five bad inputs (``metal-picture-fault``)
+     - The RTL with ``tests/faults/metal_enable_on_offer.patch``, the enable on the offer alone
+       (``event-clock-fault``, in CI)
+
+The checks that only releases 1.2 to 1.4 used (``eco-patch-check``, ``eco-proof-tied``, ``eco-latency``,
+``metal-proof``, ``metal-mask-list``, ``metal-bound-check``, ``metal-spare-check``, ``metal-power-saving`` and
+``metal-picture``, each with its bad input) stay in ``eco/``, ``metal/`` and ``tools/eco_proofs.mk`` and run at
+commit 76b03a0. ``proof-power-rtl`` proves release 1.1's input and output units against release 1.0's, and the
+input unit's mend of release 1.5 changes the input unit by design, so it too holds at that commit only.
 
 How each check works
 --------------------

@@ -419,14 +419,57 @@ metal-power-saving``); the new clock-edge check would be empty in the extra benc
 zero, so it is judged in that run with pulses, where it must count edges; and the timing trial also timed the
 ``event_valid`` register's own D path, whose net gains a load (run x54).
 
+Faults of the input unit
+------------------------
+
+Two faults of the input unit were found after release 1.4 by working a continuous bus through a frame error, and a
+false alarm of the SRAM model by pulling ``rst_n`` during BIST. Release 1.5 mends them in the RTL and the model and
+is a new layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 33 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - I1
+     - A continuous bus, a frame error after a first frame of 59 to 139 beats, then beats 1 to 299 of the new
+       frame. While the unit waits for the lanes, the input FIFO refuses one beat, and the next word was loaded as
+       the next expected beat without the refused count: every later beat of the frame went to the wells of the
+       beat before it (566 of 600 wells wrong), and the next frame start counted a frame error that never
+       happened.
+     - serious
+     - The word is numbered on from the next expected beat by the refused beats ahead of it, with the phase test
+       on that number. A number past beat 1023 ends the frame.
+     - second bench ``refused_beat_wells``; fault ``refused_beats_numbered_short``
+   * - I2
+     - The same bus with a frame of 15 or 16 beats after the first frame error and then a second frame start,
+       which arrives while the unit still waits for the lanes and is refused. Only the lost-beat count reached the
+       read side, so the frame start was no frame error and started no frame (398 wells wrong).
+     - serious
+     - Each word carries the refused frame starts and the refused beats before the first and from the first and
+       the last of them. A refused frame start counts as a frame error by the usual rule and starts its frame,
+       after the wait for the lanes. A word that waits at the head has its counts marked taken.
+     - second bench ``refused_frame_start``; fault ``refused_frame_start_lost``
+   * - I3
+     - ``rst_n`` for 100 to 200 ns during the march. ``rst_n`` clears the BIST enables as the lane clock gates
+       close, and the SRAM model paired that change with the access of the last edge before the reset, 192 ns
+       earlier in one run, and stopped the run.
+     - moderate
+     - The corrected model from the locked files leaves out a change made while the clock pauses for more than
+       two periods and at least one period before the next edge. The RTL is unchanged.
+     - second bench ``reset_during_bist``; fault ``bist_no_guard`` (a BIST without its guard cycle still fails)
+
 Planted faults
 --------------
 
 Each serious case that a change to the RTL can show has a planted fault in ``tests/faults``. The sign-off
 faults check applies each patch to a copy of the project and requires the bench to fail, while the bench
-passes on the unchanged copy. The ECO's configuration plants the same eleven through its patched copy (``make
-eco-sources`` after each patch), and two of release 1.2 in the RTL patch itself. The table gives the runs that
-fail with each patch and the first error they print. D7 and R1 have no planted fault, for the reasons given in
+passes on the unchanged copy. The faults that only the second bench or the event-register clock check can show
+name that command instead. The table gives the runs that fail with each patch and the first error they print. D7 and R1 have no planted fault, for the reasons given in
 their rows.
 
 .. list-table::
@@ -490,12 +533,23 @@ their rows.
      - ``resets``
      - event_data changed to 0000 between event_clk edges.
    * - E1
-     - ``eco_read_zero`` (release 1.2, a patch of ``eco/rtl.patch``): a read of ``MIN_COUNT`` at 0x07 returns 0.
-     - the ECO's bench: ``registers_spi``, ``min_count``
+     - ``eco_read_zero``: a read of ``MIN_COUNT`` at 0x07 returns 0.
+     - ``registers_spi``, ``min_count``
      - ``registers_spi``: register 07 (after write): expected 0004, read 0000 (run r49).
    * - rule
-     - ``eco_count_above`` (release 1.2, a patch of ``eco/rtl.patch``): only counts above ``MIN_COUNT`` pass, not
-       those equal to it.
-     - the ECO's bench: ``min_count``, ``min_count_full+min_count_live``
+     - ``eco_count_above``: only counts above ``MIN_COUNT`` pass, not those equal to it.
+     - ``min_count``, ``min_count_full+min_count_live``
      - ``min_count``: bus event 0 expected 16042000057fff42 (well 176, count 2 with ``MIN_COUNT`` 2), seen
        76083000057ffe84 (well 944) (run r49).
+   * - M
+     - ``metal_enable_on_offer``: the event register's clock gate is enabled by the offer alone.
+     - ``make event-clock``, run ``min_count_power``
+     - took a clock edge for no event sent.
+   * - I1
+     - ``refused_beats_numbered_short``: a word after refused beats is numbered as the next expected beat.
+     - second bench ``refused_beat_wells``
+     - 598 events captured, 598 wells expected to close, 568 wells wrong.
+   * - I2
+     - ``refused_frame_start_lost``: a refused frame start counts as a refused beat alone.
+     - second bench ``refused_frame_start``
+     - FRAME_ERRORS 1 after two frame errors, the second refused at a full FIFO.

@@ -124,9 +124,17 @@ lies on both sides of it.
    * - Beat without frame start after beat 1023
      - Dropped. ``DROPPED`` counts two samples for it, until the next frame start.
    * - Beat that finds the input FIFO full
-     - Dropped. ``DROPPED`` counts two samples for it.
+     - Dropped. ``DROPPED`` counts two samples for it, and the beats after it keep their numbers.
+   * - Frame start that finds the input FIFO full
+     - Its two samples are dropped and counted in ``DROPPED``. It still starts a frame, as a frame error when
+       the next expected beat is not 0.
 
-The chip keeps up with a continuous bus at 100 MHz, so in normal operation nothing is dropped.
+The chip keeps up with a continuous bus at 100 MHz, so in normal operation nothing is dropped. The FIFO fills
+only while the chip waits for the lanes after a frame error, or while ``clk_core`` stops. Up to 63 beats in a row
+can find it full with the numbering kept. In a longer run the count saturates, so ``DROPPED`` falls short and the
+rest of the frame goes to wells of lower numbers. Of the frame starts in one such run, ``FRAME_ERRORS`` counts at
+most three. When the run holds two or more and begins within 63 beats of a frame's end, the first of them may be
+left out of ``FRAME_ERRORS``.
 
 The chip judges a beat as it leaves the input FIFO, on the third rising edge of ``clk_core`` after the rising edge
 of ``sensor_clk`` that follows the beat's capture edge. That is three to four core cycles (27 to 37 ns) after the

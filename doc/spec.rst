@@ -738,86 +738,78 @@ density against the 17.3 mV budget). The power map of ``make signoff`` fails on 
 In run r11 no tile is over it. The densest tile, 113 mW/mm2 and 6.4 times its channel's mean, holds registers of
 lane 1, and tiles that hold the clock root, a trunk buffer or a gate reach 4.2 times their mean.
 
-Release 1.2: MIN_COUNT by ECO
------------------------------
+MIN_COUNT and the event register
+--------------------------------
 
-Release 1.2 adds ``MIN_COUNT`` (interface document, sections Minimum pulse length and Registers). The change is
-made as an engineering change order on release 1.1's final routed database, so that release 1.1's placement, pins,
-outline and clock tree stand. The frozen design (``rtl/``, ``tb/``, ``constraints/``, ``flow/``, ``model/``, the
-case files and ``design.json``) is exactly release 1.1's, so that ``make`` still rebuilds that database and
-``signoff/pipit.toml`` still signs it off.
-
-Where the change stands
-~~~~~~~~~~~~~~~~~~~~~~~
+``MIN_COUNT`` (interface document, sections Minimum pulse length and Registers) stands in the RTL as follows.
 
 * ``u_regs`` holds the six bits at address 0x07. They are written and read like ``MERGE_WINDOW``, reset by
-  ``rst_n`` and kept by a soft reset, and clocked by the register file's own gated clock, the tree of
-  ``THRESH_LOW``. A lane, BIST or queue gate can be closed when the host writes (after the sweep and before the
-  first frame, say), so a bit on one of those trees could lose the write.
+  ``rst_n`` and kept by a soft reset, and clocked by the register file's own gated clock. A lane, BIST or queue
+  gate can be closed when the host writes (after the sweep and before the first frame, say), so a bit on one of
+  those trees could lose the write.
 * ``u_core`` takes one copy to both lanes, so a write applies to both from the same beat.
 * Each lane's decision compares the closing event's width count with the register where it forms the event's
   valid (e8 to e9), before the output unit's queue. A short event never reaches the queue, so it takes no slot and
-  is counted in no drop counter. The comparison adds no pipeline stage: FIFO read to event entry stays nine cycles.
+  is counted in no drop counter. The comparison adds no pipeline stage, so FIFO read to event entry stays nine
+  cycles.
+* The lane's event register (``event_data`` in the decision unit) is clocked through ``u_event_gate``, enabled by
+  ``event_load && long_enough``. It loads only an event that is sent, and between events it holds the last event
+  sent. Nothing but the queue reads it, and the queue only while ``event_valid`` is high.
 * The crossing constraints name the six D pins among the loads of the SPI slave's held word, with the reason that
   the list already gives. Without them the path from ``clk_spi`` would be timed as a related-clock path.
 
-How the ECO is made
-~~~~~~~~~~~~~~~~~~~
+Refused beats
+-------------
 
-Every RTL, model, bench and constraint change is a patch in ``eco/``: ``rtl.patch``, ``constraints.patch``,
-``model.patch`` and ``bench.patch``. ``make eco-sources`` applies them to a copy of the frozen folders in
-``build/eco/src``, and ``make eco-patch-check`` shows that each applies exactly, with no offset or fuzz.
-``make eco-synth`` synthesizes the patched RTL, as the frozen flow does, for the equivalence check.
+The input FIFO holds 16 words of 40 bits. Besides a beat's valid and frame-start flags and its 24 data bits, a word
+carries what the FIFO refused since the word before it was written, in three saturating counts:
 
-The ECO is two scripted stages on release 1.1's ``10_final.odb``, each with its own database:
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 48
 
-1. ``eco/eco.tcl`` (``10_eco_route.odb``) finds every object by name or connection: the register file's
-   flip-flops, the held SPI word, the synchronized request toggles, the D pins of the read data and of each lane's
-   event valid and count field, the clock leaves of ``THRESH_LOW``'s bits and the scan chains traced from their
-   pads. It adds the six scan flip-flops (each on the clock leaf of ``THRESH_LOW``'s bit of the same number, and on
-   the nearest reset net of the register file with a load to spare), the address decode, the write enable and multiplexers, the read-data terms, and in each lane a
-   comparison of the count with the register. It moves only the inputs whose logic the patched RTL changes (the
-   read data's six D pins and the two event valids' D pins) and removes no cell. The comparison reads the count
-   where the logic drives it, ahead of the delay cells of hold repair. Bits 1 to 5 join in a tree beside their
-   count logic, which stands on the far side of a macro strip in lane 1, with the upper bits, which settle last,
-   two cells from the tree's output; buffers drive its result to the valid's register, where bit 0 and the gate
-   join. Each new cell goes onto the
-   nearest run of fillers wide enough for it, and only the fillers under it are taken out; no placed cell moves.
-   Each new flip-flop joins a different scan chain, the shortest first (two chains of 670, then four of 671),
-   after the chain's flip-flop nearest to it, so the chains hold 671 and 672. Their scan-enable pins get a buffer
-   of their own, fed from the scan enable's tree where a net has a load to spare. The touched nets alone are
-   routed again, globally and then in detail, and the sites left beside the new cells are filled.
-2. ``eco/eco_final.tcl`` (``10_final.odb``) times the result in every mode at both corners with the patched
-   constraints, which now find the new pins. The touched paths are those through a new cell or a moved pin, and
-   those of every register on a clock leaf that gained a flip-flop. Repairs stay on them: a delay cell goes in
-   front of each touched register input whose hold slack is under 0.1 ns, the worst hold slack of release 1.1
-   at the router's extraction being 0.089 ns, and the changed nets are routed again. The stage stops on any
-   miss, writes the views, and lists the nets that the fill keeps clear of from its own timing. The GDS step then
-   runs as in release 1.1.
+   * - Count
+     - Bits
+     - Refused beats counted
+   * - ``before``
+     - 6
+     - before the first refused frame start, or all of them when no frame start was refused
+   * - ``frames``
+     - 2
+     - frame starts, up to three
+   * - ``tail``
+     - 6
+     - from the last refused frame start on, that frame start included
 
-The record of each stage (``eco_changes.txt``, ``eco_timing.txt`` in ``build/eco/flow``) names every cell added,
-every pin moved, each chain's length in the form that the scan check reads, and the timing of the touched paths.
+When a second or later frame start is refused in the same run, the beats counted in ``tail`` since the one before it
+move into ``before``, so that the two counts hold every refused beat. A word is written for every beat that finds
+room, and for the counts alone when the sensor pauses. The read side takes the refused beats ahead of the word
+before the word itself.
 
-Sign-off of the ECO
-~~~~~~~~~~~~~~~~~~~
+* With no refused frame start, the refused beats count on from the next expected beat, and the word is numbered
+  after them. A number past beat 1023 means that the frame has ended, as for a beat without frame start after beat
+  1023.
+* With refused frame starts, each one after the first is a frame error, and the first is one when ``before`` leaves
+  the next expected beat other than 0. The word is numbered from ``tail``. With two or more refused frame starts,
+  ``before`` also holds the beats moved into it, so where those beats carry the sum past beat 1023 the first is
+  taken as no frame error; the interface document gives this case.
+* ``DROPPED`` counts two samples for each refused beat. Before the first frame start after a sweep, the beats in
+  ``before`` are discarded and not counted, as every beat is there.
+* After a frame error the unit waits for the lanes with the word at the FIFO's head. Its refused beats are counted
+  at once, and a flag marks them taken until the word is read, so that the word is then judged again: a frame start
+  as beat 0, and any other beat by the number that its refused beats gave it.
 
-``signoff/pipit_eco.toml`` includes the same locked limits. Its design is the patched copy (``eco/design.json``),
-its bench the patched bench, and its ``[frozen]`` table starts from release 1.1's final DEF and keeps placement,
-pins, pin order, outline and the clock tree. The one exception is the six new flip-flops, which join the clock
-tree's leaves. Equivalence compares the ECO's netlist with the synthesized patched RTL, and the rtl check with the
-patched RTL. ``make eco-proof-tied`` proves a copy of the patched RTL whose register stays 0 equal to the frozen
-RTL, register by register, with ``test_mode`` and ``test_scan_en`` at 0: the claim holds in the functional and
-BIST modes, since in shift mode six chains are one flip-flop longer by design. ``make signoff`` builds release
-1.1's database and the ECO from a clean checkout and signs off both layouts, each with the project's checks.
+These decisions come before the FIFO read, so FIFO read to event entry stays nine cycles, and a continuous bus
+drops nothing. The FIFO fills only while the unit waits for the lanes or while ``clk_core`` stops. The second
+bench's runs ``refused_beat_wells`` and ``refused_frame_start`` refuse a beat and a frame start while the unit waits
+after a frame error on a continuous bus, and check every well's event.
 
-Release 1.3: spare cells for metal-only changes
------------------------------------------------
+Spare cells for metal-only changes
+----------------------------------
 
-Release 1.2's layout has no unused cell, so a fault found after the base masks are made would need a full mask
-set. Release 1.3 adds spare cells to release 1.2's final database and changes nothing else, so that later fixes can
-be made in metal and vias alone. The function, the patched RTL, the bench and the cases are release 1.2's; release
-1.1's sources and scripts and release 1.2's patches and stages stay exactly as they are, so that ``make`` rebuilds
-release 1.2's database, and a scripted stage in ``spares/`` works on it.
+A fault found after the base masks are made can be mended only in metal and vias, and only with cells that already
+stand in the base layers. A scripted stage in ``spares/`` adds spare cells to the flow's final database and changes
+nothing else.
 
 The spare group
 ~~~~~~~~~~~~~~~
@@ -844,9 +836,8 @@ driven by the tie-low cell of the same number.
 
 Coverage. Every logic cell (a core cell other than fillers, diodes, tie cells and spares) has a group within
 200 um, Manhattan, from its origin to the group's nearest cell's origin. Each lane's event-register clock gate has
-a group within 100 um, since release 1.2's first known fix (gating that register's clock enable with the count
-comparison, one two-input AND per lane) is made beside it, and in lane 1 the gate stands two SRAM strips from the
-lane's decision logic.
+a group within 100 um, since a change to what the register loads is made beside it, and in lane 1 the gate stands
+two SRAM strips from the lane's decision logic.
 
 Where the groups stand
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -858,42 +849,41 @@ measured from the placed cells. A group's cells take free sites from filler runs
 the fillers under a new cell go; no placed cell moves. A site counts as free only where no other net's wire or via
 on Metal1, Via1, Metal2 or Via2 lies above it, one site away: there another net's Metal2 would cover the spare's pins,
 and a tie wire on Metal1 and Metal2 could not reach them without a short. Such clear runs are few in the channels
-between the macros, so a group there spreads: each block of a group stands within the first of 20, 40, 60, 80, 100
-and 150 um of its centre at which the whole group finds room (``spares/settings.tcl``), and the spare report gives
-each group's outline.
+between the macros and beside the input unit at the west edge, so a group there spreads: each block of a group
+stands within the first of 20, 40, 60, 80, 100, 150, 200, 250 and 300 um of its centre at which the whole group finds
+room (``spares/settings.tcl``), and the spare report gives each group's outline. A coverage group is placed only
+where its planned blocks reach an uncovered logic cell, so that no group takes room that covers nothing, and a
+centre whose group still covers no new cell is dropped.
 
 Routing. ``spares/route.tcl`` routes the tie nets in a scratch copy of that database in which nothing else can
 move: around each group every other net's shapes on Metal1 to Metal3 become obstructions, and every other signal net
 is taken out of the copy. The router then sees the tie nets alone, on Metal1 and Metal2; their wiring is checked to
 stay inside its group and on those layers, and written to a record. ``spares/final.tcl`` (``10_final.odb``) gives
 each tie net of the real database its wire from that record, checks placement, antennas and the router's rules on
-the whole layout, times every mode at both corners, and writes the views and the fill keep-out list by release 1.2's
-rule. It repairs nothing: the spares add no function. The GDS then follows as in release 1.2.
+the whole layout, times every mode at both corners, and writes the views and the fill keep-out list by the final
+stage's rule. It repairs nothing, since the spares add no function. The GDS is made from this database.
 
 The base layers. A later metal-only change must leave the base layers as they are, fill included. The Activ and
 GatPoly fill of ``flow/fill.py`` reads the cells' outlines and their shapes on the base layers listed in its
 keep-out table, and no metal layer (read in the file), so the same placement gives the same base-layer fill
-whatever the metal. ``make spares-feol-check`` shows it on release 1.3's GDS: the fill step run again on its input
-with the kit's metal fill stripped from every metal layer gives the same Activ and GatPoly fill, and its fault, with
-NWell stripped, gives another. The spares leave that fill as release 1.2 had it, since they stand in the rows,
-where the cell outlines keep it out anyway.
+whatever the metal. ``make spares-feol-check`` shows it on the GDS: the fill step run again on its input with the
+kit's metal fill stripped from every metal layer gives the same Activ and GatPoly fill, and its fault, with NWell
+stripped, gives another.
 
 The spare report and its check
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``views/release_1_3/spares.rst``, written by ``make spares-handoff`` (``spares/report.tcl``) from the final database
+``views/release_1_5/spares.rst``, written by ``make spares-handoff`` (``spares/report.tcl``) from the final database
 and compared by sign-off's ``rebuilt`` check, lists every spare and tie cell (name, cell, group, place, tie net),
 each group's outline, the coverage figures, and for each group the nearest net with a load to spare of every clock
 source (clock and clock gate) and every reset root that has registers within 200 um of it, with its distance and,
 for a clock leaf, its slow-corner slew.
 
 ``make spares-check`` (``scripts/spare_check.py``) reads the final DEF and the list of spares in use,
-``spares/used.txt`` (empty in release 1.3), and fails on an unused spare with an input off a tie-low cell of its
+``spares/used.txt`` (empty), and fails on an unused spare with an input off a tie-low cell of its
 group, an unused spare with a pin on a scan chain or clock net, an unused spare whose output drives anything, a
-logic cell farther than 200 um from a group, a lane's event-register clock gate with no group within 100 um, and a
-bound on ``nets_rerouted`` in ``signoff/pipit_spares.toml`` other than the layout's number of tie nets. ``make
-spares-check-fault`` shows that each of five bad copies of the layout's DEF, and the bound one over, fails with its
-own fault, and ``make spares-check-cases`` does the same on a small case by hand in ``tests/cases/spares``, which
+logic cell farther than 200 um from a group, and a lane's event-register clock gate with no group within 100 um.
+``make spares-check-fault`` shows that each of five bad copies of the layout's DEF fails with its own fault, and ``make spares-check-cases`` does the same on a small case by hand in ``tests/cases/spares``, which
 continuous integration runs.
 
 ``make spares-trial`` prices one use on a scratch copy of the final database: the spare flip-flop nearest to lane 0's
@@ -917,147 +907,31 @@ How a metal-only change uses a spare
 4. Hold misses are mended with the group's delay cells (``sg13g2_dlygate4sd3_1``) in front of the failing input.
 5. A new wire longer than an input's antenna allowance (about 240 um of Metal2 for a two-input NAND's input) gets
    one of the group's ``sg13g2_antennanp`` beside the gate, or a jump to a higher layer beside it.
-6. The change's sign-off configuration starts its ``[frozen]`` table from release 1.3's final DEF and keeps
+6. The change's sign-off configuration starts its ``[frozen]`` table from the released final DEF and keeps
    ``placement``, ``pins``, ``pin_order``, ``outline`` and ``base_layers`` (the same cells in the same places, the
    base-layer fill too), with ``layers`` naming the metal and via layers that the change leaves as they are; its
    ``except`` names the spares in use and the nets that they join, with its reason. The spare check then runs with
    the list of spares in use.
 
-Sign-off of release 1.3
-~~~~~~~~~~~~~~~~~~~~~~~
+Sign-off
+--------
 
-``signoff/pipit_spares.toml`` includes the same locked limits, takes release 1.2's design (``eco/design.json``) and
-its patched RTL's synthesis as ``files.synth``, and holds a ``[frozen]`` table that starts from release 1.2's final
-DEF and keeps the netlist, placement, pins, pin order, outline and clock tree. Its one exception is ``spare_*``: the
-spares, their tie cells and the tie nets. Its goals bound ``cells_moved`` at 0 and ``nets_rerouted`` at the number of
-tie nets. ``make signoff`` builds release 1.1, release 1.2's ECO and the spares from a clean checkout and signs off
-release 1.3 with the project's checks and the spare check.
+``signoff/pipit.toml`` includes the locked limits and signs off the layout with spares (``build/spares/flow``)
+against the synthesis of the RTL (``build/synth/pipit.v``). Its bench is a copy of the locked bench with the bench
+patches ``eco/bench.patch`` (the ``MIN_COUNT`` runs) and ``eco/metal_bench.patch`` (the run ``min_count_power``),
+which ``make bench-sources`` writes to ``build/src``. Its second bench is ``tests/pipit_extra_tb.sv``, and a third
+is the copy of the locked bench with ``tests/event_clock_check.sv`` bound, which checks that each lane's event
+register takes a clock edge only for an event sent. ``make signoff`` builds the layout from a clean checkout and runs
+the command with ``--record``, the project's checks, the power map, the spare check and the event-register clock
+check.
 
-Release 1.4: the event register's clock enable, by a metal-only change
------------------------------------------------------------------------
+Earlier releases
+----------------
 
-Release 1.2 left one cost in the function: each lane's event register (``event_data`` in the decision unit) is
-clocked through ``u_event_gate`` on the event offer (``event_load``), so an event that ``MIN_COUNT`` leaves out still
-loads it. Release 1.4 enables the gate with ``event_load && long_enough``, so the register loads only an event that
-is offered to the queue, and between events it holds the last event sent. ``event_valid`` and the event word
-whenever ``event_valid`` is high are release 1.3's in every cycle, so nothing at the ports or in the queues changes.
-The change is made as after the base masks: on release 1.3's final database, with the cells already there, so that
-only metal and via masks change. Release 1.1's sources and scripts, release 1.2's patches and stages and release
-1.3's spare stage stay as they are, so that ``make`` rebuilds release 1.3's database. The RTL change is
-``eco/metal_rtl.patch``, applied after ``eco/rtl.patch`` to a copy of the sources in ``build/metal/src`` (``make
-metal-sources``), and the stage's scripts are in ``metal/``.
-
-The netlist change
-~~~~~~~~~~~~~~~~~~
-
-Release 1.2's stage already built the comparison: it joins the offer with the width-count comparison in an AND gate
-whose output is the D pin of the lane's ``event_valid`` register. That net carries ``event_load && long_enough``
-in the functional mode, so the gate's enable is taken from it. For each lane, ``metal/change.tcl`` finds by query:
-
-* the lane's clock gate (``u_core.u_laneN.u_decision.u_event_gate.u_cell``) and the net on its ``GATE`` pin;
-* the send net, the D net of ``event_valid``, followed back through any buffer or delay cell to its logic driver;
-* the spare ``sg13g2_buf_4`` nearest to that driver, from release 1.3's spare report, whose input is still on its
-  tie net and whose output is open.
-
-The spare's input leaves its tie net for the send net, and its output drives a new net,
-``metal_laneN_event_enable``, to which the gate's ``GATE`` pin moves. The buffer stands at the driving end, so the
-send net gains one input and a short wire, and the long run to the gate is the buffer's. No cell is placed,
-removed, resized or moved, no filler changes, and the spares' other inputs stay on their ties. Each lane changes
-four nets: the send net and the new enable net, which gain a pin, and the tie net and the gate's old enable net,
-which lose one. The used spares are listed in ``build/metal/flow/used.txt``, copied to
-``views/release_1_4/used.txt``; ``spares/used.txt`` stays empty, since it is release 1.3's.
-
-.. list-table:: The change of each lane (stage record of run r58)
-   :header-rows: 1
-
-   * - Lane
-     - Old enable net
-     - Send net
-     - Spare
-     - Spare to driver, to gate (um)
-   * - 0
-     - ``_05721_``
-     - ``eco_net_lane0_event_valid_next``
-     - ``spare_g27_buf_4_0`` (g27)
-     - 120.5, 285.3
-   * - 1
-     - ``net7442``
-     - ``eco_net_lane1_event_valid_next``
-     - ``spare_g15_buf_4_0`` (g15)
-     - 165.1, 230.0
-
-Routing
-~~~~~~~
-
-Only the eight changed nets are routed, and every net that loses a pin is among them: its whole wire is taken off
-and routed again, so that no stub stays on a moved pin. ``metal/route.tcl`` routes them in a scratch copy of the
-changed database. Each changed net gets a region, the box of its pins grown by 30 um. Every other net's wires and
-vias on Metal1 to Metal5 within 10 um more of any region become obstructions, and every other signal net is then
-taken out of the copy, so the router sees the changed nets alone, on Metal2 and Metal3. These are the lowest
-layers that meet timing: routed on Metal2 to Metal5, lane 0's enable had 25 ps more setup slack (0.857 against
-0.832 ns at the final stage's timing), and on Metal2 and Metal3 no new via or wire stands above Via2. Their wiring
-must stay in its region and leave no router marker; it is written to a record, with the layers that each net uses. ``metal/splice.tcl`` gives the real database's changed nets their wires from that record and checks
-the whole layout for shorts, spacing and antennas before the final stage; any marker or antenna violation stops
-it. Had an antenna failed, the first mend would have been a jump to a higher layer beside the gate; the 403 um
-enable run of lane 0 on Metal2 and Metal3 passed the antenna check as routed.
-
-``metal/final.tcl`` checks placement, antennas and the router's rules again, times every mode at both corners on
-extracted wires, and writes the database, netlist, parasitics and fill keep-out list. It mends only the changed
-nets and stops if one of their pins misses a slew, capacitance or fanout limit; none does.
-
-Masks and fill
-~~~~~~~~~~~~~~
-
-The GDS is built as for the earlier releases. The base-layer fill reads no metal (release 1.3's
-``spares-feol-check``), and no cell moves, so the base layers and their fill come out as release 1.3's. The metal
-fill keeps clear of release 1.3's keep-out list and of each changed net that release 1.2's rule lists (slack under
-1.0 ns), so it is redrawn only beside the new wiring. The nets on the changed paths whose slack fell under 1.0 ns
-keep release 1.3's fill, and the timing check with fill judges them.
-
-The mask list, ``views/release_1_4/masks.rst``, is written by ``make metal-mask-list`` (``scripts/mask_list.py``):
-it compares the flattened geometry of release 1.4's GDS with release 1.3's on every GDS layer, gives each layer
-that differs with its changed (XOR) area and extent, and fails if any base layer is among them. Metal and via layers
-are Metal1 to Metal5, TopMetal1 and 2, Via1 to Via4 and TopVia1 and 2, in every datatype; every other layer is a
-base layer. ``make metal-mask-list-fault`` moves one Activ fill shape of release 1.3's GDS by 2.5 um and requires
-the list to fail on it, and ``make metal-mask-list-cases`` runs the same on small layouts written by
-``tests/cases/metal/make_gds.py``, for continuous integration.
-
-Timing trial
-~~~~~~~~~~~~
-
-Before the stage was written, ``make metal-trial`` (``metal/trial.tcl``, ``metal/trial_fill.py``) connected the
-same nets on a scratch copy of release 1.3's database, routed them with the rest of the layout, and timed each
-lane's gate enable against the gate's own clock pin, the ``event_valid`` D path, hold at both, and the new nets'
-slew and capacitance, with and without release 1.3's metal fill (the tiles within 1 um of the new wiring left out).
-Its figures are in run x54. Every slack stayed above the trial's 0.1 ns floor, so the wiring plan stood.
-
-Checks of release 1.4
-~~~~~~~~~~~~~~~~~~~~~
-
-``signoff/pipit_metal.toml`` includes the locked limits, takes the design with both patches (``metal/design.json``)
-and its synthesis (``make metal-synth``) as ``files.synth``, and holds a ``[frozen]`` table that starts from
-release 1.3's final DEF and keeps ``base_layers``, ``placement``, ``pins``, ``pin_order``, ``outline`` and
-``clock_tree``. Its goals bound ``cells_removed``, ``cells_resized``, ``cells_moved`` and ``cells_added`` at 0 and
-``nets_rerouted`` at the stage's eight changed nets. The spares that the change connects (two buffers) had their
-inputs tied in release 1.3, so sign-off's netlist already counted them, and no diode or tie-high cell is connected.
-
-* ``make metal-bound-check`` compares the ``nets_rerouted`` bound with the stage's record and fails when they
-  differ; ``make metal-bound-check-fault`` gives it a bound one over, and ``make metal-bound-check-cases`` a record
-  with one net fewer, for continuous integration.
-* ``make metal-spare-check`` runs release 1.3's spare check on release 1.4's layout with release 1.4's list of used
-  spares and without the configuration's bound, which that check compares with the tie nets.
-* ``make metal-proof`` proves with SymbiYosys (``abc pdr``) that the decision unit of release 1.3 and of release 1.4,
-  side by side on the same inputs from reset, give the same ``event_valid`` in every cycle and the same event word
-  whenever it is high. ``make metal-proof-fault`` inverts the comparison in release 1.4's enable and requires a
-  counterexample. A lane-level proof is not made, since each copy would read its own unreset SRAM words.
-* The bench run ``+test=min_count_power`` sends pulses with ``MIN_COUNT`` set, so that part of the events is left
-  out, and prints its own power window. In it ``tests/event_clock_check.sv`` checks that each lane's event register
-  takes a clock edge only for an event sent, and the configuration's fault
-  ``tests/faults/metal_enable_on_offer.patch`` (the enable on the offer alone) must fail the bench.
-* ``make metal-power-saving`` simulates that run on release 1.3's and on release 1.4's final netlists and gives the
-  standard-cell power of each and the saving, which must be positive.
-* The project's checks run on release 1.4's layout as on release 1.3's (``make metal-checks``, ``metal-power-map``,
-  ``metal-workloads``, ``metal-hold-cells``, ``metal-latency``, ``metal-drc-extra``).
-
-``make signoff`` builds releases 1.1 to 1.4 from a clean checkout and signs off release 1.4; ``make signoff-1.1``,
-``make eco-signoff`` and ``make spares-signoff`` sign off the earlier releases.
+Releases 1.2 to 1.4 changed a released layout: release 1.2 added ``MIN_COUNT`` by an ECO on release 1.1's routed
+database, release 1.3 added the spares to release 1.2's, and release 1.4 moved each event register's clock enable
+by a metal-only change on release 1.3's. Release 1.5 is a new layout. Its sources hold those changes and the mend of
+the input unit, and the flow builds it from synthesis. The scripts and patches that only the earlier releases used
+stay in the tree outside the build (the ECO stage in ``eco/``, the metal-only change in ``metal/``, and
+``signoff/pipit_eco.toml``, ``pipit_spares.toml`` and ``pipit_metal.toml``). They run at commit 76b03a0, whose ``make
+signoff`` builds releases 1.1 to 1.4 and signs off release 1.4. The release notes give each release's figures.
