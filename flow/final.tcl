@@ -74,6 +74,7 @@ read_spef $::env(RESULTS)/10_final.spef
 report_scenes final
 report_clock_latency -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+
 report_design_area
 report_checks -path_delay max -group_path_count 5 -format end > $::env(RESULTS)/10_final_setup.rpt
 report_checks -path_delay max -digits 3 >> $::env(RESULTS)/10_final_setup.rpt
@@ -104,3 +105,18 @@ foreach net [[ord::get_db_block] getNets] {
 close $stream
 puts "final: fill keeps clear of [dict get $counts CLOCK] clock nets and [dict get $counts SIGNAL] nets under\
       $keepout_slack ns of setup slack"
+
+# Report the test-mode tree's slowest edge with the case lifted, which the slew report above cannot see
+# This comes last, since the timing without the case is no mode's.
+foreach mode $::env(FLOW_MODES) {
+    set_mode $mode
+    unset_case_analysis [get_ports test_mode]
+}
+set_mode [lindex $::env(FLOW_MODES) 0]
+set slowest 0.0
+foreach name [buffer_tree_cells u_pad_test_mode] {
+    set master [[[ord::get_db_block] findInst $name] getMaster]
+    set output [expr {[string match sg13g2_inv_* [$master getName]] ? "Y" : "X"}]
+    set slowest [expr {max($slowest, [get_property [get_pins $name/$output] slew_max])}]
+}
+puts [format "final: the test-mode tree's slowest edge %.3f ns at the nominal extraction" $slowest]

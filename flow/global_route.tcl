@@ -154,6 +154,38 @@ for {set round 0} {$round < 4} {incr round} {
     if {$resized == 0} break
 }
 
+# Size up the test-mode tree's drivers whose edge is slow
+# Every mode holds test_mode by case analysis, so neither repair nor the sizing above sees an edge on its tree,
+# while sign-off judges its pins' slew as any other's: seven clock gates' SCE pins reached 2.557 ns against the slow
+# Liberty's 2.507 (layout r61). The case is lifted while the tree is sized, each driver whose edge is over 1.6 ns
+# goes up a size, and the case is set again as the modes give it. The routed extraction read that tree's slowest
+# edge 1.19 times this estimate, and sign-off's slow corner adds 12% of capacitance, so 1.6 ns keeps 2.507 in hand.
+set test_mode_values [dict create func 0 shift 1 bist 0]
+foreach mode $::env(FLOW_MODES) {
+    set_mode $mode
+    unset_case_analysis [get_ports test_mode]
+}
+for {set round 0} {$round < 4} {incr round} {
+    estimate_parasitics -global_routing
+    set resized 0
+    foreach name [buffer_tree_cells u_pad_test_mode] {
+        set inst [[ord::get_db_block] findInst $name]
+        set master [[$inst getMaster] getName]
+        if {![dict exists $larger $master]} continue
+        set output [expr {[string match sg13g2_inv_* $master] ? "Y" : "X"}]
+        if {[get_property [get_pins $name/$output] slew_max] <= 1.6} continue
+        replace_cell $name [dict get $larger $master]
+        incr resized
+    }
+    puts "grt: test-mode tree round $round, $resized drivers sized up"
+    if {$resized == 0} break
+}
+foreach mode $::env(FLOW_MODES) {
+    set_mode $mode
+    set_case_analysis [dict get $test_mode_values $mode] [get_ports test_mode]
+}
+set_mode [lindex $::env(FLOW_MODES) 0]
+
 repair_design
 repair_timing -setup
 recover_power 1.0

@@ -82,11 +82,14 @@ proc pad_delay_cells {} {
 }
 
 # Buffers and inverters of the scan enable's tree, from its pad
-proc scan_enable_cells {} {
+proc scan_enable_cells {} { return [buffer_tree_cells u_pad_test_scan_en] }
+
+# The buffers, inverters and delay cells of the tree behind a pad's input
+proc buffer_tree_cells {pad_name} {
     set block [ord::get_db_block]
-    set pad [$block findInst u_pad_test_scan_en]
+    set pad [$block findInst $pad_name]
     if {$pad eq "NULL"} {
-        error "flow: no scan enable pad"
+        error "flow: no pad $pad_name"
     }
     set cells {}
     set nets [list [[$pad findITerm p2c] getNet]]
