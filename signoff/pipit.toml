@@ -26,7 +26,7 @@ gds = "$layout/11_gds.gds"
 [[extra_bench]]
 top = "pipit_extra_tb"
 files = ["tb/pipit_tb_pkg.sv", "tests/clock_check_pkg.sv", "tests/drops_clock_check.sv", "tests/lane_clock_check.sv",
-         "tests/pipit_extra_tb.sv"]
+         "tests/extra_probe_check.sv", "tests/pipit_extra_tb.sv"]
 plusargs = ["+test=fifo_overflow", "+test=refused_beat_wells", "+test=refused_frame_start", "+test=refused_frame_starts",
             "+test=reset_during_bist"]
 timescale = "1ns/1ps"

@@ -35,8 +35,9 @@ module pipit_extra_tb;
   localparam int STOPPED_FRAME_BEATS = 300;
   localparam int LOST_COUNT_MAX = 63;
 
-  // March state of the BIST sequencer
-  localparam int BIST_STATE_MARCH = 2;
+  // SRAM macros, and the core cycles before rst_n in which the BIST clock must run
+  localparam int MACROS = 12;
+  localparam int BIST_WINDOW_CYCLES = 3;
 
   // Chip ports
   logic        clk_core = 1'b0;
@@ -233,6 +234,49 @@ module pipit_extra_tb;
     $display("[%0.1f ns] chip ready, core period %0.3f ns", $realtime, core_period);
   endtask
 
+  // Label of the beat on the sensor bus, frame * LABEL_FRAME + beat
+  int bus_label = -1;
+
+  // Mirror the link capture register and note each beat that the input FIFO refuses
+  // A beat captured at a rising edge of sensor_clk is written at the next one unless the FIFO is full, and every
+  // write clocks one word gate. The check takes the word-gate edges at each falling edge, so a captured beat whose
+  // write edge passed no word gate was refused.
+  bit refusal_watch = 1'b0;
+  logic captured_valid = 1'b0;
+  int captured_label = -1;
+  logic written_valid = 1'b0;
+  int written_label = -1;
+  int refused_labels [$];
+  realtime refused_times [$];
+
+  always @(posedge sensor_clk) begin
+    written_valid <= captured_valid;
+    written_label <= captured_label;
+    captured_valid <= sensor_valid;
+    captured_label <= bus_label;
+  end
+
+  always @(negedge sensor_clk) begin
+    int unsigned edges;
+    edges = pipit_input_probe_pkg::take_cycle_edges();
+    if (refusal_watch && edges > 1)
+      fail($sformatf("input FIFO word gates passed %0d edges in one link cycle", edges));
+    if (refusal_watch && written_valid === 1'b1 && edges == 0) begin
+      refused_labels.push_back(written_label);
+      refused_times.push_back($realtime);
+    end
+  end
+
+  // Check that the probes found every gate and macro they follow
+  task automatic check_probes();
+    if (pipit_input_probe_pkg::word_gates != FIFO_WORDS)
+      fail($sformatf("found %0d input FIFO word gates, %0d expected", pipit_input_probe_pkg::word_gates, FIFO_WORDS));
+    if (pipit_bist_probe_pkg::bist_gates != 1)
+      fail($sformatf("found %0d BIST clock gates, 1 expected", pipit_bist_probe_pkg::bist_gates));
+    if (pipit_bist_probe_pkg::macros != MACROS)
+      fail($sformatf("found %0d SRAM macros, %0d expected", pipit_bist_probe_pkg::macros, MACROS));
+  endtask
+
   // Overflow the input FIFO while clk_core stands still
   // Each stall starts with the FIFO empty, so it takes FIFO_WORDS beats and drops the rest. A stall moves the
   // FIFO's head by FIFO_WORDS + 1 words (its beats and the lost count), so the sixteen stalls put each word at
@@ -257,6 +301,9 @@ module pipit_extra_tb;
     for (int stall = 0; stall < STALLS; stall++) begin
       // Let the FIFO empty, then stop the core clock low
       idle_cycles(12);
+      refused_labels.delete();
+      refused_times.delete();
+      refusal_watch = 1'b1;
       @(negedge clk_core);
       core_running = 1'b0;
 
@@ -267,14 +314,19 @@ module pipit_extra_tb;
       // Restart the core clock and read what was dropped
       core_running = 1'b1;
       idle_cycles(20);
+      refusal_watch = 1'b0;
       accepted += FIFO_WORDS;
       spi_read(REG_DROPPED, dropped);
+      if (int'(dropped) - dropped_total != 2 * refused_labels.size())
+        fail($sformatf("DROPPED rose from %0d to %0d in stall %0d, by %0d expected for %0d refused beats",
+                       dropped_total, dropped, stall, 2 * refused_labels.size(), refused_labels.size()));
       if (int'(dropped) - dropped_total != 2 * (STALL_BEATS - FIFO_WORDS))
         fail($sformatf("DROPPED rose from %0d to %0d in stall %0d, by %0d expected for %0d beats at a full FIFO",
                        dropped_total, dropped, stall, 2 * (STALL_BEATS - FIFO_WORDS),
                        STALL_BEATS - FIFO_WORDS));
       dropped_total = int'(dropped);
-      $display("[%0.1f ns] stall %0d: %0d beats offered, DROPPED %0d", $realtime, stall, STALL_BEATS, dropped);
+      $display("[%0.1f ns] stall %0d: %0d beats offered, %0d refused, DROPPED %0d", $realtime, stall, STALL_BEATS,
+               refused_labels.size(), dropped);
     end
 
     // The lost beats leave the frame short, so the next frame start is a frame error and then beat 0
@@ -328,30 +380,6 @@ module pipit_extra_tb;
       fail($sformatf("lane clocks differ: lane 0 ran %0d edges, lane 1 %0d", pipit_lane_clock_pkg::edges[0],
                      pipit_lane_clock_pkg::edges[1]));
   endtask
-
-  // Label of the beat on the sensor bus, frame * LABEL_FRAME + beat
-  int bus_label = -1;
-
-  // Mirror the link capture register and note each beat that meets a full input FIFO
-  // The FIFO's full flag after a rising edge of sensor_clk is what the write of the captured beat sees at the next
-  // rising edge, so the check samples it at the falling edge between them.
-  bit refusal_watch = 1'b0;
-  logic captured_valid = 1'b0;
-  int captured_label = -1;
-  int refused_labels [$];
-  realtime refused_times [$];
-
-  always @(posedge sensor_clk) begin
-    captured_valid <= sensor_valid;
-    captured_label <= bus_label;
-  end
-
-  always @(negedge sensor_clk) begin
-    if (refusal_watch && captured_valid === 1'b1 && dut.u_core.u_input.u_fifo.full === 1'b1) begin
-      refused_labels.push_back(captured_label);
-      refused_times.push_back($realtime);
-    end
-  end
 
   // Capture the event bus one nanosecond before each rising edge of event_clk, as the board does
   bit event_watch = 1'b0;
@@ -792,7 +820,7 @@ module pipit_extra_tb;
     realtime write_end;
     realtime reset_at;
     realtime low_ns;
-    int bist_state;
+    longint unsigned bist_edges;
 
     // Leave a register away from its reset value, so that the reset shows in it
     spi_write(REG_THRESH_HIGH, 16'h0123);
@@ -807,14 +835,21 @@ module pipit_extra_tb;
     spi_read(REG_STATUS, status);
     if (status !== 16'h0001)
       fail($sformatf("STATUS %04h during BIST, only BUSY expected", status));
+
+    // Check at the macros' pins and at the BIST clock that the march runs
+    #(reset_at - BIST_WINDOW_CYCLES * core_period - $realtime);
+    bist_edges = pipit_bist_probe_pkg::bist_edges;
     #(reset_at - $realtime);
-    bist_state = int'(dut.u_core.u_bist.state);
-    if (bist_state != BIST_STATE_MARCH || dut.u_core.u_bist.bist_en !== 1'b1) begin
-      fail($sformatf("rst_n falls in BIST state %0d, outside the march", bist_state));
+    bist_edges = pipit_bist_probe_pkg::bist_edges - bist_edges;
+    $display("[%0.1f ns] %0d of %0d macros with A_BIST_EN, %0d in a BIST access, %0d BIST clock edges in %0d cycles",
+             $realtime, pipit_bist_probe_pkg::macros_selected, MACROS, pipit_bist_probe_pkg::macros_accessed,
+             bist_edges, BIST_WINDOW_CYCLES);
+    if (pipit_bist_probe_pkg::macros_selected != MACROS || pipit_bist_probe_pkg::macros_accessed != MACROS ||
+        bist_edges < BIST_WINDOW_CYCLES - 1) begin
+      fail("rst_n falls outside the march");
       return;
     end
-    $display("[%0.1f ns] precondition met: march at address %0d of element %0d", $realtime,
-             dut.u_core.u_bist.address, dut.u_core.u_bist.element);
+    $display("[%0.1f ns] precondition met: march at BIST address %0d", $realtime, pipit_bist_probe_pkg::last_address);
 
     // Pulse rst_n
     rst_n = 1'b0;
@@ -859,6 +894,7 @@ module pipit_extra_tb;
     void'($urandom(seed));
     $display("[%0.1f ns] run %s, seed %0d", $realtime, test_name, seed);
     start_chip();
+    check_probes();
     pipit_drops_clock_pkg::armed = 1'b1;
     case (test_name)
       "fifo_overflow": run_fifo_overflow();
