@@ -123,6 +123,36 @@ foreach load [concat {*}[lmap entry $stuck { lindex $entry 1 }]] {
 if {$repeaters} {
     set stuck [size_clock_drivers $clock_slew_target $larger]
 }
+
+# Put a buffer beside each clock gate whose edge stays slow, to take its loads
+# The gate has one size, and the sizing above grows the tree's root behind it: lane 0's event-register gate drove
+# an inv_16 3.8 um away at 0.281 ns against sign-off's 0.225 at the slow corner (layout r63). A buf_4 has a small
+# input and drives the root well.
+set gate_buffers 0
+foreach entry $stuck {
+    lassign $entry inst loads
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    set net [[$inst findITerm GCLK] getNet]
+    set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster sg13g2_buf_4] clock_gate_buffer_$gate_buffers]
+    set output [odb::dbNet_create [ord::get_db_block] clock_gate_buffer_${gate_buffers}_out]
+    $output setSigType CLOCK
+    set moved 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        $iterm disconnect
+        $iterm connect $output
+        incr moved
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
+    puts "grt: [$inst getName] drives its $moved loads through [$buffer getName]"
+    incr gate_buffers
+}
+if {$gate_buffers} {
+    set stuck [size_clock_drivers $clock_slew_target $larger]
+}
 foreach entry $stuck {
     lassign $entry inst loads
     puts "grt: [llength $loads] loads of [$inst getName] ([[$inst getMaster] getName]) stay over\
