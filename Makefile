@@ -59,7 +59,7 @@ SDC_FILES := $(wildcard constraints/*.sdc)
 
 # Bench: a copy of the locked testbench with the bench patches, in the order they apply
 BENCH_SRC := $(BUILD)/src
-BENCH_PATCHES := eco/bench.patch eco/metal_bench.patch
+BENCH_PATCHES := eco/bench.patch eco/metal_bench.patch eco/input_bench.patch
 BENCH_FILES := $(BENCH_SRC)/tb/pipit_tb_pkg.sv $(BENCH_SRC)/tb/pipit_tb.sv
 
 .PHONY: ci ci-signoff ci-early all synth floorplan power_grid scan_swap global_place scan_stitch place cts grt route final gds handoff signoff picture ci ci-flow equiv \

@@ -74,7 +74,8 @@
       "+test=sensor_stop",
       "+test=bist_fault +sram_fault=u_lane1.u_bank_odd.u_sram_hi +sram_fault_bit=37 +bist_fault_index=10",
       "+test=min_count+min_count_full+min_count_live",
-      "+test=min_count_power"
+      "+test=min_count_power",
+      "+test=refused_beats"
     ]
   },
   "spec": "doc/spec.rst",
