@@ -71,11 +71,10 @@
       "+test=hold_overflow",
       "+test=registers_spi",
       "+test=resets",
-      "+test=sensor_stop",
+      "+test=sensor_stop+refused_beats",
       "+test=bist_fault +sram_fault=u_lane1.u_bank_odd.u_sram_hi +sram_fault_bit=37 +bist_fault_index=10",
       "+test=min_count+min_count_full+min_count_live",
-      "+test=min_count_power",
-      "+test=refused_beats"
+      "+test=min_count_power"
     ]
   },
   "spec": "doc/spec.rst",
