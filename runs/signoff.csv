@@ -1,25 +1,27 @@
 name,figure,value
 pipit,bench_idle_end_ns,70957.2
 pipit,bench_idle_start_ns,50957.2
+pipit,bench_min_count_power_end_ns,174685
+pipit,bench_min_count_power_start_ns,133325
 pipit,bench_sustained_end_ns,170845
 pipit,bench_sustained_start_ns,27485.2
 pipit,bench_throughput_msps,200
 pipit,bench_workload_end_ns,78685.2
 pipit,bench_workload_start_ns,37725.2
-pipit,cell_area_um2,666529
+pipit,cell_area_um2,704192
 pipit,core_area_um2,3.78999e+06
 pipit,die_area_um2,7.11289e+06
-pipit,excepted_endpoints,22944
+pipit,excepted_endpoints,23560
 pipit,exceptions,45
-pipit,hold_slack_ns,0.062577
+pipit,hold_slack_ns,0.075466
 pipit,max_delays_ns,57.392
 pipit,multicycles,3
 pipit,period_ns,8.696
-pipit,power_mw,115.549
-pipit,setup_slack_ns,0.349279
-pipit,synth_cells,29841
-pipit,timed_endpoints,43167
-pipit,wire_length_um,2.90145e+06
+pipit,power_mw,115.815
+pipit,setup_slack_ns,0.437927
+pipit,synth_cells,30818
+pipit,timed_endpoints,44216
+pipit,wire_length_um,3.07576e+06
 pipit_eco,bench_idle_end_ns,70957.2
 pipit_eco,bench_idle_start_ns,50957.2
 pipit_eco,bench_sustained_end_ns,170845
