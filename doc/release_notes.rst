@@ -1,6 +1,52 @@
 Pipit-PDET release notes
 ========================
 
+Release 1.5
+-----------
+
+Release 1.5 is commit f97ca4e, which records run r66's figures in ``runs/signoff.csv``. It mends the input unit's
+accounting of beats that a full input FIFO refuses, takes the corrected SRAM model from the locked files, and is a
+new layout, built from synthesis with release 1.1's outline, pads, pinout and abstract. Run r66 (``make signoff`` in
+the clean clone of run r65, whose build r65 made from an empty folder) ended in SIGNOFF PASS for
+``signoff/pipit.toml``, and every check of the project passed on its layout. @R67@
+
+What changed
+~~~~~~~~~~~~
+
+* Function (*Pipit-PDET interface*, section Sensor bus): a beat that finds the input FIFO full costs only its own
+  two wells, and the beats after it keep their numbers; a frame start that finds the FIFO full still starts its
+  frame, as a frame error when the next expected beat is not 0. Each FIFO word carries the refused beats before the
+  first refused frame start, the number of refused frame starts and the refused beats from the last of them, 40
+  bits against 32 (``doc/spec.rst``, section Refused beats). The counts saturate at 63 beats and three frame starts;
+  in a run of two or more refused frame starts that begins within 63 beats of a frame's end, the first can be left
+  out of ``FRAME_ERRORS``.
+* Sources: the RTL, constraint and model patches of releases 1.2 and 1.4 are folded into ``rtl/``,
+  ``constraints/`` and ``model/``. The bench is the locked bench with ``eco/bench.patch``,
+  ``eco/metal_bench.patch`` and the new ``eco/input_bench.patch`` (the run ``refused_beats``), which ``make
+  bench-sources`` applies to a copy. The SRAM model is the locked files' corrected one.
+* Layout: the flow from synthesis, then the spare stage on its final database (55 groups); the global-route stage
+  sizes the test-mode tree for slew with its case lifted, and puts a buffer beside a clock gate whose edge stays
+  slow. The spare stage may spread a group up to 300 um, beside the input unit at the west edge.
+* Bench: the second bench adds ``refused_beat_wells``, ``refused_frame_start``, ``refused_frame_starts`` and
+  ``reset_during_bist``, with probes bound to the clock-gate cell and the SRAM models, and passes a run only with the
+  simulator's zero exit status. Planted faults: ``refused_beats_numbered_short``, ``refused_frame_start_lost`` and
+  ``refused_beats_between_starts``.
+* Documents: the interface and integration notes are corrected where they differed from the chip (the output
+  FIFO, ``rst_n`` and the SPI slave, bits outside a field, ``CONTROL`` during the sweep, how long the BIST results
+  and ``BUSY`` hold, a stopped ``sensor_clk``, the gap count, and when a beat is judged).
+* Earlier releases' stages and configurations (``eco/``, ``metal/``, ``pipit_eco.toml``, ``pipit_spares.toml``,
+  ``pipit_metal.toml``) stay in the tree and run at commit 76b03a0.
+
+Figures
+~~~~~~~
+
+The README's table gives every figure of release 1.5 against release 1.4 and names the worse ones with their cause;
+``runs/x57_r67_new_layout.rst`` gives the runs. In short: SIGNOFF PASS on a new layout with the release's outline,
+pinout
+and abstract; the second bench's refused-beat runs pass with 0 wells wrong and fail on each planted fault;
+standard-cell power 38.608 mW over the power virus (target 38.75); setup +0.438 ns and hold +0.075 ns at sign-off,
++0.267 and +0.085 ns with the fill; 55 spare groups, the farthest logic cell 197.0 um from one.
+
 Release 1.4
 -----------
 
@@ -40,7 +86,8 @@ What changed
 Figures
 ~~~~~~~
 
-The README's table gives every figure of release 1.4 against release 1.3 and names the worse ones with their cause;
+The README at commit 76b03a0 gives every figure of release 1.4 against release 1.3 and names the worse ones with
+their cause;
 ``runs/x54_r60_metal.rst`` gives the runs. In short: SIGNOFF PASS with no cell added, removed, resized or moved and
 8 nets rerouted; 0.0456 mW (0.170%) of standard-cell power saved on the run with ``MIN_COUNT`` set; 38.388 mW over
 the power virus (target 38.75); setup +0.321 ns and hold +0.063 ns at sign-off, as release 1.3; setup with the fill
@@ -76,7 +123,8 @@ What changed
 Figures
 ~~~~~~~
 
-The README's table gives every figure of release 1.3 against release 1.2 and names the worse ones with their cause;
+The README at commit 76b03a0 gives every figure of release 1.3 against release 1.2 and names the worse ones with
+their cause;
 ``runs/r53_r57_spares.rst`` gives the runs. In short: SIGNOFF PASS with 1,260 cells added, none moved and 348 nets
 rerouted (the tie nets); standard-cell power 38.383 mW over the power virus (target 38.75); setup +0.321 ns and hold
 +0.063 ns at sign-off, the setup figure 0.18 ps under release 1.2's from the new metal's capacitance.
@@ -116,8 +164,9 @@ What changed
 Figures
 ~~~~~~~
 
-The README's table gives every figure of release 1.2 against release 1.1 and names the ones that are worse, with
-their cause; ``runs/r47_r52_eco_min_count.rst`` gives the runs. In short: standard-cell power 38.38 mW over the
+The README at commit 76b03a0 gives every figure of release 1.2 against release 1.1 and names the ones that are
+worse, with their cause; ``runs/r47_r52_eco_min_count.rst`` gives the runs. In short: standard-cell power 38.38 mW
+over the
 power virus (target 38.75), setup +0.321 ns and hold +0.063 ns at sign-off, macro and pad power equal to release
 1.1's in both workloads, 28 of 30 and 19 of 20 mutants, and 13 of 13 planted faults.
 

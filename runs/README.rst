@@ -698,3 +698,94 @@ every run that decided something. Slack is in ns at the slow corner (setup) and 
      - deck: 0
      - 686,609
      - ``x54_r60_metal.rst``
+   * - x57
+     - 974becd
+     - release 1.5's flow with a 46-bit FIFO word (three refused-beat counts) to the final stage; CI's floorplan
+       check failed on 53.62% starting utilization, and the spare stage on 111 cells beside the input unit with no
+       group in reach
+     - +0.043 (flow, ``clk_link``)
+     - 
+     - +0.084 (flow)
+     - 
+     - 0
+     - 512,466 at synthesis
+     - ``x57_r67_new_layout.rst``
+   * - r61
+     - c1baecc
+     - the 40-bit word: flow, spare stage (54 groups), GDS and views; ``signoff run signoff/pipit.toml`` on the
+       working tree stopped after its timing groups: ``electrical`` failed on seven pins of the test-mode tree
+       (2.557 against 2.507 ns), every other check reached passed
+     - +0.742 (flow)
+     - 
+     - +0.097 (flow)
+     - 
+     - 0
+     - 504,186 at synthesis
+     - ``x57_r67_new_layout.rst``
+   * - r62
+     - c1baecc
+     - ``make signoff`` on a clean clone, stopped in its GDS stage once r61 had failed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``x57_r67_new_layout.rst``
+   * - r63
+     - d1a82fc
+     - ``make signoff`` on a clean clone: SIGNOFF FAIL, 30 passed, ``mutants`` failed (the second bench's probe
+       did not build against the flat netlist); the clock slew check failed (0.281 against 0.225 ns at lane 0's
+       event-register gate); branches 89.3% by the design bench alone
+     - +0.659 (sign-off)
+     - 0.000
+     - +0.076 (sign-off, fast)
+     - 
+     - deck: 0
+     - 704,383
+     - ``x57_r67_new_layout.rst``
+   * - r64
+     - db62936
+     - the flow, spare stage, GDS and views with the clock-gate buffers; the clock slew check passed with
+       sign-off's parasitics (0.199 ns); later the extra rules, latency, base-layer fill and trial
+     - +0.356 (flow, ``clk_link``)
+     - 
+     - +0.098 (flow)
+     - 
+     - extra rules: 0 markers
+     - 
+     - ``x57_r67_new_layout.rst``
+   * - r65
+     - 2d093f7
+     - ``make signoff`` on a clean clone: the layout from an empty build folder, equal to r64's; sign-off stopped
+       at once on the design bench's thirteenth run
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``x57_r67_new_layout.rst``
+   * - r66
+     - 01519ba
+     - ``make signoff`` in r65's clone, no stage rebuilt: SIGNOFF PASS, 31 passed, record written; every project
+       check, the power map, the spare check and the event-register clock check passed
+     - +0.438 (sign-off)
+     - 0.000
+     - +0.075 (sign-off, fast)
+     - 
+     - deck: 0
+     - 704,192
+     - ``x57_r67_new_layout.rst``
+   * - r67
+     - f97ca4e
+     - ``signoff run signoff/pipit.toml --release`` in r65's build with the release commit checked out: SIGNOFF
+       PASS, 32 passed, record 25 of 25; the design bench alone: mutants 28 of 30 and 17 of 20, lines 97.3%,
+       branches 94.3%
+     - +0.438 (sign-off)
+     - 0.000
+     - +0.075 (sign-off, fast)
+     - 
+     - deck: 0
+     - 704,192
+     - ``x57_r67_new_layout.rst``
