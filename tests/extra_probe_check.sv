@@ -6,7 +6,6 @@
 // their instances by name, since sign-off's flat mutated netlist renames every net but keeps the cells' names.
 package pipit_input_probe_pkg;
   int unsigned word_gates = 0;
-  longint unsigned word_edges = 0;
   int unsigned cycle_edges = 0;
 
   // Give the word-gate edges since the last call, and start the next link cycle
@@ -48,10 +47,8 @@ module pipit_extra_gate_probe (
   end
 
   always @(posedge gclk) begin
-    if (word_gate) begin
-      pipit_input_probe_pkg::word_edges++;
+    if (word_gate)
       pipit_input_probe_pkg::cycle_edges++;
-    end
     if (bist_gate)
       pipit_bist_probe_pkg::bist_edges++;
   end
