@@ -8,7 +8,9 @@ Release 1.5 is commit f97ca4e, which records run r66's figures in ``runs/signoff
 accounting of beats that a full input FIFO refuses, takes the corrected SRAM model from the locked files, and is a
 new layout, built from synthesis with release 1.1's outline, pads, pinout and abstract. Run r66 (``make signoff`` in
 the clean clone of run r65, whose build r65 made from an empty folder) ended in SIGNOFF PASS for
-``signoff/pipit.toml``, and every check of the project passed on its layout. @R67@
+``signoff/pipit.toml``, and every check of the project passed on its layout. Run r67, ``signoff run
+signoff/pipit.toml --release`` on the release commit in r65's build, ended in SIGNOFF PASS: 32 passed, record 25
+of 25.
 
 What changed
 ~~~~~~~~~~~~
