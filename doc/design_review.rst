@@ -450,8 +450,9 @@ is a new layout.
        which arrives while the unit still waits for the lanes and is refused. Only the lost-beat count reached the
        read side, so the frame start was no frame error and started no frame (398 wells wrong).
      - serious
-     - Each word carries the refused frame starts and the refused beats before the first and from the first and
-       the last of them. A refused frame start counts as a frame error by the usual rule and starts its frame,
+     - Each word carries the refused beats before the first refused frame start, the number of refused frame
+       starts and the refused beats from the last of them (specification, section Refused beats). A refused frame
+       start counts as a frame error by the usual rule and starts its frame,
        after the wait for the lanes. A word that waits at the head has its counts marked taken.
      - second bench ``refused_frame_start``; fault ``refused_frame_start_lost``
    * - I3
